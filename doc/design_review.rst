@@ -61,7 +61,7 @@ Plan review
      - Constants written, START requested, core reset, START served: the engine runs with modulus 0 and raises ``done_irq``.
      - serious
      - START is refused with ``ERR_START`` unless every lane's modulus has been written since the last core reset and is odd and non-zero.
-     - ``test=registers``, START pending across a core reset and before any constant
+     - ``test=registers``, START before any constant; ``test=core_reset``, START pending across a core reset
      - open
    * - 8
      - A register port reset clears address and data while the core still sees the request, so the core writes 0 to address 0; an asynchronous reset into synchronous-reset flops can split one request the same way.

@@ -137,8 +137,8 @@ is used as if ``slot_last`` were correct.
 ``LOAD_TARGET.TABLE`` at 0, and while the lanes still need the staging row that
 the next beat would overwrite. During the last phase of a ciphertext, slots of
 the next ciphertext are accepted at most one staging row (8 beats) behind the
-output: beat 8r + 7 of the next vector is accepted only after beat 16r + 15 of
-c1 has entered the output buffer.
+output: the eight beats of row r of the next vector (beats 8r to 8r + 7) are
+accepted only after beat 16r + 15 of c1 has entered the output buffer.
 
 An image word carries two 18-bit values, value 2k in bits 17:0 and value 2k+1
 in bits 49:32 of word k. Words are counted from 0 after each write of
@@ -202,7 +202,7 @@ Ciphertext stream
    * - 120:109
      - coefficient index j, 0 to 4095
    * - 127:121
-     - ciphertext count within the run, modulo 128
+     - ciphertext count within the run, from 0, modulo 128
 
 The beats of a ciphertext come in the order c0[0] to c0[4095], then c1[0] to
 c1[4095]. ``ct_tlast`` is high on c1[4095]. Index j is the position in the
@@ -263,7 +263,7 @@ Registers
      - ``PROGRESS``
      - RO
      - 0
-     - 2:0: phase (0 idle or intake, 1 to 7), 14:8: ciphertexts finished in this run
+     - 2:0: phase (0 idle or intake, 1 to 7), 14:8: ciphertexts of this run whose last beat has been taken at the port
    * - 0x018
      - ``MOD_VALID``
      - RO
@@ -272,21 +272,22 @@ Registers
    * - 0x100 + 0x20 i
      - ``LANE_MOD``
      - WO
-     -
+     - 0
      - 17:0: q_i of lane i; reads 0
    * - 0x104 + 0x20 i
      - ``LANE_MINV``
      - WO
-     -
+     - 0
      - 17:0: -q_i^-1 modulo 2^18; reads 0
    * - 0x108 + 0x20 i
      - ``LANE_LIFT``
      - WO
-     -
+     - 0
      - 17:0: floor(q/t) times 2^18 modulo q_i; reads 0
 
 Unmapped addresses read 0 and ignore writes. Bits not named read 0. The lane
-constants are write-only because they live in the lanes. A write of
+constants are write-only because they live in the lanes, and a core reset
+clears them. A write of
 ``LANE_MOD`` sets ``MOD_VALID`` bit i when the value is odd and non-zero and
 clears it otherwise.
 
@@ -340,10 +341,10 @@ edge. While ``scan_mode`` is 1 the reset ports drive the reset trees directly.
      - effect
    * - ``core_rst_n``
      - 32 ``core_clk``
-     - every ``core_clk`` register returns to its reset value, except the register port's core-side served flag, its read data register and the image and staging memories; a run in progress is abandoned without ``DONE``; ``slot_ready``, ``ent_ready`` and ``ct_tvalid`` are low from the second ``core_clk`` edge of the reset until the second edge after it ends; ``MOD_VALID`` is cleared
+     - every ``core_clk`` register returns to its reset value, except the register port's core-side served flag, its read data register and the image and staging memories; a run in progress is abandoned without ``DONE``; ``slot_ready``, ``ent_ready`` and ``ct_tvalid`` are low after the eighth ``core_clk`` edge of the reset (two synchroniser flops and the five-stage reset tree) until the eighth edge after it ends; ``MOD_VALID`` is cleared
    * - ``reg_rst_n``
      - 8 ``reg_clk``
-     - ``csr_ack`` and ``done_irq`` are low; a request in progress is dropped; the core finishes its half of the handshake; the core state is unchanged
+     - ``csr_ack`` and ``done_irq`` are low after the third ``reg_clk`` edge of the reset; a request in progress is dropped; the core finishes its half of the handshake; the core state is unchanged
 
 During a core reset no new register access is served. An access that the core
 served before the reset keeps ``csr_ack`` high and ``csr_rdata`` valid through
@@ -352,7 +353,9 @@ that waits through the reset is served after it. A ``START`` served after a
 core reset is refused unless every ``LANE_MOD`` has been written again.
 
 After a register port reset, a request is taken only after ``csr_req`` has
-been seen low, so a request that was high through the reset is not served. An
+been seen low, so a request that was high through the reset is not served. A
+request is new if ``csr_req`` was low at the last ``reg_clk`` edge of the
+reset. An
 access may start in the first ``reg_clk`` cycle after ``reg_rst_n`` rises if
 ``csr_req`` was low during the reset, and in the first ``core_clk`` cycle
 after ``core_rst_n`` rises (it is then served once the core leaves reset).

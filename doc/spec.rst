@@ -551,10 +551,34 @@ Top pipelines
 
 The broadcast, the merge and the reset each run through a pipeline along the
 south strip, with a stage about every lane pitch, and have the same latency
-to every lane. The output buffer at the centre of the strip holds enough beats
-to cover the round trip of the hold: from the buffer's threshold through the
-hold pipeline to the lanes, the lanes' last beats, and the merge pipeline back.
-``ct_tready`` may therefore fall at any beat without loss.
+to every lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - path
+     - registers
+   * - broadcast, west region to lane pins
+     - 5 (three on the trunk, two on the west or east branch), then the lane's input register
+   * - merge, lane outputs to the output buffer
+     - 2, then the buffer and the ``ct_tdata`` register
+   * - hold, buffer to lane pins
+     - 2 on each branch
+   * - reset, port to every core flop
+     - 2 synchroniser flops and 5 tree stages
+   * - centre to west region (merged count, hold state)
+     - 3
+
+The registers of the west and east branches are kept apart in synthesis,
+because flat synthesis would otherwise merge equal registers of different
+lanes into one flop that serves the whole strip.
+
+The output buffer at the centre of the strip holds 8 beats. The hold rises
+when 2 or more beats are buffered, and its round trip (two hold stages, the
+lane's input register and output register, two merge stages) is 6 beats, so
+the buffer never overflows and ``ct_tready`` may fall at any beat without
+loss.
 
 Clocks
 ------

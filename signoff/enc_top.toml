@@ -1,0 +1,32 @@
+# Top level with its six residue lanes
+include = "signoff/enc_top.limits.toml"
+design = "designs/enc_top.json"
+
+[files]
+synth = "build/enc_top/1_synth.v"
+odb = "build/enc_top/6_final.odb"
+gds = "build/enc_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/enc_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/enc_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "enc_lane"
+lef = "build/enc_lane/views/enc_lane.lef"
+gds = "build/enc_lane/6_final.gds"
+lib = { slow = "build/enc_lane/views/enc_lane_slow.lib", fast = "build/enc_lane/views/enc_lane_fast.lib" }
+model = ["rtl/lane/enc_lane_pkg.sv", "rtl/lane/enc_lane_schedule_pkg.sv", "rtl/common/clock_gate.sv", "rtl/common/sram_256x128.sv", "rtl/lane/enc_lane.sv", "rtl/lane/enc_lane_butterfly.sv", "rtl/lane/enc_lane_control.sv", "rtl/lane/enc_lane_crossbar.sv", "rtl/lane/enc_lane_intake.sv", "rtl/lane/enc_lane_multiplier.sv", "rtl/lane/enc_lane_staging_port.sv", "rtl/lane/enc_lane_table_port.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after floorplan; the RTL ties the top's own scan_out bits low"
