@@ -1,0 +1,90 @@
+# Residue lane settings, by stage
+
+# Design
+set design enc_lane
+set sdc_file constraints/enc_lane.func.sdc
+set hard_blocks {}
+
+# Synthesis
+set clock_period_ps 1000
+set clock_gate_min_flops 8
+
+# Floorplan
+# The south row sets the width: 8 x 16.72 um of SRAM, two 10 um staging
+# channels, two 5 um edge channels, four 1 um gaps and the 26 um spine, on the
+# 0.054 um site grid. The height is a multiple of 2.16 um (eight rows), so
+# that both rows sit flush with the core and every SRAM's M4 pins lie on the
+# 0.048 um M4 tracks. With the first synthesis (about 3,960 um2 of cells after
+# the scan swap, taps included) 177.12 um gives 49% utilization, and the
+# narrow revision's 3 um less gives 53%.
+set core_width 193.752
+set core_height 177.12
+set macro_halo 1.0
+set macro_orientations {R0 MY}
+set macro_grid_x 0.054
+set macro_grid_y 0.048
+set gang_patterns {
+  stage_x *u_stage_x_ram*
+  stage_y *u_stage_y_ram*
+  twiddle_q *u_twiddle_q_ram*
+  twiddle_t *u_twiddle_t_ram*
+  key *u_key_ram*
+}
+
+# Each row lists channels, gaps and SRAMs west to east, with the gang and the
+# orientation of each SRAM. R0 has its pins on the west edge and MY on the east
+# edge, so a pair MY, channel, R0 shares one channel of pins. The 26 um
+# channel of the south row is the spine.
+set south_row {
+  channel 5.0 twiddle_q R0 gap 1.0 stage_x MY channel 10.0 stage_x R0 gap 1.0 stage_x MY
+  channel 26.0
+  stage_y R0 gap 1.0 stage_y MY channel 10.0 stage_y R0 gap 1.0 twiddle_t MY channel 5.0
+}
+# The centre channel of the north row takes the width that the spine forces
+# on the outline. It lies over the spine, so the north twiddle words run
+# straight down to the butterflies.
+set north_row {
+  channel 5.0 key R0 gap 1.0 key MY channel 5.0 twiddle_q R0 gap 1.0 twiddle_q MY
+  channel 19.272
+  twiddle_t R0 gap 1.0 twiddle_t MY channel 5.0 key R0 gap 1.0 key MY channel 5.0 key R0
+}
+
+# Pins by port, west to east along the south edge, centred on the spine
+set pin_layer M5
+set pin_pitch 0.144
+set pin_length 0.3
+set pin_centre 96.88
+set pin_order {
+  scan_in scan_en rst_n lane_id bc_valid bc_kind bc_hold bc_noise_valid bc_noise bc_data
+  core_clk
+  res_valid res_data st_busy st_done scan_out
+}
+set clock_pin_space 1.0
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set tap_distance 25
+
+# Scan: four chains on core_clk
+set scan_chains {
+  core_clk {0 1 2 3}
+}
+set scan_chain_limit 1500
+set scan_column_width 4.0
+
+# Placement
+set place_density 0.70
+set cell_padding 0
+set slew_margin 10
+set cap_margin 10
+set legalize_displacement {27 27}
+
+# Routing
+set signal_layers {M2 M6}
+set clock_layers {M4 M6}
+
+# Views for the top, from the latest stage built
+set views_stage 3_place
