@@ -20,7 +20,8 @@ rtl_enc_lane := $(rtl_common) $(rtl_lane)
 rtl_enc_top := $(rtl_common) $(rtl_top)
 
 # Lane views that the top is built against
-lane_views := build/enc_lane/views/enc_lane.lef build/enc_lane/views/enc_lane_slow.lib build/enc_lane/views/enc_lane_fast.lib
+lane_views := build/enc_lane/views/enc_lane.lef build/enc_lane/views/enc_lane_slow.lib build/enc_lane/views/enc_lane_fast.lib \
+  build/enc_lane/views/enc_lane_typical.lib
 
 # Inputs of each stage, hashed into its stamp
 setup_scripts := flow/common/kit.tcl flow/common/setup.tcl flow/common/checks.tcl flow/common/area.tcl flow/common/scan.tcl
@@ -62,9 +63,10 @@ build/enc_top/stamps/synth build/enc_top/stamps/floorplan build/enc_top/stamps/p
 # Lane views for the top, one Liberty corner a session
 build/%/stamps/views: build/%/3_place.odb FORCE
 	@flow/stamp $@ build/$*/3_place.odb $(setup_scripts) flow/common/views.tcl flow/$*/settings.tcl constraints/$*.func.sdc
-build/%/views/enc_lane.lef build/%/views/enc_lane_slow.lib build/%/views/enc_lane_fast.lib: build/%/stamps/views
+build/%/views/enc_lane.lef build/%/views/enc_lane_slow.lib build/%/views/enc_lane_fast.lib build/%/views/enc_lane_typical.lib: build/%/stamps/views
 	$(call run_stage,views_slow,env FLOW_CORNER=slow $(OPENROAD) -threads $(THREADS) flow/common/views.tcl)
 	$(call run_stage,views_fast,env FLOW_CORNER=fast $(OPENROAD) -threads $(THREADS) flow/common/views.tcl)
+	$(call run_stage,views_typical,env FLOW_CORNER=typical $(OPENROAD) -threads $(THREADS) flow/common/views.tcl)
 
 # Pictures
 build/%/3_place.png: build/%/3_place.odb flow/common/image_boxes.tcl flow/common/image.py
@@ -91,3 +93,5 @@ check-floorplan: build/enc_lane/3_place.odb build/enc_top/3_place.odb
 # supply, and then the lane's floorplan and scan targets.
 ci-lane: build/enc_lane/3_place.odb
 	$(call check_floorplan,enc_lane)
+
+include mk/checks.mk

@@ -12,8 +12,9 @@ set_case_analysis 1 [get_ports scan_en]
 # On-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# The SRAM has a typical view only, so it gets 10% both ways.
-set_timing_derate -early 0.90 -cell_delay -cell_check [get_lib_cells */fakeram_256x128]
+# The SRAM has a typical view only, so its delays get 10% both ways and its
+# setup checks 10% more.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay -cell_check [get_lib_cells */fakeram_256x128]
 
 # Port electrical

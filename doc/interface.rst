@@ -289,7 +289,8 @@ Unmapped addresses read 0 and ignore writes. Bits not named read 0. The lane
 constants are write-only because they live in the lanes, and a core reset
 clears them. A write of
 ``LANE_MOD`` sets ``MOD_VALID`` bit i when the value is odd and non-zero and
-clears it otherwise.
+clears it otherwise. Only primes with 8192 dividing q - 1 give correct results (the
+specification, section Parameters); the register port does not check this.
 
 ``START`` begins a run of ``CT_COUNT`` ciphertexts. It is refused, and sets
 ``ERR_START``, when a run is active, when ``CT_COUNT`` is 0, or when any bit of
@@ -341,7 +342,7 @@ edge. While ``scan_mode`` is 1 the reset ports drive the reset trees directly.
      - effect
    * - ``core_rst_n``
      - 32 ``core_clk``
-     - every ``core_clk`` register returns to its reset value, except the register port's core-side served flag, its read data register and the image and staging memories; a run in progress is abandoned without ``DONE``; ``slot_ready``, ``ent_ready`` and ``ct_tvalid`` are low after the eighth ``core_clk`` edge of the reset (two synchroniser flops and the five-stage reset tree) until the eighth edge after it ends; ``MOD_VALID`` is cleared
+     - every ``core_clk`` register returns to its reset value, except the register port's core-side served flag, its read data register and the image and staging memories; a run in progress is abandoned without ``DONE``; ``slot_ready``, ``ent_ready`` and ``ct_tvalid`` are low after the ninth ``core_clk`` edge of the reset (two synchroniser flops and the six-stage reset tree) until the ninth edge after it ends; ``MOD_VALID`` is cleared
    * - ``reg_rst_n``
      - 8 ``reg_clk``
      - ``csr_ack`` and ``done_irq`` are low after the third ``reg_clk`` edge of the reset; a request in progress is dropped; the core finishes its half of the handshake; the core state is unchanged

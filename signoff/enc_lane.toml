@@ -18,6 +18,24 @@ sdc = ["constraints/enc_lane.shift.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 
+# The lane's ports face registers of the top's south strip, and each side
+# takes half the period (see the constraints).
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10.0
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

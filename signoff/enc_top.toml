@@ -22,7 +22,7 @@ name = "fakeram_256x128"
 name = "enc_lane"
 lef = "build/enc_lane/views/enc_lane.lef"
 gds = "build/enc_lane/6_final.gds"
-lib = { slow = "build/enc_lane/views/enc_lane_slow.lib", fast = "build/enc_lane/views/enc_lane_fast.lib" }
+lib = { slow = "build/enc_lane/views/enc_lane_slow.lib", typical = "build/enc_lane/views/enc_lane_typical.lib", fast = "build/enc_lane/views/enc_lane_fast.lib" }
 model = ["rtl/lane/enc_lane_pkg.sv", "rtl/lane/enc_lane_schedule_pkg.sv", "rtl/common/clock_gate.sv", "rtl/common/sram_256x128.sv", "rtl/lane/enc_lane.sv", "rtl/lane/enc_lane_butterfly.sv", "rtl/lane/enc_lane_control.sv", "rtl/lane/enc_lane_crossbar.sv", "rtl/lane/enc_lane_intake.sv", "rtl/lane/enc_lane_multiplier.sv", "rtl/lane/enc_lane_staging_port.sv", "rtl/lane/enc_lane_table_port.sv"]
 
 [[inserted]]

@@ -12,7 +12,7 @@ module enc_top_tb;
   localparam logic [11:0] ADDR_PROGRESS = 12'h014;
   localparam logic [11:0] ADDR_MOD_VALID = 12'h018;
   localparam logic [31:0] ID_VALUE = 32'h454E4331;
-  localparam int CORE_RESET_REACH = 8;
+  localparam int CORE_RESET_REACH = 9;
 
   localparam int LANE_MOD = 0;
   localparam int LANE_MINV = 1;
@@ -366,7 +366,7 @@ module enc_top_tb;
       if (core_high_edges < 100)
         core_high_edges++;
     end
-    // The core reset reaches the port registers through two synchroniser flops and five tree stages.
+    // The core reset reaches the port registers through two synchroniser flops and six tree stages.
     window = (!core_rst_n && core_low_edges > CORE_RESET_REACH) ||
              (core_rst_n && core_high_edges <= CORE_RESET_REACH && core_last_low > CORE_RESET_REACH);
 

@@ -4,7 +4,6 @@
 import argparse
 import itertools
 import math
-import sys
 
 # Stage kinds, in table order.
 KINDS = ["CROSS", "ROW8", "ROW4", "ROW2", "ROW1", "LIFT", "OUT"]
@@ -22,7 +21,6 @@ PERIOD_MAX = 32
 OFFSET_BITS = 5
 DELAY_MAX = 7
 DELAY_BITS = 3
-LATENCY_LIMIT = 13
 PIPELINE = 7            # op request cycle to the cycle its results are formed
 WORD_SIZES = [6, 6, 4]
 
@@ -78,14 +76,14 @@ def in_row(butterflies, stride):
                 best = (score, assignment, plan)
         if best is not None:
             break
-    score, assignment, plan = best
+    assignment, plan = best[1], best[2]
     schedule = Schedule(f"ROW{stride}", period)
     slot = [0] * period
     for pair in sorted(range(8), key=lambda i: (assignment[i], lowers[i])):
         cycle = assignment[pair]
         schedule.add(cycle, what="op", butterfly=slot[cycle], cls="INROW", position=lowers[pair])
         slot[cycle] += 1
-    add_words(schedule, plan, both_direct=True)
+    add_words(schedule, plan)
     schedule.add(-2, what="twiddle", select=0)
     return schedule, plan
 
@@ -123,12 +121,12 @@ def place_reads_writes(period, first, last):
     return {"reads": reads, "writes": writes, "latency": latency, "first": first}
 
 
-def add_words(schedule, plan, both_direct, gang="MAIN"):
+def add_words(schedule, plan, gang="MAIN"):
     for k in range(3):
         read = plan["reads"][k]
         schedule.add(read, what="read", gang=gang, ram=k, code="CAPTURE", row="A")
         if read + 2 == plan["first"][k]:
-            schedule.add(read + 2, what="view", ram=k, a_direct=both_direct, b_direct=True)
+            schedule.add(read + 2, what="view", ram=k, a_direct=True, b_direct=True)
         schedule.add(plan["writes"][k], what="write", gang=gang, ram=k, code="A")
 
 
@@ -155,7 +153,7 @@ def cross_row(butterflies):
                     best = (score, period, starts, words)
         if best is not None:
             break
-    score, period, starts, words = best
+    period, starts, words = best[1], best[2], best[3]
     schedule = Schedule("CROSS", period)
     for k in range(3):
         for issue in range(cycles[k]):
@@ -218,7 +216,7 @@ def lift(butterflies):
         first[k] = cycle if first[k] is None else first[k]
         last[k] = cycle
     plan = place_reads_writes(period, first, last)
-    add_words(schedule, plan, both_direct=True, gang="Y")
+    add_words(schedule, plan, gang="Y")
     for k in range(3):
         schedule.add(-2, what="read", gang="X", ram=k, code="DIRECT", row="A")
     return schedule, plan
@@ -322,13 +320,7 @@ for _name, _width in FIELDS:
 ENTRY_BITS = _bit
 
 
-def staging_index(kind, gang, ram):
-    if gang == "MAIN":
-        return None
-    return (0 if gang == "X" else 3) + ram
-
-
-def pack(schedules, main_gang_x):
+def pack(schedules):
     """Returns the table as a list of entries, one per kind and offset."""
     entries = []
     for kind in KINDS:
@@ -393,7 +385,7 @@ def pack(schedules, main_gang_x):
     return entries
 
 
-def masks(schedules, butterflies):
+def masks(schedules):
     """Positions that each butterfly's operands and results can reach, for pruning the crossbars."""
     m = {}
     names = ["A_VIEW", "A_NOISE", "A_MIDDLE", "A_FINISHED", "B_VIEW", "B_MIDDLE", "B_COLLECTED",
@@ -528,7 +520,7 @@ def main():
             schedule.end = divmod(schedule.end[0] * schedule.period + schedule.end[1] - 4, schedule.period)
         for kind, period, latency, length in notes:
             print(f"{butterflies} butterflies {kind:5} period {period:2} latency {latency:2} cycles {length}")
-        tables[butterflies] = (schedules, pack(schedules, False), masks(schedules, butterflies), notes)
+        tables[butterflies] = (schedules, pack(schedules), masks(schedules), notes)
     emit(args.output, tables)
 
 

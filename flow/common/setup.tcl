@@ -17,7 +17,7 @@ foreach block $hard_blocks {
 set corners [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : {slow fast}}]
 define_corners {*}$corners
 foreach corner $corners {
-  set kit_corner [dict get {slow SS fast FF} $corner]
+  set kit_corner [dict get {slow SS fast FF typical TT} $corner]
   foreach lib [kit_libs $kit_corner LVT] {
     read_liberty -corner $corner $lib
   }

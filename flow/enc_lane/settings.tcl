@@ -82,6 +82,21 @@ set slew_margin 10
 set cap_margin 10
 set legalize_displacement {27 27}
 
+# Clock tree
+# SRAM clock gates are hung on the tree so that each SRAM clock comes 50 ps
+# ahead of the registers that drive it, the middle of the 40 to 60 ps window.
+set clock_port core_clk
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_delay_step 18
+set clock_tap_reach 60
+set sram_clock_lead 50
+
+# Timing repair
+set setup_margin 0
+set hold_margin 10
+
 # Routing
 set signal_layers {M2 M6}
 set clock_layers {M4 M6}

@@ -1,8 +1,8 @@
-// One residue lane of Damani-ENC: the slot transform mod t, the lift, the forward
-// transforms and the output products of one 18-bit prime. Broadcast beats fill the
-// constants, the table SRAMs and the staging SRAMs; commands run a stage schedule
-// over the butterflies, and the output phases return one coefficient a cycle. Every
-// port is registered at the lane's edge.
+// One residue lane of Damani-ENC, which runs the slot transform mod t, the lift,
+// the forward transforms and the output products for one 18-bit prime. Broadcast
+// beats fill the constants, the table SRAMs and the staging SRAMs. Commands run a
+// stage schedule over the butterflies, and the output phases return one
+// coefficient a cycle. Every port is registered at the lane's edge.
 module enc_lane
   import enc_lane_pkg::*;
 (
@@ -24,6 +24,13 @@ module enc_lane
   output logic [3:0]  scan_out
 );
 
+  // Reset register at the pin; the lane's reset tree starts here.
+  logic reset_n;
+
+  always_ff @(posedge core_clk) begin
+    reset_n <= rst_n;
+  end
+
   // Scan chains are stitched in the flow.
   assign scan_out = '0;
 
@@ -37,7 +44,7 @@ module enc_lane
   logic        hold;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       beat_valid <= 1'b0;
       noise_valid <= 1'b0;
       hold <= 1'b0;
@@ -66,7 +73,6 @@ module enc_lane
   logic                         plain;
   logic                         gang_x;
   logic                         polarity;
-  logic                         output_phase;
   logic [3:0]                   stride;
   logic                         x_locked;
   logic                         y_locked;
@@ -98,7 +104,7 @@ module enc_lane
 
   enc_lane_control u_control (
     .clk             (core_clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .command_valid   (command_valid),
     .command_code    (command_code),
     .hold            (hold),
@@ -110,7 +116,6 @@ module enc_lane
     .plain           (plain),
     .gang_x          (gang_x),
     .polarity        (polarity),
-    .output_phase    (output_phase),
     .stride          (stride),
     .x_locked        (x_locked),
     .y_locked        (y_locked),
@@ -174,7 +179,7 @@ module enc_lane
 
   enc_lane_intake u_intake (
     .clk               (core_clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .lane_id           (lane_id_q),
     .beat_valid        (beat_valid),
     .beat_kind         (beat_kind),
@@ -217,8 +222,6 @@ module enc_lane
   );
 
   // Butterflies and crossbar
-  logic [17:0]                  active_modulus;
-  logic [17:0]                  active_minv;
   logic [BUTTERFLIES-1:0][17:0] operand_a;
   logic [BUTTERFLIES-1:0][17:0] operand_b;
   logic [BUTTERFLIES-1:0][17:0] operand_w;
@@ -229,23 +232,19 @@ module enc_lane
   logic [BUTTERFLIES-1:0][17:0] result_hi;
   logic [15:0]                  word_load;
   logic [15:0][17:0]            word_value;
-  logic [15:0][17:0]            collect_value;
   logic                         product_valid;
   logic [17:0]                  product_value;
   logic [2:0][1:0]              x_capture;
   logic [2:0][1:0]              y_capture;
 
-  assign active_modulus = plain ? PLAIN_MODULUS : modulus;
-  assign active_minv = plain ? PLAIN_MINV : minv;
-
   for (genvar i = 0; i < BUTTERFLIES; i++) begin : gen_butterfly
     enc_lane_butterfly u_butterfly (
       .clk             (core_clk),
-      .rst_n           (rst_n),
+      .rst_n           (reset_n),
       .advance         (advance),
-      .gentleman_sande (plain),
-      .modulus         (active_modulus),
-      .minv            (active_minv),
+      .plain           (plain),
+      .lane_modulus    (modulus),
+      .lane_minv       (minv),
       .op_valid        (op_valid[i]),
       .op_class        (op_class[i]),
       .op_position     (op_position[i]),
@@ -285,7 +284,9 @@ module enc_lane
     .twcap2_base     (twcap2_base),
     .twcap1_load     (twcap1_load),
     .twcap1_half     (twcap1_half),
+    .e1_step         (e1_valid),
     .e1_pair         (e1_pair),
+    .collect_move    (write_collected[2:0] | write_collected[5:3]),
     .operand_a       (operand_a),
     .operand_b       (operand_b),
     .operand_w       (operand_w),
@@ -296,7 +297,6 @@ module enc_lane
     .result_hi       (result_hi),
     .word_load       (word_load),
     .word_value      (word_value),
-    .collect_value   (collect_value),
     .e1_value        (e1_value),
     .product_valid   (product_valid),
     .product_value   (product_value)
@@ -316,7 +316,6 @@ module enc_lane
     logic [5:0]       x_result_load;
     logic [5:0]       y_result_load;
     logic [5:0][17:0] result_value;
-    logic [5:0][17:0] collected_value;
     logic [6:0]       x_slot_load;
     logic [107:0]     y_write_word;
 
@@ -325,7 +324,6 @@ module enc_lane
         x_result_load[s] = gang_x & word_load[word_base(k) + s % word_slots(k)];
         y_result_load[s] = ~gang_x & word_load[word_base(k) + s % word_slots(k)];
         result_value[s] = word_value[word_base(k) + s % word_slots(k)];
-        collected_value[s] = collect_value[word_base(k) + s % word_slots(k)];
       end
     end
 
@@ -336,17 +334,15 @@ module enc_lane
       .SLOTS (word_slots(k))
     ) u_x_port (
       .clk                    (core_clk),
-      .rst_n                  (rst_n),
+      .rst_n                  (reset_n),
       .engine_read            (read_valid[k]),
       .engine_read_code       (read_code[k]),
       .engine_read_row        (read_row[k]),
       .engine_write           (write_valid[k]),
-      .engine_write_collected (write_collected[k]),
       .engine_write_row       (write_row[k]),
       .write_back             (x_write_back),
       .result_load            (x_result_load[word_slots(k)-1:0]),
       .result_value           (result_value[word_slots(k)-1:0]),
-      .collected_value        (collected_value[word_slots(k)-1:0]),
       .input_request          (x_request[k]),
       .input_write            (x_write[k]),
       .input_row              (x_row[k]),
@@ -368,17 +364,15 @@ module enc_lane
       .SLOTS (word_slots(k))
     ) u_y_port (
       .clk                    (core_clk),
-      .rst_n                  (rst_n),
+      .rst_n                  (reset_n),
       .engine_read            (read_valid[3 + k]),
       .engine_read_code       (read_code[3 + k]),
       .engine_read_row        (read_row[3 + k]),
       .engine_write           (write_valid[3 + k]),
-      .engine_write_collected (write_collected[3 + k]),
       .engine_write_row       (write_row[3 + k]),
       .write_back             (y_write_back),
       .result_load            (y_result_load[word_slots(k)-1:0]),
       .result_value           (result_value[word_slots(k)-1:0]),
-      .collected_value        (collected_value[word_slots(k)-1:0]),
       .input_request          (y_request[k]),
       .input_write            (1'b1),
       .input_row              (y_row[k]),
@@ -417,7 +411,7 @@ module enc_lane
   for (genvar k = 0; k < 3; k++) begin : gen_twiddle_ports
     enc_lane_table_port u_residue_port (
       .clk          (core_clk),
-      .rst_n        (rst_n),
+      .rst_n        (reset_n),
       .engine_read  (twiddle_read & ~plain),
       .engine_row   (twiddle_row),
       .image_write  (residue_write[k]),
@@ -429,7 +423,7 @@ module enc_lane
 
     enc_lane_table_port u_plain_port (
       .clk          (core_clk),
-      .rst_n        (rst_n),
+      .rst_n        (reset_n),
       .engine_read  (twiddle_read & plain),
       .engine_row   (twiddle_row),
       .image_write  (plain_write[k]),
@@ -443,7 +437,7 @@ module enc_lane
   for (genvar j = 0; j < 5; j++) begin : gen_key_ports
     enc_lane_table_port u_key_port (
       .clk          (core_clk),
-      .rst_n        (rst_n),
+      .rst_n        (reset_n),
       .engine_read  (key_read[j]),
       .engine_row   (key_row[j]),
       .image_write  (key_write[j]),
@@ -455,30 +449,181 @@ module enc_lane
   end
 
   // Staging SRAMs
-  sram_256x128 u_stage_x_ram0 (.clk(core_clk), .test_enable(scan_en), .chip_enable(x_chip_enable[0]), .write_enable(x_write_enable[0]), .address(x_address[0]), .write_data(x_write_data[0]), .read_data(x_read[0]));
-  sram_256x128 u_stage_x_ram1 (.clk(core_clk), .test_enable(scan_en), .chip_enable(x_chip_enable[1]), .write_enable(x_write_enable[1]), .address(x_address[1]), .write_data(x_write_data[1]), .read_data(x_read[1]));
-  sram_256x128 u_stage_x_ram2 (.clk(core_clk), .test_enable(scan_en), .chip_enable(x_chip_enable[2]), .write_enable(x_write_enable[2]), .address(x_address[2]), .write_data(x_write_data[2]), .read_data(x_read[2]));
-  sram_256x128 u_stage_y_ram0 (.clk(core_clk), .test_enable(scan_en), .chip_enable(y_chip_enable[0]), .write_enable(y_write_enable[0]), .address(y_address[0]), .write_data(y_write_data[0]), .read_data(y_read_full[0]));
-  sram_256x128 u_stage_y_ram1 (.clk(core_clk), .test_enable(scan_en), .chip_enable(y_chip_enable[1]), .write_enable(y_write_enable[1]), .address(y_address[1]), .write_data(y_write_data[1]), .read_data(y_read_full[1]));
-  sram_256x128 u_stage_y_ram2 (.clk(core_clk), .test_enable(scan_en), .chip_enable(y_chip_enable[2]), .write_enable(y_write_enable[2]), .address(y_address[2]), .write_data(y_write_data[2]), .read_data(y_read_full[2]));
+  sram_256x128 u_stage_x_ram0 (
+    .clk          (core_clk),
+    .test_enable  (scan_en),
+    .chip_enable  (x_chip_enable[0]),
+    .write_enable (x_write_enable[0]),
+    .address      (x_address[0]),
+    .write_data   (x_write_data[0]),
+    .read_data    (x_read[0])
+  );
 
-  // Twiddle SRAMs take their write words from the Y ports, the key SRAMs from X
-  // ports 0 and 1; tables are written only while the lane is idle.
-  sram_256x128 u_twiddle_q_ram0 (.clk(core_clk), .test_enable(scan_en), .chip_enable(residue_chip_enable[0]), .write_enable(residue_write_enable[0]), .address(residue_address[0]), .write_data(y_write_data[0]), .read_data(residue_read[0]));
-  sram_256x128 u_twiddle_q_ram1 (.clk(core_clk), .test_enable(scan_en), .chip_enable(residue_chip_enable[1]), .write_enable(residue_write_enable[1]), .address(residue_address[1]), .write_data(y_write_data[1]), .read_data(residue_read[1]));
-  sram_256x128 u_twiddle_q_ram2 (.clk(core_clk), .test_enable(scan_en), .chip_enable(residue_chip_enable[2]), .write_enable(residue_write_enable[2]), .address(residue_address[2]), .write_data(y_write_data[2]), .read_data(residue_read[2]));
-  sram_256x128 u_twiddle_t_ram0 (.clk(core_clk), .test_enable(scan_en), .chip_enable(plain_chip_enable[0]), .write_enable(plain_write_enable[0]), .address(plain_address[0]), .write_data(y_write_data[0]), .read_data(plain_read[0]));
-  sram_256x128 u_twiddle_t_ram1 (.clk(core_clk), .test_enable(scan_en), .chip_enable(plain_chip_enable[1]), .write_enable(plain_write_enable[1]), .address(plain_address[1]), .write_data(y_write_data[1]), .read_data(plain_read[1]));
-  sram_256x128 u_twiddle_t_ram2 (.clk(core_clk), .test_enable(scan_en), .chip_enable(plain_chip_enable[2]), .write_enable(plain_write_enable[2]), .address(plain_address[2]), .write_data(y_write_data[2]), .read_data(plain_read[2]));
-  sram_256x128 u_key_ram0 (.clk(core_clk), .test_enable(scan_en), .chip_enable(key_chip_enable[0]), .write_enable(key_write_enable[0]), .address(key_address[0]), .write_data(x_write_data[0]), .read_data(key_read_data[0]));
-  sram_256x128 u_key_ram1 (.clk(core_clk), .test_enable(scan_en), .chip_enable(key_chip_enable[1]), .write_enable(key_write_enable[1]), .address(key_address[1]), .write_data(x_write_data[1]), .read_data(key_read_data[1]));
-  sram_256x128 u_key_ram2 (.clk(core_clk), .test_enable(scan_en), .chip_enable(key_chip_enable[2]), .write_enable(key_write_enable[2]), .address(key_address[2]), .write_data(x_write_data[0]), .read_data(key_read_data[2]));
-  sram_256x128 u_key_ram3 (.clk(core_clk), .test_enable(scan_en), .chip_enable(key_chip_enable[3]), .write_enable(key_write_enable[3]), .address(key_address[3]), .write_data(x_write_data[1]), .read_data(key_read_data[3]));
-  sram_256x128 u_key_ram4 (.clk(core_clk), .test_enable(scan_en), .chip_enable(key_chip_enable[4]), .write_enable(key_write_enable[4]), .address(key_address[4]), .write_data(x_write_data[0]), .read_data(key_read_data[4]));
+  sram_256x128 u_stage_x_ram1 (
+    .clk          (core_clk),
+    .test_enable  (scan_en),
+    .chip_enable  (x_chip_enable[1]),
+    .write_enable (x_write_enable[1]),
+    .address      (x_address[1]),
+    .write_data   (x_write_data[1]),
+    .read_data    (x_read[1])
+  );
+
+  sram_256x128 u_stage_x_ram2 (
+    .clk          (core_clk),
+    .test_enable  (scan_en),
+    .chip_enable  (x_chip_enable[2]),
+    .write_enable (x_write_enable[2]),
+    .address      (x_address[2]),
+    .write_data   (x_write_data[2]),
+    .read_data    (x_read[2])
+  );
+
+  sram_256x128 u_stage_y_ram0 (
+    .clk          (core_clk),
+    .test_enable  (scan_en),
+    .chip_enable  (y_chip_enable[0]),
+    .write_enable (y_write_enable[0]),
+    .address      (y_address[0]),
+    .write_data   (y_write_data[0]),
+    .read_data    (y_read_full[0])
+  );
+
+  sram_256x128 u_stage_y_ram1 (
+    .clk          (core_clk),
+    .test_enable  (scan_en),
+    .chip_enable  (y_chip_enable[1]),
+    .write_enable (y_write_enable[1]),
+    .address      (y_address[1]),
+    .write_data   (y_write_data[1]),
+    .read_data    (y_read_full[1])
+  );
+
+  sram_256x128 u_stage_y_ram2 (
+    .clk          (core_clk),
+    .test_enable  (scan_en),
+    .chip_enable  (y_chip_enable[2]),
+    .write_enable (y_write_enable[2]),
+    .address      (y_address[2]),
+    .write_data   (y_write_data[2]),
+    .read_data    (y_read_full[2])
+  );
+
+  // The twiddle SRAMs take their write words from the Y ports and the key SRAMs
+  // from X ports 0 and 1, because tables are written only while the lane is idle.
+  sram_256x128 u_twiddle_q_ram0 (
+    .clk          (core_clk),
+    .test_enable  (scan_en),
+    .chip_enable  (residue_chip_enable[0]),
+    .write_enable (residue_write_enable[0]),
+    .address      (residue_address[0]),
+    .write_data   (y_write_data[0]),
+    .read_data    (residue_read[0])
+  );
+
+  sram_256x128 u_twiddle_q_ram1 (
+    .clk          (core_clk),
+    .test_enable  (scan_en),
+    .chip_enable  (residue_chip_enable[1]),
+    .write_enable (residue_write_enable[1]),
+    .address      (residue_address[1]),
+    .write_data   (y_write_data[1]),
+    .read_data    (residue_read[1])
+  );
+
+  sram_256x128 u_twiddle_q_ram2 (
+    .clk          (core_clk),
+    .test_enable  (scan_en),
+    .chip_enable  (residue_chip_enable[2]),
+    .write_enable (residue_write_enable[2]),
+    .address      (residue_address[2]),
+    .write_data   (y_write_data[2]),
+    .read_data    (residue_read[2])
+  );
+
+  sram_256x128 u_twiddle_t_ram0 (
+    .clk          (core_clk),
+    .test_enable  (scan_en),
+    .chip_enable  (plain_chip_enable[0]),
+    .write_enable (plain_write_enable[0]),
+    .address      (plain_address[0]),
+    .write_data   (y_write_data[0]),
+    .read_data    (plain_read[0])
+  );
+
+  sram_256x128 u_twiddle_t_ram1 (
+    .clk          (core_clk),
+    .test_enable  (scan_en),
+    .chip_enable  (plain_chip_enable[1]),
+    .write_enable (plain_write_enable[1]),
+    .address      (plain_address[1]),
+    .write_data   (y_write_data[1]),
+    .read_data    (plain_read[1])
+  );
+
+  sram_256x128 u_twiddle_t_ram2 (
+    .clk          (core_clk),
+    .test_enable  (scan_en),
+    .chip_enable  (plain_chip_enable[2]),
+    .write_enable (plain_write_enable[2]),
+    .address      (plain_address[2]),
+    .write_data   (y_write_data[2]),
+    .read_data    (plain_read[2])
+  );
+
+  sram_256x128 u_key_ram0 (
+    .clk          (core_clk),
+    .test_enable  (scan_en),
+    .chip_enable  (key_chip_enable[0]),
+    .write_enable (key_write_enable[0]),
+    .address      (key_address[0]),
+    .write_data   (x_write_data[0]),
+    .read_data    (key_read_data[0])
+  );
+
+  sram_256x128 u_key_ram1 (
+    .clk          (core_clk),
+    .test_enable  (scan_en),
+    .chip_enable  (key_chip_enable[1]),
+    .write_enable (key_write_enable[1]),
+    .address      (key_address[1]),
+    .write_data   (x_write_data[1]),
+    .read_data    (key_read_data[1])
+  );
+
+  sram_256x128 u_key_ram2 (
+    .clk          (core_clk),
+    .test_enable  (scan_en),
+    .chip_enable  (key_chip_enable[2]),
+    .write_enable (key_write_enable[2]),
+    .address      (key_address[2]),
+    .write_data   (x_write_data[0]),
+    .read_data    (key_read_data[2])
+  );
+
+  sram_256x128 u_key_ram3 (
+    .clk          (core_clk),
+    .test_enable  (scan_en),
+    .chip_enable  (key_chip_enable[3]),
+    .write_enable (key_write_enable[3]),
+    .address      (key_address[3]),
+    .write_data   (x_write_data[1]),
+    .read_data    (key_read_data[3])
+  );
+
+  sram_256x128 u_key_ram4 (
+    .clk          (core_clk),
+    .test_enable  (scan_en),
+    .chip_enable  (key_chip_enable[4]),
+    .write_enable (key_write_enable[4]),
+    .address      (key_address[4]),
+    .write_data   (x_write_data[0]),
+    .read_data    (key_read_data[4])
+  );
 
   // Output registers
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       res_valid <= 1'b0;
       res_data <= '0;
       st_busy <= 1'b0;

@@ -1,9 +1,8 @@
 // One Cooley-Tukey or Gentleman-Sande butterfly around a Montgomery multiplier.
 // Operands are registered on entry, the Gentleman-Sande sum and difference take the
-// next stage, the multiplier five more, and the Cooley-Tukey sum and difference are
-// formed combinationally at the end, in the cycle that loads the destination. Each
-// operation carries its class and position down the pipeline, which stops when
-// advance is low.
+// next stage and the multiplier five more. The Cooley-Tukey sum and difference are
+// formed at the end, in the cycle that loads the destination. Each operation
+// carries its class and position down the pipeline, which stops while advance is low.
 module enc_lane_butterfly
   import enc_lane_pkg::*;
   import enc_lane_schedule_pkg::*;
@@ -11,9 +10,9 @@ module enc_lane_butterfly
   input  logic        clk,
   input  logic        rst_n,
   input  logic        advance,
-  input  logic        gentleman_sande,
-  input  logic [17:0] modulus,
-  input  logic [17:0] minv,
+  input  logic        plain,
+  input  logic [17:0] lane_modulus,
+  input  logic [17:0] lane_minv,
   input  logic        op_valid,
   input  logic [2:0]  op_class,
   input  logic [3:0]  op_position,
@@ -26,6 +25,18 @@ module enc_lane_butterfly
   output logic [17:0] result_lo,
   output logic [17:0] result_hi
 );
+
+  // Modulus of the command, registered beside the multiplier because it reaches
+  // every stage. It changes only between commands.
+  logic        gentleman_sande;
+  logic [17:0] modulus;
+  logic [17:0] minv;
+
+  always_ff @(posedge clk) begin
+    gentleman_sande <= plain;
+    modulus <= plain ? PLAIN_MODULUS : lane_modulus;
+    minv <= plain ? PLAIN_MINV : lane_minv;
+  end
 
   // Operation tags, stage 1 (operands) to stage 7 (product)
   logic [7:1]       tag_valid;
@@ -40,6 +51,8 @@ module enc_lane_butterfly
   logic [17:0] w_2;
   logic [6:3][17:0] a_delay;
   logic [17:0] a_7;
+  logic [19:0] a_less_q_7;
+  logic [18:0] a_plus_q_7;
   logic [17:0] product;
 
   logic        a_adds_q;
@@ -49,7 +62,9 @@ module enc_lane_butterfly
   logic [17:0] sum_reduced;
   logic [17:0] difference_reduced;
   logic [18:0] output_sum;
+  logic [19:0] output_sum_less_q;
   logic [18:0] output_difference;
+  logic [18:0] output_difference_plus_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -109,24 +124,31 @@ module enc_lane_butterfly
     .product (product)
   );
 
+  // a - q and a + q are formed a stage early, so that each result below is one
+  // two-input add and a select.
   always_ff @(posedge clk) begin
     if (advance) begin
       a_delay <= {a_delay[5:3], a_2};
       a_7 <= a_delay[6];
+      a_less_q_7 <= 20'(a_delay[6]) - 20'(modulus);
+      a_plus_q_7 <= 19'(a_delay[6]) + 19'(modulus);
     end
   end
 
-  // Results, formed in the cycle that loads the destination
+  // Results, formed in the cycle that loads the destination. Both corrections are
+  // added in parallel with the plain sum and difference, and the sign picks one.
   assign output_sum = 19'(a_7) + 19'(product);
+  assign output_sum_less_q = a_less_q_7 + 20'(product);
   assign output_difference = 19'(a_7) - 19'(product);
+  assign output_difference_plus_q = a_plus_q_7 - 19'(product);
 
   always_comb begin
     if (gentleman_sande) begin
       result_lo = a_7;
       result_hi = product;
     end else begin
-      result_lo = (output_sum >= 19'(modulus)) ? 18'(output_sum - 19'(modulus)) : output_sum[17:0];
-      result_hi = output_difference[18] ? 18'(output_difference + 19'(modulus)) : output_difference[17:0];
+      result_lo = output_sum_less_q[19] ? output_sum[17:0] : output_sum_less_q[17:0];
+      result_hi = output_difference[18] ? output_difference_plus_q[17:0] : output_difference[17:0];
     end
   end
 

@@ -1,9 +1,9 @@
 // Command sequencer of the lane. A command waits until the input writes have
-// drained, then runs its stages one after another; each stage steps through its
-// groups (a row or a row pair) one period at a time, and the schedule table entry
-// of the current offset names the reads, writes and butterfly operations of this
-// cycle, each for the group that many periods back. A stage ends with its last
-// write, so the next one never meets a write still in flight.
+// drained and then runs its stages in turn. A stage steps through its groups (a
+// row or a row pair) one period at a time, and the schedule entry of each offset
+// names the accesses and butterfly operations of that cycle, each for the group a
+// given number of periods back. A stage ends with its last write, so the next one
+// never meets a write still in flight.
 module enc_lane_control
   import enc_lane_pkg::*;
   import enc_lane_schedule_pkg::*;
@@ -24,7 +24,6 @@ module enc_lane_control
   output logic                         plain,
   output logic                         gang_x,
   output logic                         polarity,
-  output logic                         output_phase,
   output logic [3:0]                   stride,
   output logic                         x_locked,
   output logic                         y_locked,
@@ -64,55 +63,57 @@ module enc_lane_control
   logic [3:0]             stage;
   logic [8:0]             group;
   logic [4:0]             offset;
-
+  logic                   output_phase;
   logic [3:0]             log_stride;
   logic [2:0]             kind;
   logic [8:0]             group_count;
   logic                   last_stage;
   logic                   stage_end;
   logic                   step;
-  logic [ENTRY_BITS-1:0]  entry;
+  logic                   start;
 
-  // Stage of the command
-  always_comb begin
-    case (command)
-      COMMAND_INTT_Y: log_stride = stage;
-      default:        log_stride = 4'd11 - stage;
-    endcase
-    if (command == COMMAND_LIFT) begin
-      kind = KIND_LIFT;
-    end else if (command == COMMAND_OUT0 || command == COMMAND_OUT1) begin
-      kind = KIND_OUT;
-    end else if (log_stride >= 4'd4) begin
-      kind = KIND_CROSS;
-    end else begin
-      kind = 3'(4 - log_stride);
-    end
-    group_count = (kind == KIND_CROSS) ? 9'd128 : 9'd256;
-    case (command)
-      COMMAND_INTT_Y, COMMAND_NTT_X: last_stage = (stage == 4'd11);
-      COMMAND_NTT_Y:                 last_stage = (stage == 4'd9);
-      default:                       last_stage = 1'b1;
-    endcase
-  end
+  logic [3:0]             next_stage;
+  logic [8:0]             next_group;
+  logic [4:0]             next_offset;
+  logic [3:0]             next_log_stride;
+  logic [2:0]             next_kind;
+
+  // The table entry and the group rows of the next cycle are looked up ahead and
+  // registered, so that every request leaves the control from a register.
+  logic [ENTRY_BITS-1:0]   entry;
+  logic [MAX_DELAY:0]      delay_valid;
+  logic [MAX_DELAY:0][7:0] row_a;
+  logic [MAX_DELAY:0][7:0] row_b;
 
   assign plain = (command == COMMAND_INTT_Y);
   assign gang_x = (command == COMMAND_NTT_X);
   assign polarity = (command == COMMAND_OUT1);
   assign output_phase = (kind == KIND_OUT);
   assign stride = 4'(1 << log_stride[1:0]);
-  assign x_locked = running & (command == COMMAND_NTT_X || command == COMMAND_LIFT);
-  assign y_locked = running & (command == COMMAND_INTT_Y || command == COMMAND_LIFT || command == COMMAND_NTT_Y);
+  // Inputs into a locked gang would be lost or would change what the command still reads.
+  assign x_locked = running & (command == COMMAND_NTT_X || command == COMMAND_LIFT || command == COMMAND_OUT0);
+  assign y_locked = running & (command == COMMAND_INTT_Y || command == COMMAND_LIFT || command == COMMAND_NTT_Y
+                               || command == COMMAND_OUT0);
   assign x_write_back = (command == COMMAND_NTT_X);
   assign y_write_back = (command == COMMAND_INTT_Y || command == COMMAND_LIFT || command == COMMAND_NTT_Y);
 
   // The hold stops only the output phases.
   assign advance = ~(hold & output_phase & running);
   assign step = running & advance;
+  assign group_count = (kind == KIND_CROSS) ? 9'd128 : 9'd256;
   assign stage_end = (group == 9'(group_count - 9'd1 + 9'(END_DELAY[3 * kind +: 3])))
                      && (offset == END_OFFSET[5 * kind +: 5]);
   assign finish = (step & stage_end & last_stage) | clear;
   assign clear = waiting & ~inputs_pending & (command == COMMAND_CLEAR);
+  assign start = waiting & ~inputs_pending & (command != COMMAND_CLEAR);
+
+  always_comb begin
+    case (command)
+      COMMAND_INTT_Y, COMMAND_NTT_X: last_stage = (stage == 4'd11);
+      COMMAND_NTT_Y:                 last_stage = (stage == 4'd9);
+      default:                       last_stage = 1'b1;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -138,49 +139,77 @@ module enc_lane_control
     end
   end
 
-  // Stage, group and offset counters
-  always_ff @(posedge clk) begin
-    if (waiting) begin
-      stage <= '0;
-      group <= '0;
-      offset <= '0;
+  // Counters of the next cycle
+  always_comb begin
+    next_stage = stage;
+    next_group = group;
+    next_offset = offset;
+    if (start) begin
+      next_stage = '0;
+      next_group = '0;
+      next_offset = '0;
     end else if (step) begin
       if (stage_end) begin
-        stage <= stage + 4'd1;
-        group <= '0;
-        offset <= '0;
+        next_stage = stage + 4'd1;
+        next_group = '0;
+        next_offset = '0;
       end else if (offset == LAST_OFFSET[5 * kind +: 5]) begin
-        group <= group + 9'd1;
-        offset <= '0;
+        next_group = group + 9'd1;
+        next_offset = '0;
       end else begin
-        offset <= offset + 5'd1;
+        next_offset = offset + 5'd1;
       end
     end
   end
 
-  assign entry = SCHEDULE[({kind, offset}) * ENTRY_BITS +: ENTRY_BITS];
+  // Stage of the command
+  always_comb begin
+    case (command)
+      COMMAND_INTT_Y: next_log_stride = next_stage;
+      default:        next_log_stride = 4'd11 - next_stage;
+    endcase
+    if (command == COMMAND_LIFT) begin
+      next_kind = KIND_LIFT;
+    end else if (command == COMMAND_OUT0 || command == COMMAND_OUT1) begin
+      next_kind = KIND_OUT;
+    end else if (next_log_stride >= 4'd4) begin
+      next_kind = KIND_CROSS;
+    end else begin
+      next_kind = 3'(4 - next_log_stride);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage <= next_stage;
+    group <= next_group;
+    offset <= next_offset;
+    log_stride <= next_log_stride;
+    kind <= next_kind;
+    entry <= SCHEDULE[({next_kind, next_offset}) * ENTRY_BITS +: ENTRY_BITS];
+  end
 
   // Rows of the groups that the entry's delays name
-  logic [MAX_DELAY:0]      delay_valid;
-  logic [MAX_DELAY:0][7:0] row_a;
-  logic [MAX_DELAY:0][7:0] row_b;
-
   for (genvar d = 0; d <= MAX_DELAY; d++) begin : gen_rows
     logic [8:0] past;
     logic [7:0] pair_bit;
+    logic [7:0] next_row_a;
 
-    assign past = group - 9'(d);
-    assign delay_valid[d] = (group >= 9'(d)) && (past < group_count);
-    assign pair_bit = (kind == KIND_CROSS) ? 8'(1 << (log_stride - 4'd4)) : 8'd0;
+    assign past = next_group - 9'(d);
+    assign pair_bit = (next_kind == KIND_CROSS) ? 8'(1 << (next_log_stride - 4'd4)) : 8'd0;
 
     // A cross-row stage pairs row r with r + stride/16, so the group number gets a
     // zero bit at that place.
     always_comb begin
-      row_a[d] = past[7:0];
-      if (kind == KIND_CROSS) begin
-        row_a[d] = ((past[7:0] & ~(pair_bit - 8'd1)) << 1) | (past[7:0] & (pair_bit - 8'd1));
+      next_row_a = past[7:0];
+      if (next_kind == KIND_CROSS) begin
+        next_row_a = ((past[7:0] & ~(pair_bit - 8'd1)) << 1) | (past[7:0] & (pair_bit - 8'd1));
       end
-      row_b[d] = row_a[d] | pair_bit;
+    end
+
+    always_ff @(posedge clk) begin
+      delay_valid[d] <= (next_group >= 9'(d)) && (past < ((next_kind == KIND_CROSS) ? 9'd128 : 9'd256));
+      row_a[d] <= next_row_a;
+      row_b[d] <= next_row_a | pair_bit;
     end
   end
 

@@ -1,10 +1,9 @@
 // Operand and result crossbar of the butterflies. Staging words reach the operands
-// either straight from the SRAM read port or from the capture registers that hold
-// them for later issue cycles; twiddles, keys, noise and the output-phase row
-// registers are the other sources. Results are steered by their position tags into
-// the write words of the staging ports, the collect registers of a cross-row stage,
-// the output-phase row registers or the product output. Each butterfly's muxes keep
-// only the positions that the schedule tables use.
+// straight from the SRAM read port or from capture registers that hold them for
+// later issue cycles, and twiddles, keys, noise and the output-phase rows are the
+// other sources. Results follow their position tags into the staging write words,
+// the collect registers of a cross-row stage, the output-phase rows or the product
+// output. Each butterfly's muxes keep only the positions its schedule uses.
 module enc_lane_crossbar
   import enc_lane_pkg::*;
   import enc_lane_schedule_pkg::*;
@@ -36,7 +35,9 @@ module enc_lane_crossbar
   input  logic [1:0]                   twcap2_base,
   input  logic                         twcap1_load,
   input  logic                         twcap1_half,
+  input  logic                         e1_step,
   input  logic [2:0]                   e1_pair,
+  input  logic [2:0]                   collect_move,
 
   output logic [BUTTERFLIES-1:0][17:0] operand_a,
   output logic [BUTTERFLIES-1:0][17:0] operand_b,
@@ -50,7 +51,6 @@ module enc_lane_crossbar
 
   output logic [15:0]                  word_load,
   output logic [15:0][17:0]            word_value,
-  output logic [15:0][17:0]            collect_value,
   output logic [1:0][17:0]             e1_value,
   output logic                         product_valid,
   output logic [17:0]                  product_value
@@ -65,6 +65,7 @@ module enc_lane_crossbar
   logic [15:0][17:0] twiddle;
   logic [287:0]      residue_row;
   logic [15:0][17:0] key_value;
+  logic [15:0][17:0] collect_value;
   logic [15:0][17:0] middle;
   logic [1:0][17:0]  finished;
   logic [3:0][17:0]  stride2_twiddle;
@@ -105,14 +106,20 @@ module enc_lane_crossbar
   assign read_noise = {x_read[2][127:72], x_read[1][127:108], x_read[0][127:108]};
   assign held_noise = {collected[383:328], collected[255:236], collected[127:108]};
 
-  // Residues of the e1 pair copied into Y, q + e for a negative e
+  // Residues of the e1 pair copied into Y, q + e for a negative e. They are
+  // registered, and the pair enters Y one cycle after its step.
   for (genvar j = 0; j < 2; j++) begin : gen_e1
     logic [5:0]  sample;
     logic [17:0] extended;
 
     assign sample = held_noise[6 * (2 * e1_pair + j) +: 6];
     assign extended = {{12{sample[5]}}, sample};
-    assign e1_value[j] = sample[5] ? extended + modulus : extended;
+
+    always_ff @(posedge clk) begin
+      if (e1_step) begin
+        e1_value[j] <= sample[5] ? extended + modulus : extended;
+      end
+    end
   end
 
   // X words held for the output phases, or results collected for a cross-row write
@@ -183,14 +190,30 @@ module enc_lane_crossbar
       w_twiddle = '0;
       w_key = '0;
       for (int p = 0; p < 16; p++) begin
-        if (MASK_A_VIEW[16 * i + p] && op_position[i] == 4'(p)) a_view = view_a[p];
-        if (MASK_A_NOISE[16 * i + p] && op_position[i] == 4'(p)) a_noise = noise[p];
-        if (MASK_A_MIDDLE[16 * i + p] && op_position[i] == 4'(p)) a_middle = middle[p];
-        if (MASK_B_VIEW[16 * i + p] && position_b == 4'(p)) b_view = view_b[p];
-        if (MASK_B_MIDDLE[16 * i + p] && position_b == 4'(p)) b_middle = middle[p];
-        if (MASK_B_COLLECTED[16 * i + p] && position_b == 4'(p)) b_collected = collect_value[p];
-        if (MASK_W_TWIDDLE[16 * i + p] && op_twiddle[i] == 4'(p)) w_twiddle = twiddle[p];
-        if (MASK_W_KEY[16 * i + p] && op_position[i] == 4'(p)) w_key = key_value[p];
+        if (MASK_A_VIEW[16 * i + p] && op_position[i] == 4'(p)) begin
+          a_view = view_a[p];
+        end
+        if (MASK_A_NOISE[16 * i + p] && op_position[i] == 4'(p)) begin
+          a_noise = noise[p];
+        end
+        if (MASK_A_MIDDLE[16 * i + p] && op_position[i] == 4'(p)) begin
+          a_middle = middle[p];
+        end
+        if (MASK_B_VIEW[16 * i + p] && position_b == 4'(p)) begin
+          b_view = view_b[p];
+        end
+        if (MASK_B_MIDDLE[16 * i + p] && position_b == 4'(p)) begin
+          b_middle = middle[p];
+        end
+        if (MASK_B_COLLECTED[16 * i + p] && position_b == 4'(p)) begin
+          b_collected = collect_value[p];
+        end
+        if (MASK_W_TWIDDLE[16 * i + p] && op_twiddle[i] == 4'(p)) begin
+          w_twiddle = twiddle[p];
+        end
+        if (MASK_W_KEY[16 * i + p] && op_position[i] == 4'(p)) begin
+          w_key = key_value[p];
+        end
       end
       a_finished = (MASK_A_FINISHED[2 * i +: 2] != '0) ? finished[op_position[i][0]] : '0;
       w_stride2 = (MASK_W_TWCAP2[4 * i +: 4] != '0) ? stride2_twiddle[op_position[i][3:2]] : '0;
@@ -228,10 +251,17 @@ module enc_lane_crossbar
     end
   end
 
-  // Results into staging write words
+  // Results into staging write words, and a cross-row stage's collected word just
+  // before its write
   always_comb begin
     word_load = '0;
     word_value = '0;
+    for (int p = 0; p < 16; p++) begin
+      if (collect_move[ram_of(p)]) begin
+        word_load[p] = 1'b1;
+        word_value[p] = collect_value[p];
+      end
+    end
     for (int i = 0; i < BUTTERFLIES; i++) begin
       for (int p = 0; p < 16; p++) begin
         if (MASK_LO_WORD[16 * i + p] && result_valid[i] && result_position[i] == 4'(p)
@@ -253,8 +283,12 @@ module enc_lane_crossbar
     for (int i = 0; i < BUTTERFLIES; i++) begin
       if (advance && result_valid[i] && result_class[i] == CLASS_S2) begin
         for (int p = 0; p < 16; p++) begin
-          if (MASK_LO_MIDDLE[16 * i + p] && result_position[i] == 4'(p)) middle[p] <= result_lo[i];
-          if (MASK_HI_MIDDLE[16 * i + p] && result_position[i] + 4'd2 == 4'(p)) middle[p] <= result_hi[i];
+          if (MASK_LO_MIDDLE[16 * i + p] && result_position[i] == 4'(p)) begin
+            middle[p] <= result_lo[i];
+          end
+          if (MASK_HI_MIDDLE[16 * i + p] && result_position[i] + 4'd2 == 4'(p)) begin
+            middle[p] <= result_hi[i];
+          end
         end
       end
       if (advance && result_valid[i] && result_class[i] == CLASS_S1) begin

@@ -1,8 +1,8 @@
 // Broadcast intake of the lane. Slot beats and the e1 copy of OUT0 fill staging Y
 // word by word, and each finished word waits for a free cycle of its port. Noise
-// samples fill row buffers of u and e, and each finished word of X is rewritten by
+// samples fill row buffers of u and e, and each finished X word is rewritten by
 // read-modify-write, so u and e can land in either order. Image beats fill the
-// table SRAMs through the write words of the staging ports while the lane is idle.
+// table SRAMs through the staging write words while the lane is idle.
 module enc_lane_intake
   import enc_lane_pkg::*;
 (
@@ -70,6 +70,9 @@ module enc_lane_intake
   logic [10:0] slot_count;
   logic [2:0]  word_done;
   logic        overrun;
+  logic        e1_insert;
+  logic [2:0]  e1_insert_pair;
+  logic [7:0]  e1_insert_row;
 
   assign slot_beat = beat_valid && beat_kind == BEAT_SLOT;
   assign image_beat = beat_valid && beat_kind == BEAT_IMAGE && beat_data[50 + lane_id];
@@ -88,7 +91,7 @@ module enc_lane_intake
       case (beat_data[19:18])
         CONSTANT_MODULUS: modulus <= beat_data[17:0];
         CONSTANT_MINV:    minv <= beat_data[17:0];
-        default:          lift <= beat_data[17:0];
+        CONSTANT_LIFT:    lift <= beat_data[17:0];
       endcase
     end
   end
@@ -98,12 +101,25 @@ module enc_lane_intake
 
   // Value pairs into the write words of Y: slots, e1 residues and twiddle images.
   // Slots are below t, so their bit 17 is not part of the value.
-  assign insert = e1_valid | slot_beat | twiddle_image;
-  assign insert_pending = e1_valid | slot_beat;
-  assign insert_pair = e1_valid ? e1_pair : (slot_beat ? slot_count[2:0] : image_index[2:0]);
-  assign insert_row = e1_valid ? e1_row : slot_count[10:3];
-  assign value_even = e1_valid ? e1_value[0] : {beat_data[17] & twiddle_image, beat_data[16:0]};
-  assign value_odd = e1_valid ? e1_value[1] : {beat_data[49] & twiddle_image, beat_data[48:32]};
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      e1_insert <= 1'b0;
+    end else begin
+      e1_insert <= e1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    e1_insert_pair <= e1_pair;
+    e1_insert_row <= e1_row;
+  end
+
+  assign insert = e1_insert | slot_beat | twiddle_image;
+  assign insert_pending = e1_insert | slot_beat;
+  assign insert_pair = e1_insert ? e1_insert_pair : (slot_beat ? slot_count[2:0] : image_index[2:0]);
+  assign insert_row = e1_insert ? e1_insert_row : slot_count[10:3];
+  assign value_even = e1_insert ? e1_value[0] : {beat_data[17] & twiddle_image, beat_data[16:0]};
+  assign value_odd = e1_insert ? e1_value[1] : {beat_data[49] & twiddle_image, beat_data[48:32]};
 
   for (genvar s = 0; s < 6; s++) begin : gen_slot_value
     assign y_slot_value[s] = (s % 2 == 1) ? value_odd : value_even;
@@ -217,12 +233,16 @@ module enc_lane_intake
     end
   end
 
+  // Each sample lands in its own field, decoded from the count. A part-select at
+  // a variable offset reads differently in Yosys and Verilator, so it is avoided.
   always_ff @(posedge clk) begin
-    if (u_sample) begin
-      u_buffer[2 * u_count[3:0] +: 2] <= noise[1:0];
-    end
-    if (e_sample) begin
-      e_buffer[6 * e_count[3:0] +: 6] <= noise[5:0];
+    for (int slot = 0; slot < 16; slot++) begin
+      if (u_sample && u_count[3:0] == 4'(slot)) begin
+        u_buffer[2 * slot +: 2] <= noise[1:0];
+      end
+      if (e_sample && e_count[3:0] == 4'(slot)) begin
+        e_buffer[6 * slot +: 6] <= noise[5:0];
+      end
     end
   end
 

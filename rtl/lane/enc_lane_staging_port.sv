@@ -1,8 +1,7 @@
 // Address, enable and write-word registers in front of one staging SRAM. The
-// engine's access wins the port; an input access takes the cycles the engine
-// leaves free. The write word collects results slot by slot, takes a cross-row
-// stage's collected word just before its write, and takes input words and slots.
-// Two checks follow the engine's reads and writes of this port.
+// engine's access wins the port, and an input access takes the cycles the engine
+// leaves free. The write word takes results slot by slot, and input words and
+// slots. Two checks follow the engine's reads and writes of this port.
 module enc_lane_staging_port
   import enc_lane_pkg::*;
   import enc_lane_schedule_pkg::*;
@@ -17,12 +16,10 @@ module enc_lane_staging_port
   input  logic [1:0]                engine_read_code,
   input  logic [7:0]                engine_read_row,
   input  logic                      engine_write,
-  input  logic                      engine_write_collected,
   input  logic [7:0]                engine_write_row,
   input  logic                      write_back,
   input  logic [SLOTS-1:0]          result_load,
   input  logic [SLOTS-1:0][17:0]    result_value,
-  input  logic [SLOTS-1:0][17:0]    collected_value,
 
   input  logic                      input_request,
   input  logic                      input_write,
@@ -80,9 +77,7 @@ module enc_lane_staging_port
   // Write word
   always_ff @(posedge clk) begin
     for (int s = 0; s < WIDTH / 18; s++) begin
-      if (s < SLOTS && engine_write_collected) begin
-        write_data[18 * s +: 18] <= collected_value[s];
-      end else if (s < SLOTS && result_load[s]) begin
+      if (s < SLOTS && result_load[s]) begin
         write_data[18 * s +: 18] <= result_value[s];
       end else if (input_word_load) begin
         write_data[18 * s +: 18] <= input_word[18 * s +: 18];
@@ -100,7 +95,9 @@ module enc_lane_staging_port
     end
   end
 
-  // Reads that wait for their result write, with their age in cycles
+  // Reads that wait for their result write, with their age in cycles. These
+  // registers serve only the two checks below, and synthesis drops them with the
+  // assertions.
   logic [TRACKED_READS-1:0]      tracked;
   logic [TRACKED_READS-1:0][7:0] tracked_row;
   logic [TRACKED_READS-1:0][3:0] tracked_age;

@@ -66,8 +66,8 @@ module broadcast
   logic [TRUNK-1:0]        reset_trunk_q;
   logic [BRANCH-1:0]       reset_west_q;
   logic [BRANCH-1:0]       reset_east_q;
-  logic [BRANCH-1:0]       reset_centre_q;
-  logic [TRUNK+BRANCH-1:0] reset_top_q;
+  logic [BRANCH:0]         reset_centre_q;
+  logic [TRUNK+BRANCH:0]   reset_top_q;
 
   // source, slot and image beats first
   assign command_taken = command_pending && !intake_valid;
@@ -178,8 +178,8 @@ module broadcast
     end
   end
 
-  // Reset tree. The lanes use rst_n at their pins, so the top's own leaves are as deep as
-  // the lane pins and every core flop sees the reset in the same cycle.
+  // Reset tree. Each lane registers rst_n at its pin, so the top's own leaves are one
+  // stage deeper than the lane pins and every core flop sees the reset in the same cycle.
   (* keep *)
   always_ff @(posedge clk) begin
     reset_trunk_q[0] <= reset_n;
@@ -207,7 +207,7 @@ module broadcast
   (* keep *)
   always_ff @(posedge clk) begin
     reset_centre_q[0] <= reset_trunk_q[TRUNK-1];
-    for (int i = 1; i < BRANCH; i++) begin
+    for (int i = 1; i <= BRANCH; i++) begin
       reset_centre_q[i] <= reset_centre_q[i-1];
     end
   end
@@ -215,13 +215,13 @@ module broadcast
   (* keep *)
   always_ff @(posedge clk) begin
     reset_top_q[0] <= reset_n;
-    for (int i = 1; i < TRUNK + BRANCH; i++) begin
+    for (int i = 1; i <= TRUNK + BRANCH; i++) begin
       reset_top_q[i] <= reset_top_q[i-1];
     end
   end
 
-  assign top_rst_n = reset_top_q[TRUNK+BRANCH-1];
-  assign centre_rst_n = reset_centre_q[BRANCH-1];
+  assign top_rst_n = reset_top_q[TRUNK+BRANCH];
+  assign centre_rst_n = reset_centre_q[BRANCH];
 
   // lane taps
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane

@@ -1,0 +1,48 @@
+Runs
+====
+
+One row a run that decided something. Slack is at SS (0.63 V, 100 C) with
+5% OCV, the clock uncertainty and ideal clocks until a clock tree is built.
+Area is standard-cell area without macros. A dash is a figure that the stage
+does not give.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 12 10 12 10 10 8 12
+
+   * - run
+     - level
+     - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - ``lane-place-1``
+     - enc_lane
+     - global placement
+     - -253.9
+     - -174,524
+     - -12.1
+     - -
+     - -
+     - 4,750
+   * - ``top-place-1``
+     - enc_top
+     - global placement
+     - -130.6
+     - -191
+     - -10.2
+     - -
+     - -
+     - -
+   * - ``function-1``
+     - enc_top
+     - bench, coverage, mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
