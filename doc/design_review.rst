@@ -6,7 +6,9 @@ work, and again by case after the specification was written. Each row is a
 fault that the review could show with a failing case, the fix that the
 specification now carries, and the test or run that covers it. No requirement
 was eased. Runs named ``test=...`` are runs of the top-level testbench (the
-testbench plan lists them). A row marked open has no covering result yet.
+testbench plan lists them). The status is that of the sign-off bench check
+(``signoff run --only lock,design,bench``) on the RTL as committed with this
+table, where all ten runs pass. A row marked open has no covering result yet.
 
 Plan review
 -----------
@@ -26,91 +28,91 @@ Plan review
      - serious
      - Strides 2 and 1 of the two late forward transforms run row by row inside the output phases on the multiplier that pk U leaves free, and are never written back: 55,296 cycles plus turnarounds. Goal 57,750.
      - ``test=workload``, ``FIGURE ciphertext_cycles`` against the locked goal
-     - open
+     - passes: 55,964 cycles
    * - 2
      - Whole-row writes without a write mask give 15 cycles for an in-row stage and 20 to 21 for a cross-row stage, against 13.
      - serious
      - Every SRAM of a gang is addressed on its own; a word is read just before its values issue and written when they leave, 12 cycles planned. An assertion fails any result word written later than 13 cycles after its read.
      - lane assertion, live in every bench run; pipeline table in the specification
-     - open
+     - passes in every run
    * - 3
      - e1 sampled in phase 5 needs an entropy word every cycle; a source valid every second cycle stretches a ciphertext to about 67,800 cycles.
      - serious
      - e1 is sampled in phase 4 and the next e0 in phase 6, into X's spare bits while X is idle; the output phases need only the 128 words of u.
      - ``test=half_entropy``, throughput figure unchanged
-     - open
+     - passes: 55,964 cycles at half rate
    * - 4
      - A lift constant of 737 in plain form lifts m = 1 to 16,200 mod 65537, so every c0 is wrong.
      - serious
      - Every multiplier constant is programmed in Montgomery form (62589 in the 65537 lane); the model uses the same values.
      - every bench run that checks a ciphertext, and ``test=lift`` with non-zero constants in all six lanes
-     - open
+     - passes
    * - 5
      - In phase 7 slots at a beat a cycle fill a row every 8 cycles while c1 reads one every 16, so row 3 is overwritten at cycle 42 and read at 48; with ``ct_tready`` low, incoming e1 replaces about 60 rows of A.
      - serious
      - An input row is written only after the lanes have read it; the top counts merged beats and holds ``slot_ready`` and the u samples until then. e1 is copied inside the lane, behind the reads.
      - ``test=backpressure``, ``ct_tready`` low in phases 5 and 7 with both streams at full rate
-     - open
+     - passes
    * - 6
      - A read served at core edge 0 is reset at edge 1, the acknowledge already seen on ``reg_clk`` rises during the reset, and the host reads 0.
      - serious
      - The read data register has no reset and loads only on a read; an access served before a core reset may be acknowledged during it.
      - ``test=core_reset``, core reset in each cycle of a read transfer
-     - open
+     - passes
    * - 7
      - Constants written, START requested, core reset, START served: the engine runs with modulus 0 and raises ``done_irq``.
      - serious
      - START is refused with ``ERR_START`` unless every lane's modulus has been written since the last core reset and is odd and non-zero.
      - ``test=registers``, START before any constant; ``test=core_reset``, START pending across a core reset
-     - open
+     - passes
    * - 8
      - A register port reset clears address and data while the core still sees the request, so the core writes 0 to address 0; an asynchronous reset into synchronous-reset flops can split one request the same way.
      - serious
      - Address and data registers have no reset and load only on a new request with the acknowledge low; both resets are asserted and released synchronously through synchronisers without an asynchronous clear.
      - ``test=reg_reset``, reset in each cycle of a write transfer
-     - open
+     - passes
    * - 9
      - A later SRAM clock makes the SRAM's 50 ps input hold harder: at FF a 42 ps clock-to-output misses by 16 ps unskewed and by 58 ps with a 40 ps late clock, about 9,000 hold buffers a lane.
      - serious
      - SRAM clock pins are fed 40 to 60 ps ahead of the flops that drive them.
      - lane sign-off run, hold at FF, and the hold-buffer count in its run record
-     - open
+     - open: no clock tree yet
    * - 10
      - A cross-row stage reads two rows through one port, so one word register per SRAM loses row r; two read and two write words per staging SRAM fill about 74% of a 6 um channel.
      - serious
      - Staging channels widen to about 10 um and table channels narrow to 5 um; the registers are counted in the lane's flop budget and the outline follows the first placement.
      - first placement of the lane, utilization and congestion in its run record
-     - open
+     - lane placed at 51.0% (narrow 55.0%); congestion not yet measured
    * - 11
      - Sign-off adds 0.5 mW to each SRAM's Liberty power; ungated, an SRAM counts 3.3 mW, about 2 W/mm2 in a lane, which breaks the top's 1.4% share of the drop.
      - serious
      - Each SRAM's clock is gated by its chip enable; the grid is fed at points under the bump pads; the split is checked on the measured power.
      - sign-off power and ir at both levels
-     - open
+     - open: not run
    * - 12
      - The six NTT-friendly primes below 2^18 include t, so floor(q/t) is zero in five lanes and a broken lift passes there.
      - serious
      - The specification states it, and the bench also runs lift constants that are non-zero in all six lanes.
      - ``test=lift``
-     - open
+     - passes
    * - 13
      - 108 residue bits, one polynomial bit and 12 index bits leave seven bits of the beat with no source.
      - minor
      - They carry a 7-bit ciphertext count.
      - every bench run that checks beats (count field)
-     - open
+     - passes
    * - 14
      - The stride-16 stage writes rows 253 and 255 at cycles 1,028 and 1,036 while the next stage reads rows 1 and 3 on the same port; with three butterflies a port is busy 75% of the time.
      - minor
      - Each port is arbitrated and a stage starts only after the previous stage's last write; an assertion fails a read of a word with a pending write.
      - lane hazard assertion, live in every bench run
-     - open
+     - passes in every run
    * - 15
      - Asynchronous reset assertion needs DFFASRHQNx1, which has no scan input.
      - minor
      - Synchronous assertion (row 8) lets the reset synchronisers be scan flops.
      - scan shift simulation through every chain
-     - open
+     - open: no scan simulation yet; the synchronisers are scan flops in the placed top
 
 Case review
 -----------
@@ -130,22 +132,22 @@ Case review
      - serious
      - From START until DONE, image words are held off by ``slot_ready`` and writes of lane constants, ``LOAD_TARGET`` and ``CT_COUNT`` are refused with ``ERR_REFUSED``.
      - ``test=registers``, image and constant writes during a run
-     - open
+     - passes
    * - C2
      - The entropy source stops after the last ciphertext's e1; phase 6 waits for the next e0 and c1, ``ct_tlast`` and DONE never appear.
      - serious
      - Phases 6 and 7 and DONE never wait for the next ciphertext's inputs; what is missing is taken after phase 7, in entropy order, before the next phase 1.
      - ``test=entropy_stop``
-     - open
+     - passes
    * - C3
      - A core reset while ``csr_req`` is held after ``csr_ack`` clears the acknowledge, and the access is served again after the reset.
      - serious
      - The core's served flag is not reset by core reset and clears only when the synchronised request is low.
      - ``test=core_reset``, request held across a core reset
-     - open
+     - passes
    * - C4
      - u prefetched as residues of the old modulus is wrong after a lane's prime changes between ciphertexts.
      - serious
      - u is stored as a ternary value and turned into a residue by the first stage of ``NTT_X``.
      - ``test=lift``, moduli swapped between runs without a reset
-     - open
+     - passes
