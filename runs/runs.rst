@@ -37,6 +37,24 @@ does not give.
      - -
      - -
      - -
+   * - ``lane-place-2``
+     - enc_lane
+     - global placement
+     - -46.0
+     - -1,093
+     - -17.6
+     - -
+     - -
+     - 4,335
+   * - ``top-place-2``
+     - enc_top
+     - global placement
+     - +106.3
+     - 0
+     - -9.5
+     - -
+     - -
+     - 1,597
    * - ``function-1``
      - enc_top
      - bench, coverage, mutants

@@ -23,20 +23,20 @@ are not finished. Every miss stands in `signoff/pending` with its figure.
 |---|---|---|---|
 | throughput | about 55,000 cycles a ciphertext (goal 57,750) | 55,964 cycles | bench `test=workload`, signoff `bench` |
 | entropy at half rate | throughput unchanged | 55,964 cycles | bench `test=half_entropy` |
-| staging read to write-back | at most 13 cycles | 12 (assertion live in every run) | lane assertion, all bench runs |
+| staging read to write-back | at most 13 cycles | 12, and 13 for one word of the stride-8 stage | lane assertion, live in all bench runs |
 | bench | every run passes | 10 of 10 | signoff `lock,design,bench` |
 | coverage | 90% of lines and branches | passed | signoff `coverage` |
-| mutants | 26 of 30, 14 of 20 control | see `runs/` | signoff `mutants` |
-| core_clk | 1.0 ns at SS 0.63 V 100 C, 5% OCV, 30 ps | placed lane WNS -254 ps, top -131 ps | `runs/lane-place-1.rst` |
-| lane utilization | 50% at start, at most 56% narrow | 51.0% base, 55.0% narrow at floorplan | `runs/lane-place-1.rst` |
-| lane size | about 22,000 cells | 28,906 cells, 3,479 flops | `runs/lane-place-1.rst` |
-| top size | about 14,000 cells | 6,730 cells, 2,380 flops | `runs/top-place-1.rst` |
-| channels between lanes | at most 12 um | 7.99 um | top floorplan check |
+| mutants | 26 of 30, 14 of 20 control | passes, 4 survivors | signoff `mutants`, `runs/function-1.rst` |
+| core_clk | 1.0 ns at SS 0.63 V 100 C, 5% OCV, 30 ps | placed: lane WNS -46 ps, top +106 ps | `runs/place-2.rst` |
+| lane utilization | 50% at start, at most 56% narrow | 48.6% base, 52.4% narrow at floorplan | `runs/place-2.rst` |
+| lane size | about 22,000 cells | 27,290 cells, 3,759 flops (two butterflies) | `runs/place-2.rst` |
+| top size | about 14,000 cells | 6,742 cells, 2,382 flops | `runs/place-2.rst` |
+| channels between lanes | at most 12 um | 7.99 um | `make check-floorplan` |
 | outline | about 6 to 1 | 1,224 by 196 um planned | top floorplan |
 | setup and hold at SS and FF, routing, IR, DRC, LVS | sign-off | not run yet | open |
 
-Figures come from the runs named in the last column; `runs/runs.rst` lists
-them all.
+Figures come from the runs named in the last column, on commit cf0068e;
+`runs/runs.rst` lists them all.
 
 ## Tools
 
