@@ -22,3 +22,13 @@ early-lane: build/enc_lane/3_place.odb
 
 early-top: build/enc_top/1_synth.v
 	$(SIGNOFF) run signoff/enc_top.toml --early build/enc_top/1_synth.v -j $(SIGNOFF_CORES) --out build/signoff/enc_top.early
+
+# The lane's own unit bench, outside CI (about two minutes to build)
+lane_unit_files := rtl/lane/enc_lane_pkg.sv rtl/lane/enc_lane_schedule_pkg.sv $(filter-out rtl/lane/enc_lane_pkg.sv rtl/lane/enc_lane_schedule_pkg.sv,$(rtl_lane)) \
+  rtl/common/clock_gate.sv rtl/common/sram_256x128.sv tb/lane/lane_models.sv tb/lane/enc_lane_tb.sv
+
+.PHONY: lane-unit
+lane-unit:
+	verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module enc_lane_tb --Mdir build/lane-unit $(lane_unit_files) > build/lane-unit.log 2>&1 || { grep %Error build/lane-unit.log; exit 1; }
+	build/lane-unit/Venc_lane_tb

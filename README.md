@@ -63,7 +63,7 @@ target check, and `signoff run --early` on both levels.
 | `doc/` | specification, interface, design review |
 | `rtl/` | SystemVerilog: `lane/`, `top/`, and the wrappers in `common/` |
 | `model/` | bit-exact reference model and its self-test |
-| `tb/` | top-level testbench and its plan; `tb/lane/` has the lane's unit bench |
+| `tb/` | top-level testbench and its plan; `tb/lane/` has the lane's unit bench (`make lane-unit`) |
 | `tests/cases/` | golden vectors written by the model |
 | `tools/` | generator of the lane's schedule tables |
 | `constraints/` | SDC for each level and mode |
