@@ -32,3 +32,14 @@ lane-unit:
 	verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module enc_lane_tb --Mdir build/lane-unit $(lane_unit_files) > build/lane-unit.log 2>&1 || { grep %Error build/lane-unit.log; exit 1; }
 	build/lane-unit/Venc_lane_tb
+
+# Four-state simulation of the top in Icarus: no control output unknown after reset
+xcheck_files := rtl/lane/enc_lane_pkg.sv rtl/lane/enc_lane_schedule_pkg.sv rtl/top/enc_top_pkg.sv \
+  $(filter-out %_pkg.sv,$(rtl_lane) $(rtl_top)) $(rtl_common) tb/lane/lane_models.sv tb/enc_top_xcheck_tb.sv
+
+.PHONY: four-state
+four-state:
+	@mkdir -p build/four-state
+	iverilog -g2012 -o build/four-state/xcheck -s enc_top_xcheck_tb $(xcheck_files)
+	vvp -n build/four-state/xcheck | tee build/four-state/xcheck.log
+	@grep -q "^BENCH PASS" build/four-state/xcheck.log

@@ -43,6 +43,10 @@ is committed.
      - 18 faults planted in a behavioural stand-in of the top
      - 17 caught; the one missed (write data cleared by a register port reset) is invisible at the ports of that stand-in
 
-The four-state check of the top (Icarus, no control output unknown after
-reset) was run by hand on the RTL and caught a planted X; it is not yet part
-of ``make``.
+   * - ``make four-state`` (Icarus, no control output of the top unknown after reset)
+     - the register port's acknowledge register without its reset
+     - ``BENCH FAIL`` and a failing make
+
+On the RTL as committed, ``make four-state`` passes: ``xcheck: 0 cycles with
+an unknown control output`` over 20,000 ``core_clk`` cycles, in about seven
+minutes.
