@@ -54,7 +54,9 @@ The test command, which CI runs on a clean checkout, is:
 It runs the model's self-test, `signoff run --only lock,design,bench,coverage,mutants`
 on the top (the lanes are tested where they stand) and `lock,design,bench` on
 the lane, the lane's flow through global placement with the floorplan and scan
-target check, and `signoff run --early` on both levels.
+target check, and `signoff run --early` on both levels. Outside CI,
+`make four-state` runs the top in Icarus and fails if a control output is
+unknown after reset, and `make lane-unit` runs the lane's own unit bench.
 
 ## Layout
 
