@@ -784,6 +784,5 @@ The reference model ``model/enc_model.py`` is bit-exact to this document: the
 samplers from the entropy stream, the inverse transform modulo t, the lift,
 the three forward transforms, the pointwise products and the beat order. The
 top-level testbench ``tb/enc_top_tb.sv`` is self-checking and tests the lanes
-where they stand. Its runs are listed in the testbench plan
-(``tb/README.rst``), and each review finding is mapped to the run that covers
-it in the design review document.
+where they stand. Its runs are listed in the testbench plan, and each review
+finding is mapped to the run that covers it in the design review document.
