@@ -64,3 +64,12 @@ does not give.
      - -
      - -
      - -
+   * - ``lane-cts-trials``
+     - enc_lane
+     - clock tree (trial, scripts not committed)
+     - -63.0
+     - -3,549
+     - +5.8
+     - -
+     - -
+     - -
