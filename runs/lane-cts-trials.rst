@@ -34,9 +34,9 @@ From trial 1's skew report::
     224.34 setup skew
 
 Hold closes with the SRAM clocks ahead of their flops, as the plan expects,
-but the lead is not yet held to the 40 to 60 ps window at every SRAM: the
-key gang's macros at the ends of the north row come out 20 to 30 ps early at
-SS and 4 to 12 ps at FF, and trial 2 overshoots at two staging SRAMs. Setup
+but the lead is not yet held to the 40 to 60 ps window at every SRAM: in
+trial 1 the key gang's macros at the ends of the north row lead by only 19 to
+41 ps at SS and 4 to 25 ps at FF, and in trial 2 one SRAM leads by 93 ps. Setup
 lost 20 to 35 ps against placement, mostly on flop-to-flop paths whose
 launch clocks sit 200 ps or more later than their capture clocks. These
 figures are from trials only; the committed flow still ends at global
