@@ -19,36 +19,57 @@ rtl_top := $(sort $(wildcard rtl/top/*.sv))
 rtl_enc_lane := $(rtl_common) $(rtl_lane)
 rtl_enc_top := $(rtl_common) $(rtl_top)
 
-# Lane views that the top is built against
-lane_views := build/enc_lane/views/enc_lane.lef build/enc_lane/views/enc_lane_slow.lib build/enc_lane/views/enc_lane_fast.lib \
-  build/enc_lane/views/enc_lane_typical.lib
+# Revisions: base, and narrow without the north 3 um. A build folder is named
+# after its block, with -narrow for the narrow revision, which starts from the
+# base revision's netlist.
+REVISION ?= base
+suffix := $(if $(filter narrow,$(REVISION)),-narrow)
+block_of = $(firstword $(subst -, ,$(1)))
+revision_of = $(or $(word 2,$(subst -, ,$(1))),base)
+settings = flow/$(call block_of,$*)/settings.tcl
+constraints = constraints/$(call block_of,$*).func.sdc
+
+# Lane views: those of the placed lane for the top's synthesis, and those of
+# the routed lane for the top's layout
+lane_view_names := enc_lane.lef enc_lane_slow.lib enc_lane_fast.lib enc_lane_typical.lib
+placed_lane_views := $(addprefix build/enc_lane/views/placed/,$(lane_view_names))
+final_lane_views = $(addprefix build/enc_lane$(1)/views/,$(lane_view_names))
+views_of = $(if $(filter enc_top,$(call block_of,$(1))),$(call final_lane_views,$(subst enc_top,,$(1))))
 
 # Inputs of each stage, hashed into its stamp
 setup_scripts := flow/common/kit.tcl flow/common/setup.tcl flow/common/checks.tcl flow/common/area.tcl flow/common/scan.tcl
-synth_inputs = $(rtl_$*) flow/common/kit.tcl flow/common/synth.tcl flow/$*/settings.tcl $(views_$*)
-floorplan_inputs = build/$*/1_synth.v $(setup_scripts) flow/common/floorplan.tcl \
-  flow/$*/settings.tcl flow/$*/macros.tcl flow/$*/pins.tcl flow/$*/pdn.tcl constraints/$*.func.sdc $(views_$*)
+synth_inputs = $(rtl_$*) flow/common/kit.tcl flow/common/synth.tcl $(settings) $(if $(filter enc_top,$*),$(placed_lane_views))
+floorplan_inputs = build/$(call block_of,$*)/1_synth.v $(setup_scripts) flow/common/floorplan.tcl $(settings) \
+  $(addprefix flow/$(call block_of,$*)/,macros.tcl pins.tcl pdn.tcl) $(constraints) $(call views_of,$*)
 place_inputs = build/$*/2_floorplan.odb $(setup_scripts) flow/common/place.tcl flow/common/timing_report.tcl \
-  flow/$*/settings.tcl constraints/$*.func.sdc $(views_$*)
-views_enc_top := $(lane_views)
+  $(settings) $(constraints) $(call views_of,$*)
+cts_inputs = build/$*/3_place.odb $(setup_scripts) flow/common/cts.tcl flow/common/clock_tree.tcl \
+  flow/common/timing_report.tcl $(settings) $(constraints) $(call views_of,$*)
+grt_inputs = build/$*/4_cts.odb $(setup_scripts) flow/common/global_route.tcl flow/common/timing_report.tcl \
+  $(settings) $(constraints) $(call views_of,$*)
+route_inputs = build/$*/5_1_grt.odb $(setup_scripts) flow/common/route.tcl $(settings) $(constraints) $(call views_of,$*)
+final_inputs = build/$*/5_2_route.odb $(setup_scripts) flow/common/final.tcl flow/common/timing_report.tcl \
+  $(settings) $(constraints) $(call views_of,$*)
 
 # Run one stage of a block: environment, log and run time.
 define run_stage
 	@mkdir -p build/$*/logs build/$*/reports
 	@echo "$* $(1)"
-	@FLOW_SETTINGS=flow/$*/settings.tcl FLOW_OUT=build/$* FLOW_RTL="$(rtl_$*)" \
+	@FLOW_SETTINGS=$(settings) FLOW_REVISION=$(call revision_of,$*) FLOW_OUT=build/$* \
+	  FLOW_NETLIST=build/$(call block_of,$*)/1_synth.v FLOW_RTL="$(rtl_$*)" \
 	  /usr/bin/time -f "$* $(1): %e s, %M kB" -o build/$*/logs/$(1).time $(2) > build/$*/logs/$(1).log 2>&1 \
 	  || { tail -20 build/$*/logs/$(1).log; exit 1; }
 	@cat build/$*/logs/$(1).time
 endef
 
 # Stages
+.SECONDEXPANSION:
 build/%/stamps/synth: FORCE
 	@flow/stamp $@ $(synth_inputs)
 build/%/1_synth.v: build/%/stamps/synth
 	$(call run_stage,synth,$(YOSYS) -c flow/common/synth.tcl)
 
-build/%/stamps/floorplan: build/%/1_synth.v FORCE
+build/%/stamps/floorplan: build/$$(call block_of,$$*)/1_synth.v $$(call views_of,$$*) FORCE
 	@flow/stamp $@ $(floorplan_inputs)
 build/%/2_floorplan.odb: build/%/stamps/floorplan
 	$(call run_stage,floorplan,$(OPENROAD) -threads $(THREADS) flow/common/floorplan.tcl)
@@ -58,27 +79,73 @@ build/%/stamps/place: build/%/2_floorplan.odb FORCE
 build/%/3_place.odb: build/%/stamps/place
 	$(call run_stage,place,$(OPENROAD) -threads $(THREADS) flow/common/place.tcl)
 
-build/enc_top/stamps/synth build/enc_top/stamps/floorplan build/enc_top/stamps/place: $(lane_views)
+build/%/stamps/cts: build/%/3_place.odb FORCE
+	@flow/stamp $@ $(cts_inputs)
+build/%/4_cts.odb: build/%/stamps/cts
+	$(call run_stage,cts,$(OPENROAD) -threads $(THREADS) flow/common/cts.tcl)
+
+build/%/stamps/grt: build/%/4_cts.odb FORCE
+	@flow/stamp $@ $(grt_inputs)
+build/%/5_1_grt.odb: build/%/stamps/grt
+	$(call run_stage,grt,$(OPENROAD) -threads $(THREADS) flow/common/global_route.tcl)
+
+build/%/stamps/route: build/%/5_1_grt.odb FORCE
+	@flow/stamp $@ $(route_inputs)
+build/%/5_2_route.odb: build/%/stamps/route
+	$(call run_stage,route,$(OPENROAD) -threads $(THREADS) flow/common/route.tcl)
+
+build/%/stamps/final: build/%/5_2_route.odb FORCE
+	@flow/stamp $@ $(final_inputs)
+build/%/6_final.odb build/%/6_final.def build/%/6_final.v build/%/6_final.spef: build/%/stamps/final
+	$(call run_stage,final,$(OPENROAD) -threads $(THREADS) flow/common/final.tcl)
+
+# GDS: the kit's cell layouts placed as instances, the SRAMs as empty cells
+kit := $(FLOW_HOME)/platforms/asap7
+gds_lefs := $(kit)/lef/asap7_tech_1x_201209.lef $(kit)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(kit)/lef/fakeram_256x128.lef
+gds_cells := $(kit)/gds/asap7sc7p5t_28_L_220121a.gds
+lane_gds_of = $(if $(call views_of,$(1)),build/enc_lane$(subst enc_top,,$(1))/6_final.gds)
+build/%/6_final.gds: build/%/6_final.def flow/common/gds.py $$(call lane_gds_of,$$*)
+	$(call run_stage,gds,$(PYTHON) flow/common/gds.py $(kit)/KLayout/asap7.lyt $< $(call block_of,$*) $@ \
+	  "$(gds_lefs) $(filter %.lef,$(call views_of,$*))" "$(gds_cells) $(call lane_gds_of,$*)" "fakeram_256x128")
 
 # Lane views for the top, one Liberty corner a session
-build/%/stamps/views: build/%/3_place.odb FORCE
-	@flow/stamp $@ build/$*/3_place.odb $(setup_scripts) flow/common/views.tcl flow/$*/settings.tcl constraints/$*.func.sdc
-build/%/views/enc_lane.lef build/%/views/enc_lane_slow.lib build/%/views/enc_lane_fast.lib build/%/views/enc_lane_typical.lib: build/%/stamps/views
-	$(call run_stage,views_slow,env FLOW_CORNER=slow $(OPENROAD) -threads $(THREADS) flow/common/views.tcl)
-	$(call run_stage,views_fast,env FLOW_CORNER=fast $(OPENROAD) -threads $(THREADS) flow/common/views.tcl)
-	$(call run_stage,views_typical,env FLOW_CORNER=typical $(OPENROAD) -threads $(THREADS) flow/common/views.tcl)
+view_stage = env FLOW_VIEW_STAGE=$(1) FLOW_VIEW_DIR=$(2) FLOW_CORNER=$(3) $(OPENROAD) -threads $(THREADS) flow/common/views.tcl
+build/%/stamps/views_placed: build/%/3_place.odb FORCE
+	@flow/stamp $@ build/$*/3_place.odb $(setup_scripts) flow/common/views.tcl $(settings) $(constraints)
+$(addprefix build/%/views/placed/,$(lane_view_names)): build/%/stamps/views_placed
+	$(call run_stage,views_placed_slow,$(call view_stage,3_place,build/$*/views/placed,slow))
+	$(call run_stage,views_placed_fast,$(call view_stage,3_place,build/$*/views/placed,fast))
+	$(call run_stage,views_placed_typical,$(call view_stage,3_place,build/$*/views/placed,typical))
+build/%/stamps/views: build/%/6_final.odb FORCE
+	@flow/stamp $@ build/$*/6_final.odb build/$*/6_final.spef $(setup_scripts) flow/common/views.tcl $(settings) $(constraints)
+$(addprefix build/%/views/,$(lane_view_names)): build/%/stamps/views
+	$(call run_stage,views_slow,$(call view_stage,6_final,build/$*/views,slow))
+	$(call run_stage,views_fast,$(call view_stage,6_final,build/$*/views,fast))
+	$(call run_stage,views_typical,$(call view_stage,6_final,build/$*/views,typical))
+
+build/enc_top/stamps/synth: $(placed_lane_views)
 
 # Pictures
 build/%/3_place.png: build/%/3_place.odb flow/common/image_boxes.tcl flow/common/image.py
 	@mkdir -p build/$*/logs
 	FLOW_DB=build/$*/3_place.odb FLOW_BOXES=build/$*/3_place.boxes $(OPENROAD) flow/common/image_boxes.tcl > build/$*/logs/image.log 2>&1
 	$(PYTHON) flow/common/image.py build/$*/3_place.boxes $@ >> build/$*/logs/image.log 2>&1
+build/%/6_final.png: build/%/6_final.gds flow/common/layout_image.py
+	$(PYTHON) flow/common/layout_image.py $< $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $@ > build/$*/logs/layout_image.log 2>&1
 
-# Block targets
-.PHONY: enc_lane-synth enc_lane-floorplan enc_lane-place enc_top-synth enc_top-floorplan enc_top-place
-enc_lane-synth enc_top-synth: %-synth: build/%/1_synth.v
-enc_lane-floorplan enc_top-floorplan: %-floorplan: build/%/2_floorplan.odb
-enc_lane-place enc_top-place: %-place: build/%/3_place.odb build/%/3_place.png
+# Block targets, of the revision that REVISION names
+define block_targets
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final
+$(1)-synth: build/$(1)/1_synth.v
+$(1)-floorplan: build/$(1)$(suffix)/2_floorplan.odb
+$(1)-place: build/$(1)$(suffix)/3_place.odb build/$(1)$(suffix)/3_place.png
+$(1)-cts: build/$(1)$(suffix)/4_cts.odb
+$(1)-grt: build/$(1)$(suffix)/5_1_grt.odb
+$(1)-route: build/$(1)$(suffix)/5_2_route.odb
+$(1)-final: build/$(1)$(suffix)/6_final.gds build/$(1)$(suffix)/6_final.png
+endef
+$(foreach block,enc_lane enc_top,$(eval $(call block_targets,$(block))))
+enc_lane-final: $(call final_lane_views,$(suffix))
 
 # Floorplan and scan targets
 .PHONY: check-floorplan ci-lane

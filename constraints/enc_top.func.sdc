@@ -41,9 +41,11 @@ set reg_outside [at_mean_arrival reg_clk]
 # Reset ports
 # Both resets are sampled by two-flop synchronisers, so only the wire to the
 # first stage is bounded, to one core_clk period. The input delay of 0 gives
-# the bounded path its start.
-set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
-set_input_delay {*}$reg_outside 0 [get_ports reg_rst_n]
+# the bounded path its start. It is taken at the clock edge and not at the
+# registers' mean arrival, since -ignore_clock_latency drops the capture
+# clock's latency and would leave the launch side's in.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
 # The synchronisers take any arrival, so the reset ports have no hold check.
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]

@@ -41,3 +41,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after floorplan; the RTL ties scan_out low"
+
+# Outline at RTL freeze: 193.752 x 177.12 um, 48.6% utilization at the
+# floorplan and 52% once placed.
+[[goal]]
+figure = "die_area_um2"
+max = 34318

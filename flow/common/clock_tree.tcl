@@ -111,22 +111,20 @@ proc tree_branches {net} {
   return $branches
 }
 
-# Repeater outputs of a tree with their arrival and the places of their loads,
-# as {net arrival points}, points in um
+# Load pins of a tree, each with its net, its clock arrival and its place in
+# um, as {net arrival x y}
 proc tree_taps {net corner} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set taps {}
   foreach tree_net [lrange [tree_nets $net] 1 end] {
-    set points {}
-    set arrival ""
     foreach iterm [$tree_net getITerms] {
       if {[$iterm isOutputSignal]} {
-        set arrival [clock_arrival [iterm_name $iterm] $corner]
+        continue
       }
       lassign [[$iterm getInst] getLocation] x y
-      lappend points [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+      lappend taps [list $tree_net [clock_arrival [iterm_name $iterm] $corner] \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     }
-    lappend taps [list $tree_net $arrival $points]
   }
   return $taps
 }
@@ -144,38 +142,36 @@ proc centre_of {block pins} {
   return [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
 }
 
+proc distance {tap point} {
+  return [expr {abs([lindex $tap 2] - [lindex $point 0]) + abs([lindex $tap 3] - [lindex $point 1])}]
+}
+
 proc nearest_tap {taps point} {
-  lassign $point x y
   set best ""
-  set nearest Inf
   foreach tap $taps {
-    foreach {u v} [lindex $tap 2] {
-      if {abs($x - $u) + abs($y - $v) < $nearest} {
-        set nearest [expr {abs($x - $u) + abs($y - $v)}]
-        set best $tap
-      }
+    if {$best eq "" || [distance $tap $point] < [distance $best $point]} {
+      set best $tap
     }
   }
   return $best
 }
 
-# The latest tap that arrives by a time and lies within reach of a point
+# The latest tap that arrives by a time, first within reach of a point and
+# then within twice that reach and so on, or else the earliest tap of all
 proc latest_tap {taps latest point reach} {
-  lassign $point x y
-  set best ""
-  foreach tap $taps {
-    lassign $tap net arrival points
-    if {$arrival > $latest || ($best ne "" && $arrival <= [lindex $best 1])} {
-      continue
-    }
-    foreach {u v} $points {
-      if {abs($x - $u) + abs($y - $v) <= $reach} {
-        set best [list $net $arrival]
-        break
+  for {set range $reach} {$range < 64 * $reach} {set range [expr {2 * $range}]} {
+    set best ""
+    foreach tap $taps {
+      if {[lindex $tap 1] <= $latest && [distance $tap $point] <= $range
+          && ($best eq "" || [lindex $tap 1] > [lindex $best 1])} {
+        set best $tap
       }
     }
+    if {$best ne ""} {
+      return $best
+    }
   }
-  return $best
+  return [lindex [lsort -real -index 1 $taps] 0]
 }
 
 proc move_loads {block loads net} {
@@ -188,55 +184,113 @@ proc move_loads {block loads net} {
   }
 }
 
-# Brings the mean arrival at the sinks of each branch to its target: a late
-# branch moves its loads up the tree, and an early one gets delay buffers ahead
-# of its loads until it is within half a buffer step. Branches is a list of
-# {loads sinks target}; loads on no net are first put on the nearest tap.
-proc balance_branches {block branches clock_net corner reach buffer step} {
+proc load_pins {net} {
+  return [lmap iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    iterm_name $iterm
+  }]
+}
+
+# Brings the mean arrival at the sinks of each branch to its target. Late
+# branches move up the tree first, each behind a buffer at its new tap that
+# drives the wire down to it, and a branch moved before moves with its buffer.
+# Early branches then get delay buffers ahead of their loads until they are
+# within half a buffer step. Branches is a list of {loads sinks target}; loads
+# on no net start on the nearest tap. Returns the moves, the delay buffers and
+# the branches left off their targets.
+proc balance_branches {block branches clock_net corner reach feed_buffer delay_buffer step} {
+  set dbu [$block getDbUnitsPerMicron]
   set taps [tree_taps $clock_net $corner]
   foreach branch $branches {
     lassign $branch loads sinks target
     if {[[iterm_of $block [lindex $loads 0]] getNet] eq "NULL"} {
-      set tap [nearest_tap $taps [centre_of $block $loads]]
-      move_loads $block $loads [lindex $tap 0]
+      move_loads $block $loads [lindex [nearest_tap $taps [centre_of $block $loads]] 0]
     }
   }
   estimate_parasitics -placement
 
-  set moves {}
-  foreach branch $branches {
-    lassign $branch loads sinks target
-    set late [expr {[mean_arrival $sinks $corner] - $target}]
-    if {$late > $step / 2.0} {
-      lappend moves [list $loads [expr {[clock_arrival [lindex $loads 0] $corner] - $late}]]
+  set feeds [dict create]
+  set moves 0
+  for {set round 0} {$round < 5} {incr round} {
+    set late {}
+    for {set i 0} {$i < [llength $branches]} {incr i} {
+      lassign [lindex $branches $i] loads sinks target
+      set error [expr {[mean_arrival $sinks $corner] - $target}]
+      if {$error <= $step / 2.0} {
+        continue
+      }
+      if {[dict exists $feeds $i]} {
+        lappend late [list $i [expr {[clock_arrival [[dict get $feeds $i] getName]/A $corner] - $error}]]
+      } else {
+        lappend late [list $i [expr {[clock_arrival [lindex $loads 0] $corner] - $error - 1.5 * $step}]]
+      }
     }
-  }
-  foreach move $moves {
-    lassign $move loads latest
-    set tap [latest_tap $taps $latest [centre_of $block $loads] $reach]
-    if {$tap eq ""} {
-      error "no tap within $reach um of [lindex $loads 0] arrives by [format %.1f $latest] ps"
+    if {![llength $late]} {
+      break
     }
-    move_loads $block $loads [lindex $tap 0]
+    set taps [tree_taps $clock_net $corner]
+    set new_feeds {}
+    foreach entry $late {
+      lassign $entry i latest
+      set loads [lindex $branches $i 0]
+      if {[dict exists $feeds $i]} {
+        set feed [dict get $feeds $i]
+        lassign [latest_tap $taps $latest [centre_of $block [list [$feed getName]/A]] $reach] net arrival x y
+        move_loads $block [list [$feed getName]/A] $net
+        $feed setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      } else {
+        lassign [latest_tap $taps $latest [centre_of $block $loads] $reach] net arrival x y
+        move_loads $block $loads $net
+        lappend new_feeds [list $i $x $y]
+      }
+      incr moves
+    }
+    estimate_parasitics -placement
+    foreach entry $new_feeds {
+      lassign $entry i x y
+      set loads [lindex $branches $i 0]
+      insert_buffer -buffer_cell $feed_buffer -load_pins [lmap pin $loads {sta::find_pin $pin}] \
+        -location [list $x $y] -buffer_name clock_feed -net_name clock_feed
+      set net [[iterm_of $block [lindex $loads 0]] getNet]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          dict set feeds $i [$iterm getInst]
+        }
+      }
+    }
+    estimate_parasitics -placement
   }
+
+  # Legalizing moves the new buffers, so the delays are measured after it.
+  detailed_placement
   estimate_parasitics -placement
 
   set added 0
   for {set round 0} {$round < 8} {incr round} {
-    set short [lmap branch $branches {
+    set early [lmap branch $branches {
       lassign $branch loads sinks target
       if {$target - [mean_arrival $sinks $corner] <= $step / 2.0} continue
       set loads
     }]
-    if {![llength $short]} {
+    if {![llength $early]} {
       break
     }
-    foreach loads $short {
-      insert_buffer -buffer_cell $buffer -load_pins [lmap pin $loads {sta::find_pin $pin}] \
+    foreach loads $early {
+      insert_buffer -buffer_cell $delay_buffer -load_pins [lmap pin $loads {sta::find_pin $pin}] \
         -location [centre_of $block $loads] -buffer_name clock_delay -net_name clock_delay
     }
-    incr added [llength $short]
+    incr added [llength $early]
+    detailed_placement
     estimate_parasitics -placement
   }
-  return [list [llength $moves] $added]
+
+  set off {}
+  foreach branch $branches {
+    lassign $branch loads sinks target
+    set error [expr {[mean_arrival $sinks $corner] - $target}]
+    if {abs($error) > $step} {
+      lappend off [format "%s %+.1f ps" [lindex $loads 0] $error]
+    }
+  }
+  return [list $moves $added $off]
 }

@@ -4,7 +4,7 @@ source flow/common/scan.tcl
 source flow/common/area.tcl
 source flow/common/checks.tcl
 
-read_verilog $out/1_synth.v
+read_verilog $::env(FLOW_NETLIST)
 link_design $design
 read_constraints $sdc_file
 

@@ -6,6 +6,7 @@ source flow/common/checks.tcl
 
 read_db $out/2_floorplan.odb
 read_constraints $sdc_file
+free_held_ports
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -16,6 +17,9 @@ global_placement -density $place_density -timing_driven -pad_left $cell_padding 
 
 # Scan chains
 stitch_scan_chains [ord::get_db_block]
+
+# Port buffers
+buffer_ports
 
 # Electrical repair
 estimate_parasitics -placement

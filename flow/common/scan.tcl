@@ -155,6 +155,31 @@ proc output_net {block inst pin} {
 # Chains by location: the flops of a clock are cut into as many strips west
 # to east as the clock has chains, and each strip is walked in columns, up one
 # and down the next, so that a chain starts and ends at the south edge.
+# Synthesis drives an unstitched scan output from a tie cell, often through a
+# buffer. Once the port moves to its chain, those cells drive nothing.
+proc remove_dead_drivers {net} {
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        return
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set driver [$iterm getInst]
+      set name [[$driver getMaster] getName]
+      if {[string match BUF* $name]} {
+        set next [[$driver findITerm A] getNet]
+      } elseif {![string match TIE* $name]} {
+        return
+      }
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
 proc stitch_scan_chains {block} {
   global scan_chains scan_chain_limit scan_column_width
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -211,16 +236,7 @@ proc stitch_scan_chains {block} {
       set old [$scan_out getNet]
       $scan_out disconnect
       $scan_out connect $previous
-      if {$old ne "NULL" && [llength [$old getITerms]] <= 1 && [llength [$old getBTerms]] == 0} {
-        foreach iterm [$old getITerms] {
-          set driver [$iterm getInst]
-          $iterm disconnect
-          if {[string match TIE* [[$driver getMaster] getName]]} {
-            odb::dbInst_destroy $driver
-          }
-        }
-        odb::dbNet_destroy $old
-      }
+      remove_dead_drivers $old
       lappend report "$clock chain $chain: [llength $order] flops"
     }
   }

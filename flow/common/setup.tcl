@@ -37,6 +37,20 @@ proc read_constraints {file} {
   }
 }
 
+# The flow leaves the scan controls free, so that repair_design buffers their
+# nets and hold repair covers the shift paths. Sign-off holds them by mode.
+# They switch at the mean clock arrival, like the other port budgets.
+proc free_held_ports {} {
+  global held_ports clock_ports
+  foreach port $held_ports {
+    unset_case_analysis [get_ports $port]
+    set_input_delay {*}[at_mean_arrival [lindex $clock_ports 0]] 0 [get_ports $port]
+    # The controls switch only in shift, whose setup sign-off checks at the
+    # shift period, so here they keep their hold checks alone.
+    set_false_path -setup -from [get_ports $port]
+  }
+}
+
 # pdngen pins every supply shape that meets the die edge. A block's supply
 # pins are its top straps alone, so the others go.
 proc keep_supply_pins {layer} {

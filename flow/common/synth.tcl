@@ -4,7 +4,7 @@ source flow/common/kit.tcl
 source $::env(FLOW_SETTINGS)
 set out $::env(FLOW_OUT)
 set libs [kit_libs SS LVT]
-set hard_block_libs [lmap block $hard_blocks {file join $hard_block_dir ${block}_slow.lib}]
+set hard_block_libs [lmap block $hard_blocks {file join $hard_block_synth_dir ${block}_slow.lib}]
 
 # Read
 foreach lib [concat $libs [list $sram_lib] $hard_block_libs] {

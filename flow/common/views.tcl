@@ -1,22 +1,37 @@
 # Abstract and timing view of a block for the level above, one corner a session
 source flow/common/setup.tcl
 
-read_db $out/$views_stage.odb
-read_constraints $sdc_file
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+set stage $::env(FLOW_VIEW_STAGE)
+set view_dir $::env(FLOW_VIEW_DIR)
+read_db $out/$stage.odb
 
-# The port driver would be counted into every arc of the model, so it goes.
-set_drive 0 [all_inputs]
+# The port driver would be counted into every arc of the model, so the views
+# take the constraints without it.
+file mkdir $view_dir
+set file [open $sdc_file]
+regsub -all -line {^set_driving_cell .*$} [read $file] {} constraints
+close $file
+set view_sdc $view_dir/${design}_$corners.sdc
+set file [open $view_sdc w]
+puts -nonewline $file $constraints
+close $file
+set ::clock_tree_built [expr {$stage ne "3_place"}]
+read_constraints $view_sdc
 
-file mkdir $out/views
-set liberty $out/views/${design}_$corners.lib
+if {[file exists $out/$stage.spef]} {
+  read_spef $out/$stage.spef
+} else {
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+
+set liberty $view_dir/${design}_$corners.lib
 write_timing_model -library_name ${design}_$corners -cell_name $design $liberty
 
 # Before the clock tree the clock nets are unbuffered, and the model would
 # carry their wire delay as clock latency, so those arcs go from its clock pin.
-if {$views_stage eq "3_place"} {
+if {$stage eq "3_place"} {
   set file [open $liberty]
   set text [read $file]
   close $file
@@ -29,5 +44,5 @@ if {$views_stage eq "3_place"} {
   close $file
 }
 if {$corners eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out/views/$design.lef
+  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
 }

@@ -25,8 +25,9 @@ if {[llength $ordered] != [llength $signal_ports] || [llength [lsort -unique $or
 
 # M5 tracks clear of the power straps
 set layer [[ord::get_db_tech] findLayer $pin_layer]
-set track_pitch [expr {[$layer getPitchX] / double($dbu)}]
-set track_offset [expr {[$layer getOffset] / double($dbu)}]
+set tracks [[$block findTrackGrid $layer] getGridX]
+set track_offset [expr {[lindex $tracks 0] / double($dbu)}]
+set track_pitch [expr {([lindex $tracks 1] - [lindex $tracks 0]) / double($dbu)}]
 proc on_strap {x} {
   global m5_strap pin_pitch
   dict with m5_strap {

@@ -17,8 +17,12 @@ set clock_gate_min_flops 8
 # 0.048 um M4 tracks. With the first synthesis (about 3,960 um2 of cells after
 # the scan swap, taps included) 177.12 um gives 49% utilization, and the
 # narrow revision's 3 um less gives 53%.
+# The narrow revision loses the north 3 um, which is no multiple of the
+# 0.048 um M4 track pitch, so its north row moves down 3.024 um and leaves
+# 0.024 um above it.
+set revision [expr {[info exists ::env(FLOW_REVISION)] ? $::env(FLOW_REVISION) : "base"}]
 set core_width 193.752
-set core_height 177.12
+set core_height [dict get {base 177.12 narrow 174.12} $revision]
 set macro_halo 1.0
 set macro_orientations {R0 MY}
 set macro_grid_x 0.054
@@ -76,6 +80,7 @@ set scan_chain_limit 1500
 set scan_column_width 4.0
 
 # Placement
+set held_ports {scan_en}
 set place_density 0.70
 set cell_padding 0
 set slew_margin 10
@@ -85,21 +90,37 @@ set legalize_displacement {27 27}
 # Clock tree
 # SRAM clock gates are hung on the tree so that each SRAM clock comes 50 ps
 # ahead of the registers that drive it, the middle of the 40 to 60 ps window.
-set clock_port core_clk
+set clock_ports {core_clk}
+set clock_tree_balance branches
+set clock_pin_buffer BUFx16f_ASAP7_75t_L
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_feed_buffer BUFx8_ASAP7_75t_L
 set clock_delay_buffer BUFx4_ASAP7_75t_L
+set register_gate_cell ICGx4_ASAP7_75t_L
+set sram_clock_buffer BUFx8_ASAP7_75t_L
 set clock_delay_step 18
-set clock_tap_reach 60
+set clock_tap_reach 30
 set sram_clock_lead 50
 
 # Timing repair
 set setup_margin 0
-set hold_margin 10
+# Hold inside a hardened block reads a few ps worse in flat timing with the
+# top than alone, so the block keeps that much in hand.
+set hold_margin 6
+set hold_buffer_percent 20
 
 # Routing
 set signal_layers {M2 M6}
 set clock_layers {M4 M6}
+# The SRAMs block M1 to M4, so over two thirds of the lane only M5 and M6
+# are left, and M6 carries every bus from the staging channels to the spine.
+# The kit's 0.25 adjustment overflowed there by 7,017 at the first global
+# route, 0.1 by 305 after three passes, and 275 after ten without the clock
+# tree's spacing rule.
+set route_adjustments {M2 0.1 M3 0.1 M4 0.1 M5 0.05 M6 0.05}
+set route_congestion_iterations 100
+set route_end_iteration 64
 
-# Views for the top, from the latest stage built
-set views_stage 3_place
+# Fill
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -26,8 +26,10 @@ foreach {edge layer_name start pitch ports} $pin_groups {
   }
 
   # Positions along the edge, on the layer's tracks
-  set track_pitch [expr {([$layer getDirection] eq "HORIZONTAL" ? [$layer getPitchY] : [$layer getPitchX]) / double($dbu)}]
-  set track_offset [expr {[$layer getOffset] / double($dbu)}]
+  set grid [$block findTrackGrid $layer]
+  set tracks [expr {[$layer getDirection] eq "HORIZONTAL" ? [$grid getGridY] : [$grid getGridX]}]
+  set track_offset [expr {[lindex $tracks 0] / double($dbu)}]
+  set track_pitch [expr {([lindex $tracks 1] - [lindex $tracks 0]) / double($dbu)}]
   set edge_length [expr {$edge in {west east} ? $die_height : $die_width}]
   if {$start eq "centre"} {
     set start [expr {($edge_length - ([llength $names] - 1) * $pitch) / 2}]

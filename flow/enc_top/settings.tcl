@@ -4,9 +4,13 @@
 set design enc_top
 set sdc_file constraints/enc_top.func.sdc
 set hard_blocks {enc_lane}
-set hard_block_dir build/enc_lane/views
+set revision [expr {[info exists ::env(FLOW_REVISION)] ? $::env(FLOW_REVISION) : "base"}]
+set hard_block_dir [dict get {base build/enc_lane/views narrow build/enc_lane-narrow/views} $revision]
 
 # Synthesis
+# The lane's placed views serve synthesis, which needs only its ports and a
+# first estimate of its timing.
+set hard_block_synth_dir build/enc_lane/views/placed
 set clock_period_ps 1000
 set clock_gate_min_flops 8
 
@@ -15,9 +19,10 @@ set clock_gate_min_flops 8
 # pitch of 201.744 um, which leaves 7.992 um channels; the pitch is a multiple
 # of 0.432 um, so every lane's M5 pins sit on the top's M5 tracks and its
 # rows on the top's sites. South to north: the 12.96 um strip, then the
-# 177.12 um lanes flush with the north edge.
+# 177.12 um lanes flush with the north edge. The narrow revision is 3 um
+# lower, with narrow lanes.
 set core_width 1232.712
-set core_height 190.08
+set core_height [dict get {base 190.08 narrow 187.08} $revision]
 set macro_halo 1.0
 set west_region_width 30.24
 set lane_pitch 201.744
@@ -56,6 +61,7 @@ set scan_chain_limit 1500
 set scan_column_width 4.0
 
 # Placement
+set held_ports {scan_en scan_mode}
 set place_density 0.60
 set cell_padding 0
 set slew_margin 10
@@ -64,6 +70,33 @@ set cap_margin 10
 # channel, up to the lane's own height away.
 set legalize_displacement {200 150}
 
+# Clock tree
+# The tree builder balances the lanes' clock pins against the top's registers
+# by the lanes' insertion delay, which it reads from their Liberty, and the
+# flow then balances the top's own branches.
+set clock_ports {core_clk reg_clk}
+set clock_tree_balance insertion_delay
+set clock_pin_buffer BUFx16f_ASAP7_75t_L
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_feed_buffer BUFx8_ASAP7_75t_L
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set register_gate_cell ICGx4_ASAP7_75t_L
+set clock_delay_step 18
+set clock_tap_reach 30
+
+# Timing repair
+set setup_margin 0
+set hold_margin 6
+# The first tree's hold repair ran out at the default 20% of the cells.
+set hold_buffer_percent 60
+
 # Routing
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
+set route_adjustments {M2 0.1 M3 0.1 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
+set route_congestion_iterations 100
+set route_end_iteration 64
+
+# Fill
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
