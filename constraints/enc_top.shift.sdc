@@ -61,10 +61,21 @@ set_output_delay {*}$core_outside -max 500 $host_outputs
 set_output_delay {*}$core_outside -min 0 $host_outputs
 
 # Scan ports, beside the host interface
-set_input_delay {*}$core_outside -max 5000 [get_ports scan_in*]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max 5000 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+# Chains 0 to 26 shift on core_clk and chain 27 on reg_clk.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 27} {incr chain} {
+  lappend core_scan_in {*}[get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out {*}[get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core_outside -max 5000 $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max 5000 $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+set_input_delay {*}$reg_outside -max 5000 [get_ports {scan_in[27]}]
+set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[27]}]
+set_output_delay {*}$reg_outside -max 5000 [get_ports {scan_out[27]}]
+set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[27]}]
 
 # DMA fabric, adjacent south
 set_input_delay {*}$core_outside -max 450 [get_ports ct_tready]

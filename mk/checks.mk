@@ -43,3 +43,136 @@ four-state:
 	iverilog -g2012 -o build/four-state/xcheck -s enc_top_xcheck_tb $(xcheck_files)
 	vvp -n build/four-state/xcheck | tee build/four-state/xcheck.log
 	@grep -q "^BENCH PASS" build/four-state/xcheck.log
+
+# Flat timing of the top with its six lanes: setup and hold at the slow
+# corner and hold at the fast corner, in both modes, one session each
+FLAT_TOP_NETLIST ?= build/enc_top$(suffix)/6_final.v
+FLAT_LANE_NETLIST ?= build/enc_lane$(suffix)/6_final.v
+FLAT_TOP_SPEF ?= build/enc_top$(suffix)/6_final.spef
+FLAT_LANE_SPEF ?= build/enc_lane$(suffix)/6_final.spef
+flat_sessions := func.slow shift.slow func.fast shift.fast
+flat_session = FLAT_MODE=$(word 1,$(subst ., ,$(1))) FLAT_CORNER=$(word 2,$(subst ., ,$(1))) FLAT_OUT=$(2) \
+  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF) \
+  /usr/bin/time -f "$(1): %e s, %M kB" -o $(2)/$(1).time sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $(2)/$(1).log 2>&1
+flat_summary = grep -h "^FIGURE\|^SLACK\|^FAIL\|^flat_timing" $(1)/$(2).log; tail -1 $(1)/$(2).time
+
+.PHONY: flat-timing flat-timing-bad
+flat-timing:
+	@mkdir -p build/flat-timing/$(REVISION)
+	@failed=""; \
+	$(foreach session,$(flat_sessions),$(call flat_session,$(session),build/flat-timing/$(REVISION)) || failed="$$failed $(session)"; \
+	  $(call flat_summary,build/flat-timing/$(REVISION),$(session)); ) \
+	test -z "$$failed" || { echo "flat-timing $(REVISION): failed in$$failed"; exit 1; }
+
+# Expected to fail: core_clk at 100 ps
+flat-timing-bad:
+	@mkdir -p build/flat-timing/bad
+	sed 's/-name core_clk -period 1000 /-name core_clk -period 100 /' constraints/enc_top.func.sdc > build/flat-timing/bad/enc_top.func.sdc
+	@FLAT_SDC=build/flat-timing/bad/enc_top.func.sdc $(call flat_session,func.slow,build/flat-timing/bad); status=$$?; \
+	  $(call flat_summary,build/flat-timing/bad,func.slow); exit $$status
+
+# Targets of the routed blocks beyond sign-off: the floorplan check again,
+# then outline, routed layers and Vt mix, then the staging latency measured
+# in the lane bench. TARGETS_STAGE=3_place checks the placed databases.
+TARGETS_STAGE ?= 6_final
+check_block_floorplan = FLOW_REVISION=$(REVISION) FLOW_CHECK_BLOCK=$(1) FLOW_CHECK_DB=$(2) \
+  FLOW_CHECK_START=build/$(1)$(suffix)/2_floorplan.odb FLOW_CHECK_SETTINGS=flow/$(1)/settings.tcl $(OPENROAD) scripts/check_floorplan.tcl
+check_block_targets = FLOW_REVISION=$(REVISION) TARGETS_BLOCK=$(1) TARGETS_DB=$(2) FLOW_SETTINGS=flow/$(1)/settings.tcl \
+  $(OPENROAD) scripts/check_targets.tcl
+latency_bench = rm -f $(2)/latency.log; verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+  --top-module enc_lane_tb --Mdir $(2)/latency $(1) scripts/check_targets.sv > $(2)/latency.build.log 2>&1 \
+  && $(2)/latency/Venc_lane_tb +verilator+error+limit+1000000 > $(2)/latency.log 2>&1; \
+  $(PYTHON) scripts/check_targets.py $(2)/latency.log
+targets_summary = grep -h "^FAIL\|^NOTE\|^check_\|routed_layers\|slvt_share\|aspect\|utilization\|lane_channel\|pin_sides\|macro_orientation" $(1)
+
+.PHONY: targets targets-bad
+targets:
+	@mkdir -p build/targets/$(REVISION)
+	@failed=""; \
+	$(foreach block,enc_lane enc_top, \
+	  $(call check_block_floorplan,$(block),build/$(block)$(suffix)/$(TARGETS_STAGE).odb) > build/targets/$(REVISION)/$(block).floorplan.log 2>&1 \
+	    || failed="$$failed $(block):floorplan"; \
+	  $(call targets_summary,build/targets/$(REVISION)/$(block).floorplan.log); \
+	  $(call check_block_targets,$(block),build/$(block)$(suffix)/$(TARGETS_STAGE).odb) > build/targets/$(REVISION)/$(block).targets.log 2>&1 \
+	    || failed="$$failed $(block):targets"; \
+	  $(call targets_summary,build/targets/$(REVISION)/$(block).targets.log); ) \
+	$(call latency_bench,$(lane_unit_files),build/targets/$(REVISION)) || failed="$$failed latency"; \
+	test -z "$$failed" || { echo "targets $(REVISION): failed in$$failed"; exit 1; }
+
+# Expected to fail: a lane with a pin on the north edge, an SRAM turned R180,
+# a wire on M7 and a third of its cells in SLVT, and a schedule whose first
+# cross-row write comes two cycles late
+targets-bad:
+	@mkdir -p build/targets/bad
+	TARGETS_DB=build/enc_lane$(suffix)/$(TARGETS_STAGE).odb TARGETS_BAD_DB=build/targets/bad/enc_lane.odb \
+	  $(OPENROAD) scripts/check_targets.bad.tcl > build/targets/bad/spoil.log 2>&1
+	$(PYTHON) tools/lane_schedule.py --late-write CROSS --output build/targets/bad/enc_lane_schedule_pkg.sv > /dev/null
+	@failed=""; \
+	$(call check_block_floorplan,enc_lane,build/targets/bad/enc_lane.odb) > build/targets/bad/floorplan.log 2>&1 || failed="$$failed floorplan"; \
+	grep -h "^FAIL" build/targets/bad/floorplan.log; \
+	$(call check_block_targets,enc_lane,build/targets/bad/enc_lane.odb) > build/targets/bad/targets.log 2>&1 || failed="$$failed targets"; \
+	grep -h "^FAIL" build/targets/bad/targets.log; \
+	$(call latency_bench,$(subst rtl/lane/enc_lane_schedule_pkg.sv,build/targets/bad/enc_lane_schedule_pkg.sv,$(lane_unit_files)),build/targets/bad) \
+	  || failed="$$failed latency"; \
+	test -z "$$failed" || { echo "targets-bad: failed in$$failed"; exit 1; }
+
+# Sign-off: both revisions built to GDS, the command on every configuration,
+# and the project's own checks. Every step runs and notes its failure, and the
+# target fails at the end if a step failed or a verdict is not SIGNOFF PASS.
+# Each sub-make stands on a line of its own, so that make -n runs no step.
+signoff_configs := $(filter-out %.limits,$(basename $(notdir $(wildcard signoff/*.toml))))
+signoff_failed := build/signoff/failed-steps
+
+.PHONY: signoff
+signoff:
+	@mkdir -p build/signoff
+	@rm -f $(signoff_failed)
+	$(MAKE) --no-print-directory REVISION=base enc_lane-final enc_top-final || echo flow-base >> $(signoff_failed)
+	$(MAKE) --no-print-directory REVISION=narrow enc_lane-final enc_top-final || echo flow-narrow >> $(signoff_failed)
+	@for config in $(signoff_configs); do \
+	  echo "signoff run signoff/$$config.toml"; \
+	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_CORES) --out build/signoff/$$config > build/signoff/$$config.log 2>&1; \
+	  tail -1 build/signoff/$$config.log; \
+	  tail -1 build/signoff/$$config.log | grep -q "^SIGNOFF PASS" || echo $$config >> $(signoff_failed); \
+	done
+	$(MAKE) --no-print-directory REVISION=base flat-timing || echo flat-timing-base >> $(signoff_failed)
+	$(MAKE) --no-print-directory REVISION=narrow flat-timing || echo flat-timing-narrow >> $(signoff_failed)
+	$(MAKE) --no-print-directory REVISION=base targets || echo targets-base >> $(signoff_failed)
+	$(MAKE) --no-print-directory REVISION=narrow targets || echo targets-narrow >> $(signoff_failed)
+	$(MAKE) --no-print-directory four-state || echo four-state >> $(signoff_failed)
+	$(MAKE) --no-print-directory REVISION=base scan-shift || echo scan-shift-base >> $(signoff_failed)
+	$(MAKE) --no-print-directory REVISION=narrow scan-shift || echo scan-shift-narrow >> $(signoff_failed)
+	@test ! -s $(signoff_failed) || { echo "signoff: failed in" $$(cat $(signoff_failed)); exit 1; }
+	@echo "signoff: every level and check passed"
+
+# Scan shift simulation through every chain of the lane and of the top
+SCAN_LANE_NETLIST ?= build/enc_lane$(suffix)/6_final.v
+SCAN_TOP_NETLIST ?= build/enc_top$(suffix)/6_final.v
+SCAN_SIMULATOR ?= verilator
+SCAN_THREADS ?= 3
+scan_shift := $(PYTHON) scripts/scan_shift/scan_shift.py --threads $(SCAN_THREADS) --simulator $(SCAN_SIMULATOR)
+
+.PHONY: scan-shift scan-shift-placed scan-shift-bad
+scan-shift:
+	$(scan_shift) --lane $(SCAN_LANE_NETLIST) --top $(SCAN_TOP_NETLIST) --out build/scan-shift/$(REVISION)
+
+# Before routing, the netlists of the placed databases. Any view of the lane
+# serves to read the top, since only its pins are used.
+placed_lane_lef = $(firstword $(wildcard build/enc_lane/views/placed/enc_lane.lef build/enc_lane/views/enc_lane.lef))
+placed_netlist = SCAN_DB=build/$(1)/3_place.odb SCAN_LEFS="$(2)" SCAN_NETLIST=build/scan-shift/placed/$(1).v \
+  openroad -no_init -exit -threads 1 scripts/scan_shift/placed_netlist.tcl > build/scan-shift/placed/$(1).log 2>&1 \
+  || { tail -5 build/scan-shift/placed/$(1).log; exit 1; }
+
+scan-shift-placed:
+	@mkdir -p build/scan-shift/placed
+	$(call placed_netlist,enc_lane,)
+	$(call placed_netlist,enc_top,$(placed_lane_lef))
+	$(scan_shift) --lane build/scan-shift/placed/enc_lane.v --top build/scan-shift/placed/enc_top.v --out build/scan-shift/placed
+
+# Expected to fail: the placed lane with one chain link cut and one clock
+# gate's test enable tied low
+scan-shift-bad:
+	@mkdir -p build/scan-shift/placed build/scan-shift/bad
+	$(call placed_netlist,enc_lane,)
+	$(scan_shift) --lane build/scan-shift/placed/enc_lane.v --out build/scan-shift/bad --damage build/scan-shift/bad/enc_lane.v
+	$(scan_shift) --lane build/scan-shift/bad/enc_lane.v --out build/scan-shift/bad

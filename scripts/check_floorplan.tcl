@@ -1,5 +1,5 @@
-# Holds a placed block and its flow settings to the floorplan and scan targets.
-# FLOW_CHECK_BLOCK names the block, FLOW_CHECK_DB its placed database,
+# Holds a placed or routed block and its flow settings to the floorplan and scan targets.
+# FLOW_CHECK_BLOCK names the block, FLOW_CHECK_DB its database,
 # FLOW_CHECK_START its floorplan database and FLOW_CHECK_SETTINGS the settings
 # file; it exits non-zero on any miss.
 
@@ -134,7 +134,8 @@ set margin [expr {round($macro_halo * $dbu)}]
 set intruders {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$inst getPlacementStatus] eq "NONE"} {
+  # Fill carries only the rails, so it may stand in a halo.
+  if {[$master isBlock] || [$inst getPlacementStatus] eq "NONE" || [$master getType] eq "CORE_SPACER"} {
     continue
   }
   set box [$inst getBBox]
@@ -187,12 +188,16 @@ if {$name eq "enc_lane"} {
   odb::read_db $start $::env(FLOW_CHECK_START)
   set start_block [[$start getChip] getBlock]
   lassign [utilization $start_block $macro_halo] percent cells free
-  set low [expr {[dict get $target utilization_start] - [dict get $target utilization_tolerance]}]
-  set high [expr {[dict get $target utilization_start] + [dict get $target utilization_tolerance]}]
-  result [expr {$percent >= $low && $percent <= $high}] utilization [format "%.1f%% at the floorplan, target %.0f%% +- %.0f" $percent [dict get $target utilization_start] [dict get $target utilization_tolerance]]
-  # The narrow revision loses a strip of the full width from the band between the rows.
-  set narrow [expr {100.0 * $cells / ($free - [dict get $target narrow_cut] * [um [[$block getCoreArea] dx]])}]
-  result [expr {$narrow <= [dict get $target narrow_utilization]}] narrow_utilization [format "%.1f%% at the floorplan, at most %.0f%%" $narrow [dict get $target narrow_utilization]]
+  if {$revision eq "narrow"} {
+    result [expr {$percent <= [dict get $target narrow_utilization]}] narrow_utilization [format "%.1f%% at the floorplan, at most %.0f%%" $percent [dict get $target narrow_utilization]]
+  } else {
+    set low [expr {[dict get $target utilization_start] - [dict get $target utilization_tolerance]}]
+    set high [expr {[dict get $target utilization_start] + [dict get $target utilization_tolerance]}]
+    result [expr {$percent >= $low && $percent <= $high}] utilization [format "%.1f%% at the floorplan, target %.0f%% +- %.0f" $percent [dict get $target utilization_start] [dict get $target utilization_tolerance]]
+    # The narrow revision loses a strip of the full width from the band between the rows.
+    set narrow [expr {100.0 * $cells / ($free - [dict get $target narrow_cut] * [um [[$block getCoreArea] dx]])}]
+    result [expr {$narrow <= [dict get $target narrow_utilization]}] narrow_utilization [format "%.1f%% expected for the narrow revision, at most %.0f%%" $narrow [dict get $target narrow_utilization]]
+  }
   lassign [utilization $block $macro_halo] placed
   puts [format "NOTE utilization placed %.1f%%" $placed]
 } else {
@@ -242,9 +247,22 @@ foreach bterm [$block getBTerms] {
 result [expr {![llength $misplaced]}] pin_sides "[llength $misplaced] pins off their edge [lrange $misplaced 0 4]"
 
 # Scan chains
-set scan_enable [[$block findBTerm scan_en] getNet]
+# The scan enable reaches the gates through its buffer tree.
+set scan_enable_nets {}
+set pending [list [[$block findBTerm scan_en] getNet]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  lappend scan_enable_nets $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend pending [[$inst findITerm Y] getNet]
+    }
+  }
+}
 set open_gates [lmap inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm SE] getNet] eq $scan_enable} continue
+  if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm SE] getNet] in $scan_enable_nets} continue
   $inst getName
 }]
 result [expr {![llength $open_gates]}] clock_gate_enable "[llength $open_gates] clock gates without scan_en on SE"

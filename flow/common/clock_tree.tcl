@@ -100,7 +100,7 @@ proc tree_branches {net} {
         if {[llength $sinks]} {
           lappend branches [list [list [iterm_name $iterm]] $sinks]
         }
-      } elseif {[[$inst getMaster] isSequential]} {
+      } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
         lappend registers [iterm_name $iterm]
       }
     }
@@ -113,10 +113,41 @@ proc tree_branches {net} {
 
 # Load pins of a tree, each with its net, its clock arrival and its place in
 # um, as {net arrival x y}
+# The nets from the root down to a hardened block's clock pin are left out, so
+# that no moved branch loads the path whose latency the tree builder set.
+proc block_feed_nets {tree_net_list} {
+  set feeds {}
+  foreach tree_net $tree_net_list {
+    set feeds_block 0
+    foreach iterm [$tree_net getITerms] {
+      if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+        set feeds_block 1
+      }
+    }
+    set net $tree_net
+    while {$feeds_block && $net ne "NULL" && $net ni $feeds} {
+      lappend feeds $net
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [is_repeater [$iterm getInst]]} {
+          set driver [[$iterm getInst] findITerm A]
+        }
+      }
+      set net [expr {$driver eq "NULL" ? "NULL" : [$driver getNet]}]
+    }
+  }
+  return $feeds
+}
+
 proc tree_taps {net corner} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set taps {}
-  foreach tree_net [lrange [tree_nets $net] 1 end] {
+  set tree_net_list [lrange [tree_nets $net] 1 end]
+  set block_feeds [block_feed_nets $tree_net_list]
+  foreach tree_net $tree_net_list {
+    if {$tree_net in $block_feeds} {
+      continue
+    }
     foreach iterm [$tree_net getITerms] {
       if {[$iterm isOutputSignal]} {
         continue

@@ -38,7 +38,9 @@ timing_report $out/reports/5_1_grt.first
 # on the first lane, so the design is routed again from the start instead.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+if {$route_hold_repair} {
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+}
 detailed_placement
 check_placement -verbose
 global_connect

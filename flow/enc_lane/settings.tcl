@@ -109,6 +109,7 @@ set setup_margin 0
 # top than alone, so the block keeps that much in hand.
 set hold_margin 6
 set hold_buffer_percent 20
+set route_hold_repair 1
 
 # Routing
 set signal_layers {M2 M6}

@@ -90,6 +90,10 @@ set setup_margin 0
 set hold_margin 6
 # The first tree's hold repair ran out at the default 20% of the cells.
 set hold_buffer_percent 60
+# Hold repair on the routed parasitics of the first global route ran for over
+# 40 minutes at the top without finishing its first pass, so the top keeps
+# the tree's hold repair alone.
+set route_hold_repair 0
 
 # Routing
 set signal_layers {M2 M7}

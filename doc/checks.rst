@@ -1,0 +1,236 @@
+Own checks beside sign-off
+==========================
+
+The sign-off command judges each level on its own: the lane with its SRAMs,
+and the top with six lane views. What it does not measure is covered by short
+scripts of ours: timing of the top and its six lanes as one flat design, the
+targets of the requirements that no sign-off check reads, a four-state
+simulation of the top (``make four-state``) and a scan shift simulation
+through every chain (``make scan-shift``). ``make signoff`` runs all of them
+after the command. Each script fails, with a non-zero exit, on a missed
+target and on anything that it cannot read.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` runs in OpenSTA (``sta``). It reads the top's
+final netlist and the lane's final netlist, so that ``u_lane0`` to
+``u_lane5`` are six instances of one netlist module and not the lane's
+Liberty view. The top's SPEF is read once and the lane's SPEF once for each
+instance (``read_spef -path u_laneK``). The constraints are the top's own
+(``constraints/enc_top.func.sdc`` and ``constraints/enc_top.shift.sdc``),
+with every clock propagated. The port budgets in them are taken against the
+mean clock arrival of the flat design, as in the flow.
+
+Each session covers one mode at one corner, which gives four sessions: setup
+and hold at SS in ``func`` and ``shift``, and hold at FF in both modes. The
+kit's Liberty is read for every Vt flavour that the netlists use, found from
+the cell names (LVT only, so far). The SRAM has a typical view only, which
+serves both corners, so figures on SRAM paths are estimates.
+
+A session fails on:
+
+* a netlist that is missing or does not link (a cell without Liberty, a lane
+  port that the top does not match);
+* a missing SPEF, or one that is read with warnings (a net or pin not found);
+* a driver with loads whose net has no parasitics or only part of them
+  (``report_parasitic_annotation``). Drivers without loads, such as the unused
+  bits of an SRAM's read port, are counted and printed but do not fail;
+* a warning or error while reading the SDC;
+* negative setup or hold slack.
+
+Each session writes its log and reports to ``build/flat-timing/REVISION/``:
+``MODE.CORNER.log`` with the ``FIGURE`` lines (WNS and TNS) and the worst
+endpoint of each clock, ``*.paths.txt`` with the ten worst paths of each
+group, ``*.endpoints.txt`` with every endpoint's slack, and
+``*.parasitics.txt`` with the annotation report.
+
+::
+
+    make flat-timing                      # base revision, build/enc_*/6_final.*
+    make flat-timing REVISION=narrow      # build/enc_*-narrow/6_final.*
+
+The inputs can be named explicitly with ``FLAT_TOP_NETLIST``,
+``FLAT_LANE_NETLIST``, ``FLAT_TOP_SPEF`` and ``FLAT_LANE_SPEF``. Without SPEF a
+session fails.
+
+Targets
+-------
+
+``make targets`` checks the routed databases of both levels
+(``build/enc_lane/6_final.odb`` and ``build/enc_top/6_final.odb``, or those of
+the narrow revision with ``REVISION=narrow``) in three steps. The floorplan
+check of CI (``scripts/check_floorplan.tcl``) runs again on the routed
+databases. ``scripts/check_targets.tcl`` then reads the outline, the routed
+wires and the cells. Last, the lane's unit bench runs with a monitor
+(``scripts/check_targets.sv``) bound into each staging port, and
+``scripts/check_targets.py`` reads its figures. Logs are in
+``build/targets/REVISION/``. ``TARGETS_STAGE=3_place`` runs the same checks on
+the placed databases, where the routed-layer check must fail for lack of
+wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - target
+     - script
+     - how it is measured
+   * - lane utilization: 50% at the start, narrow revision at most 56%
+     - floorplan check
+     - Cell area (taps and buffers included, fill left out) over the core less
+       the macros and their 1 um halos, at the floorplan database. The base
+       revision must lie within 3% of 50%; the narrow revision must not
+       exceed 56%. The routed figure is printed as a note.
+   * - channels between lanes at most 12 um
+     - floorplan check
+     - Space between the bounding boxes of neighbouring lanes, west to east.
+   * - outline about 6 to 1
+     - ``check_targets.tcl``
+     - Die width over die height of the top, within 10% of 6 (5.4 to 6.6).
+   * - pin sides
+     - floorplan check
+     - Every pin of the top lies on its edge (west: clock, reset, slot, entropy
+       and scan ports; south: ``ct_*``; north: ``reg_clk``, ``reg_rst_n``,
+       ``csr_*``, ``done_irq``, within the west region); a pin of no group
+       fails, so nothing can stand on the east edge. Every lane pin lies on
+       the lane's south edge.
+   * - macro orientation
+     - floorplan check
+     - SRAMs R0 or MY in the lane, lanes R0 in the top.
+   * - routing layers: lane M1 to M6, top M1 to M7
+     - ``check_targets.tcl``
+     - Every wire and via of every signal and clock net in the routed
+       database, at the highest layer it reaches. A database without routed
+       wires fails.
+   * - SLVT at most 25% of cells
+     - ``check_targets.tcl``
+     - Cells whose master ends in ``_ASAP7_75t_SL``, out of every instance that
+       is neither a macro (SRAM or lane) nor a tap, fill or decap cell, at
+       each level. A cell of no known flavour fails. Since every level is held
+       to 25%, so is the whole design.
+   * - staging read to write-back at most 13 cycles
+     - ``check_targets.sv``, ``check_targets.py``
+     - The lane's unit bench (two ciphertexts for each of two moduli) runs with
+       a monitor in each of the six staging ports. It records the cycle of
+       every engine read of a word and, at that word's write, the cycles
+       since. The worst figure over all ports must be at most 13, every port
+       must have written, every write must follow a read, and the bench must
+       print ``BENCH PASS``. The lane's own assertion checks the same limit
+       in every bench run; the monitor gives the figure.
+
+Sign-off run
+------------
+
+``make signoff`` builds both revisions to GDS with the flow's targets
+(``enc_lane-final`` and ``enc_top-final``, with ``REVISION=base`` and then
+``REVISION=narrow``), runs ``signoff run`` on every configuration in
+``signoff/`` with its own output folder (``build/signoff/NAME``), and then
+runs flat timing, the targets and ``make scan-shift`` for both revisions, and
+``make four-state``. Every step runs even when an earlier one failed. The
+target fails at the end, naming each failed step, if a step failed or a
+verdict of the command is anything but ``SIGNOFF PASS``. The whole run takes
+hours.
+
+Seen to fail
+------------
+
+Each check was run once on a bad input. The bad inputs are kept as make
+targets, which are expected to fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - check
+     - bad input
+     - what it printed
+   * - flat timing
+     - ``make flat-timing-bad``: the functional SDC with ``core_clk`` at 100 ps
+     - ``FAIL negative slack in func at slow``
+   * - flat timing
+     - the lane's SPEF named as a file that does not exist
+       (``FLAT_LANE_SPEF=missing.spef``)
+     - ``FAIL SPEF of u_lane0 missing`` for each of the six instances
+   * - flat timing
+     - a lane netlist with one cell renamed to a master that does not exist
+     - ``FAIL netlist link: ... module BUFx2_NOSUCH_ASAP7_75t_L not found``
+   * - flat timing
+     - SPEF estimated from placement, in which 2,094 drivers of the lanes'
+       clock tree are only partly annotated
+     - ``FAIL nets without full parasitics``
+   * - targets
+     - ``make targets-bad``: a copy of the lane database with ``bc_valid``
+       moved to the north edge, ``u_stage_x_ram0`` turned R180, a wire of
+       ``bc_valid`` on M7 and every third standard cell swapped to SLVT
+       (``scripts/check_targets.bad.tcl``)
+     - ``FAIL pin_sides 1 pins off their edge bc_valid``,
+       ``FAIL macro_orientation``, ``FAIL routed_layers 1 routed nets up to
+       M7``, ``FAIL slvt_share ... 33.3%``
+   * - targets (latency)
+     - in the same target, schedule tables generated with
+       ``tools/lane_schedule.py --late-write CROSS``
+     - ``FAIL latency gen_staging[0].u_x_port: worst 14 cycles``, and the
+       lane's assertion fired as well
+
+What was run
+------------
+
+The final databases did not exist when the scripts were written, so they
+were run on what the flow had built, as listed below. The routed-layer check
+has not yet seen a routed database, and flat timing has not yet seen
+extracted SPEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - run
+     - inputs
+     - result
+   * - ``make targets TARGETS_STAGE=3_place``
+     - placed lane and top, base revision
+     - Lane utilization 48.6% at the floorplan and 52.3% placed, 52.4%
+       expected for the narrow revision. Channels 7.99 um, outline 6.49 to 1,
+       pins and orientations as planned. No SLVT among 29,465 cells in the
+       lane and 7,877 in the top. Staging latency 13 cycles on the middle
+       SRAMs of both gangs, 12 and 11 on the others. Failed, as it must, on
+       the routed layers alone. 16 s, most of it the bench.
+   * - floorplan check, narrow revision
+     - the narrow lane after its clock tree
+     - 52.7% at the floorplan, at most 56%: met.
+   * - ``make targets-bad TARGETS_STAGE=3_place``
+     - the spoiled copy of the placed lane and the late schedule
+     - Every spoiled target failed, as listed above. 17 s.
+   * - ``make flat-timing``, first inputs
+     - netlists written from the placed top and from the lane after its
+       clock tree, SPEF estimated from placement
+     - Every step ran, in 58 s (FF) to 130 s (SS) and up to 3 GB a session,
+       6 min 43 s for the four. It failed, as it must on these inputs: the
+       top had no clock tree, so its propagated clock arrived about 6.4 ns
+       late. The estimated SPEF gives a clock net the name of its buffer,
+       which leaves 2,094 drivers of the lanes' clock trees partly annotated.
+   * - ``make flat-timing``, second inputs
+     - netlists and SPEF estimated from placement, written from both levels
+       after clock tree and global route
+     - 4 min 48 s for the four sessions. Setup at SS in ``func`` -178.7 ps
+       (TNS -125.9 ns), worst at ``u_lane5/noise[3]`` from the top's
+       ``bc_noise`` register: 486 ps of wire from the strip into the lane,
+       then seven hold buffers at the lane's input. Hold -100.7 ps at SS and
+       -88.0 ps at FF in ``func``, -72.8 ps at FF in ``shift``, all on the
+       top's scan inputs. The clocks are partly annotated here (2,763
+       drivers), so these figures only point at where to look. Setup in
+       ``shift`` -5,307.5 ps from ``scan_in[27]`` to the ``reg_clk`` reset
+       synchroniser, and a miss from ``done_irq`` to ``scan_out[27]``: the
+       shift SDC times the ports of the ``reg_clk`` chain against
+       ``core_clk``, so their 5 ns scan budget falls inside the 1 ns bound on
+       crossings between the clocks.
+
+A check of the merge of the top's and the lane's SPEF across a lane port, on
+``res_valid`` of ``u_lane0`` with the first inputs, found 7.77 fF of wire on
+the net, the sum of its top and lane parts, so paths across the boundary see
+both.
+
+The narrow revision keeps the base revision's width of 1,232.712 um and loses
+3 um of height, so its outline is 1,232.712 by 187.08 um, 6.59 to 1, just
+inside the check's 6.6.
