@@ -73,3 +73,21 @@ does not give.
      - -
      - -
      - -
+   * - ``clock-trees-2``
+     - both
+     - clock tree (trials)
+     - lane -67.8, top +6.6
+     - lane -17,741
+     - lane +5.5, top -92.4
+     - -
+     - -
+     - -
+   * - ``lane-route-1``
+     - enc_lane
+     - GDS and sign-off run
+     - -337.6
+     - -73,742
+     - -128.8
+     - 0
+     - 5,094
+     - 4,560

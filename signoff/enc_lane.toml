@@ -2,6 +2,10 @@
 include = "signoff/enc_lane.limits.toml"
 design = "designs/enc_lane.json"
 
+# The lane's bench runs the whole top around it, so its tools get twice the
+# default time-outs.
+patience = 2
+
 [files]
 synth = "build/enc_lane/1_synth.v"
 odb = "build/enc_lane/6_final.odb"
@@ -47,3 +51,10 @@ reason = "scan flops are swapped in and stitched after floorplan; the RTL ties s
 [[goal]]
 figure = "die_area_um2"
 max = 34318
+
+# A beat's lane mask is bits 55:50. A lane picks its bit by its 3-bit
+# lane_id, which reaches up to bit 57, so bits 63:58 are never read.
+[[allow]]
+what = "unread_input"
+names = ["bc_data[58]", "bc_data[59]", "bc_data[60]", "bc_data[61]", "bc_data[62]", "bc_data[63]"]
+reason = "bits of the broadcast beat above the lane mask, which carry nothing"

@@ -2,6 +2,10 @@
 include = "signoff/enc_top.limits.toml"
 design = "designs/enc_top.json"
 
+# The top's GDS holds six lanes, so its tools get four times the default
+# time-outs.
+patience = 4
+
 [files]
 synth = "build/enc_top/1_synth.v"
 odb = "build/enc_top/6_final.odb"

@@ -9,6 +9,15 @@ set ::clock_tree_built 1
 read_constraints $sdc_file
 set block [ord::get_db_block]
 
+# Nets named like an instance
+# insert_buffer can give a buffer and its new net one name, and a SPEF reader
+# then takes the net's nodes for pins of that buffer, so those nets are renamed.
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+  }
+}
+
 # Fill
 filler_placement $fill_cells
 check_placement -verbose

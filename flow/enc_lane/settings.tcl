@@ -121,7 +121,9 @@ set clock_layers {M4 M6}
 # tree's spacing rule.
 set route_adjustments {M2 0.1 M3 0.1 M4 0.1 M5 0.05 M6 0.05}
 set route_congestion_iterations 100
-set route_end_iteration 64
+# The detailed router left 5,094 violations after its ninth pass and lost a
+# fifth of the rest a pass from there, so the first full pass stops there.
+set route_end_iteration 8
 
 # Fill
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
