@@ -176,10 +176,10 @@ targets, which are expected to fail.
 What was run
 ------------
 
-The final databases did not exist when the scripts were written, so they
-were run on what the flow had built, as listed below. The routed-layer check
-has not yet seen a routed database, and flat timing has not yet seen
-extracted SPEF.
+The scripts were first run on what the flow had built while they were
+written, and then on the final databases of the base revision
+(``lane-route-1`` and ``top-route-1``). The narrow revision has not been laid
+out, so none of them has run on it.
 
 .. list-table::
    :header-rows: 1
@@ -188,6 +188,25 @@ extracted SPEF.
    * - run
      - inputs
      - result
+   * - ``make flat-timing``
+     - final netlists and extracted SPEF of both levels, base revision
+     - Failed on negative slack in all four sessions, with every loaded net
+       annotated. ``func`` at SS: setup -337.8 ps inside a lane (the
+       butterfly's result into the crossbar, as in the lane's own run), hold
+       -238.5 ps at ``entropy_word[30]`` from the host port. ``func`` at FF:
+       hold -154.6 ps on the same ports, and -0.7 ps on a ``reg_clk`` register.
+       ``shift`` at SS: setup +734.5 ps, hold -224.4 ps at ``ct_tlast``;
+       at FF, hold -128.9 ps. About 3 minutes a session.
+   * - ``make targets``
+     - final databases, base revision
+     - Every target met: routed layers up to M6 in the lane and M7 at the
+       top, no SLVT among 33,993 cells in the lane and 14,363 at the top, outline 6.49 to 1,
+       channels 7.99 um, staging latency 13 cycles at the worst port. The
+       lane is at 59.1% once routed.
+   * - ``make scan-shift``
+     - final netlists, base revision
+     - Passed: the lane's four chains (939 to 940 flops) and the top's 28
+       chains, 24,936 flops in all, the longest 940. 95 s.
    * - ``make targets TARGETS_STAGE=3_place``
      - placed lane and top, base revision
      - Lane utilization 48.6% at the floorplan and 52.3% placed, 52.4%

@@ -76,19 +76,19 @@ Plan review
      - serious
      - SRAM clock pins are fed 40 to 60 ps ahead of the flops that drive them.
      - lane sign-off run, hold at FF, and the hold-buffer count in its run record
-     - open: no clock tree yet
+     - open: the SRAM clocks lead their driving flops by 34 to 65 ps on average at SS, and repair added 1,318 hold buffers; hold at FF misses by 125.5 ps between gated register branches, not at the SRAMs (``lane-route-1``)
    * - 10
      - A cross-row stage reads two rows through one port, so one word register per SRAM loses row r; two read and two write words per staging SRAM fill about 74% of a 6 um channel.
      - serious
      - Staging channels widen to about 10 um and table channels narrow to 5 um; the registers are counted in the lane's flop budget and the outline follows the first placement.
      - first placement of the lane, utilization and congestion in its run record
-     - lane placed at 51.0% (narrow 55.0%); congestion not yet measured
+     - open: lane at 48.6% at the floorplan and 59.1% routed; global route clears its overflow only after 21 to 45 extra passes, and the detailed router's 5,094 violations lie around the spine (``lane-route-1``)
    * - 11
      - Sign-off adds 0.5 mW to each SRAM's Liberty power; ungated, an SRAM counts 3.3 mW, about 2 W/mm2 in a lane, which breaks the top's 1.4% share of the drop.
      - serious
      - Each SRAM's clock is gated by its chip enable; the grid is fed at points under the bump pads; the split is checked on the measured power.
      - sign-off power and ir at both levels
-     - open: not run
+     - open: lane power 28.1 mW, drop 0.71% on VDD against its 0.6% share (``lane-route-1``); the top's run is recorded in ``top-route-1``
    * - 12
      - The six NTT-friendly primes below 2^18 include t, so floor(q/t) is zero in five lanes and a broken lift passes there.
      - serious
@@ -112,7 +112,7 @@ Plan review
      - minor
      - Synchronous assertion (row 8) lets the reset synchronisers be scan flops.
      - scan shift simulation through every chain
-     - open: no scan simulation yet; the synchronisers are scan flops in the placed top
+     - passes on the final lane netlist (four chains of 939 to 940 flops) and on the placed top; the final top is in ``top-route-1``
 
 Case review
 -----------

@@ -67,3 +67,63 @@ output_ns = [0.0, 5.0]
 [[goal]]
 figure = "die_area_um2"
 max = 234314
+
+# Crossings between reg_clk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["request", "served", "status_done"]
+reason = "the register port's request and served levels and the done flag, each through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["request_address", "request_data", "request_write"]
+reason = "held from when a request is taken until the next one; the core reads them only once the synchronised request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["read_data"]
+reason = "the core's read data register loads only on a read and holds while served is high; csr_rdata loads on the synchronised served flag"
+
+# Resets and test inputs
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.first_q"]
+modes = ["func"]
+reason = "core reset port into its two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset.first_q"]
+modes = ["func"]
+reason = "register port reset into its two-flop synchroniser"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+modes = ["func"]
+reason = "in function scan_en deselects every scan input, and the tester holds scan_in still"
+
+# Register and slot bits that carry nothing (interface document, ports and
+# register map)
+[[allow]]
+what = "unread_input"
+names = ["csr_addr[0]", "csr_addr[1]"]
+reason = "registers are 32-bit words, so the byte address's two low bits are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
+reason = "no writable register field lies above bit 17"
+
+[[allow]]
+what = "unread_input"
+names = ["slot_data[18]", "slot_data[19]", "slot_data[20]", "slot_data[21]", "slot_data[22]", "slot_data[23]", "slot_data[24]", "slot_data[25]", "slot_data[26]", "slot_data[27]", "slot_data[28]", "slot_data[29]", "slot_data[30]", "slot_data[31]", "slot_data[50]", "slot_data[51]", "slot_data[52]", "slot_data[53]", "slot_data[54]", "slot_data[55]", "slot_data[56]", "slot_data[57]", "slot_data[58]", "slot_data[59]", "slot_data[60]", "slot_data[61]", "slot_data[62]", "slot_data[63]"]
+reason = "a slot beat carries its two values in bits 17:0 and 49:32"
+
+[[allow]]
+what = "constant_output"
+names = ["csr_rdata[7]", "csr_rdata[15]", "csr_rdata[16]", "csr_rdata[20]", "csr_rdata[21]", "csr_rdata[23]", "csr_rdata[25]", "csr_rdata[27]", "csr_rdata[28]", "csr_rdata[29]", "csr_rdata[31]"]
+reason = "bits that no register holds and that are zero in the ID read as zero at every address"
