@@ -3,8 +3,9 @@ Runs
 
 One row a run that decided something. Slack is at SS (0.63 V, 100 C) with
 5% OCV, the clock uncertainty and ideal clocks until a clock tree is built.
-Area is standard-cell area without macros. A dash is a figure that the stage
-does not give.
+Area is standard-cell area without macros. DRC is the detailed router's
+count of violations; the deck's own findings are in each run's record. A dash
+is a figure that the stage does not give.
 
 .. list-table::
    :header-rows: 1
@@ -91,3 +92,12 @@ does not give.
      - 0
      - 5,094
      - 4,560
+   * - ``top-route-1``
+     - enc_top
+     - GDS and sign-off run
+     - -37.8
+     - -274
+     - -102.4
+     - 0
+     - 0
+     - 2,092
