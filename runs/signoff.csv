@@ -1,0 +1,14 @@
+name,figure,value
+enc_lane,bench_ciphertext_cycles,55964
+enc_lane,cell_area_um2,4559.69
+enc_lane,core_area_um2,34317.4
+enc_lane,die_area_um2,34317.4
+enc_lane,excepted_endpoints,0
+enc_lane,exceptions,2
+enc_lane,hold_slack_ns,-0.128828
+enc_lane,period_ns,1
+enc_lane,power_mw,28.1326
+enc_lane,setup_slack_ns,-0.337629
+enc_lane,synth_cells,27273
+enc_lane,timed_endpoints,19450
+enc_lane,wire_length_um,548118
