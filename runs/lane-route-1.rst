@@ -132,13 +132,14 @@ database, and the SPEF reads clean.
      - checks
    * - pass
      - lock, design, bench, coverage, mutants, size, equiv, rtl, crossings,
-       placement, macros, grid, antenna, power (28.1 mW), corners,
-       parasitics, sdc, constrained, exceptions, goals (die area 34,317 um2)
+       placement, macros, grid, power (28.1 mW), corners, parasitics, sdc,
+       constrained, exceptions, goals (die area 34,317 um2)
    * - open
      - slack, clocks, electrical, routing, drc, lvs, ir, gatesim, structure,
        record
    * - not applicable
-     - frozen, rebuilt, levels, faults
+     - antenna (the kit has no antenna rules), frozen, rebuilt, levels,
+       faults
 
 The open items, in the tool's words::
 
@@ -155,8 +156,10 @@ The open items, in the tool's words::
 The routing, DRC and LVS misses all lie in the spine and the band above it
 (x 92 to 105 um, y 41 to 60 um), where the I/O registers, both butterflies and
 the crossbar meet the staging channels' buses. The structure item was six
-unread bits of ``bc_data`` above the lane mask, now listed with their reason
-(checked alone afterwards: it passes). The record item needs a recorded run.
+unread bits of ``bc_data`` above the lane mask, now listed with their reason.
+A second whole run (``--record``, 40 minutes at four cores) on the same
+database then passed 20 checks, structure among them, and wrote the lane's
+figures to ``runs/signoff.csv``; the other open items were as above.
 
 The gate-level runs fail from random and all-ones start states only, with
 a beat at 1.5 to 5.5 ns, the first clock edges. Only the logs were read, not
