@@ -12,3 +12,12 @@ enc_lane,setup_slack_ns,-0.337629
 enc_lane,synth_cells,27273
 enc_lane,timed_endpoints,19450
 enc_lane,wire_length_um,548118
+enc_top,bench_ciphertext_cycles,55964
+enc_top,cell_area_um2,2092.29
+enc_top,core_area_um2,234314
+enc_top,die_area_um2,234314
+enc_top,hold_slack_ns,-0.102382
+enc_top,period_ns,1
+enc_top,power_mw,176.165
+enc_top,setup_slack_ns,-0.037781
+enc_top,synth_cells,6736

@@ -99,7 +99,10 @@ What we read in them:
   each (``repair_tie_fanout``) would end it.
 * The drop peaks at the clock delay buffers that the tree builder put in the
   8 um channels between lanes. Why the grid there is so weak is not yet
-  understood.
+  understood. This run counted the lanes at 0 mW, since the lane had no
+  recorded run yet; a later ``--only bench,power,slack --record`` run counted
+  each lane at its recorded 28.1 mW and the block at 176.2 mW against 7.4,
+  so the real drop is larger still.
 * DRC (496 of the die's 2,480 windows, 44 minutes) finds M6 and M7 shapes
   wider than 0.64 um where the grid stacks vias from the M5 straps to the
   1.6 um M8 straps (``M7.W.2``, 1,487; ``M6.W.2``, 356), M4 bends and spacing
