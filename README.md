@@ -43,7 +43,7 @@ sign-off configurations (34,317 um2 for the lane, 234,314 um2 for the top).
 | outline | about 6 to 1 | 6.49 to 1 | `make targets` |
 | layers | lanes M1-M6, top M1-M7, power M8-M9 | lane up to M6, top up to M7, grid on M8 and M9 | `make targets` |
 | Vt mix | SLVT at most 25% of cells | 0% (LVT only) | `make targets` |
-| IR drop | 0.6% lane, 1.4% top | lane 0.71% VDD, 0.78% VSS; top 4.46% VDD, 4.58% VSS | signoff `ir` |
+| IR drop | 0.6% lane, 1.4% top | lane 0.71% VDD, 0.78% VSS; top 4.46% VDD, 4.58% VSS with the lanes counted at 0 mW | signoff `ir` |
 | routing, DRC, LVS | clean | lane 5,094 router violations, 114 shorts; top 0 router violations, 27 pin shorts to VSS at the west edge, 1 LVS short, and the deck finds M6 and M7 over their width at the grid's via stacks (1,843) | `lane-route-1`, `top-route-1` |
 | scan | every flop in a chain of at most 1,500 | 28 chains at the top (24 through the lanes), longest 940 flops, all flushed | `make scan-shift` |
 | lane size | about 22,000 cells | 27,273 cells after synthesis, 3,759 flops | signoff `size` |
