@@ -697,6 +697,15 @@ latency. The SRAM clock pins are fed 40 to 60 ps ahead of the flops that drive
 them, because the SRAMs need 50 ps of hold on every input at every corner and
 the read path gains the same time.
 
+In a lane the tree builder balances the register tree with every clock gate
+taken as a plain sink, and the flow then moves each gate's branch up the tree
+or delays it until its registers sit at the median arrival. The SRAM clock
+gates leave the clock net before the tree is built and are hung on it at the
+tap that leads the SRAM's driving flops by 50 ps. At the top the tree builder
+clocks each lane's pin ahead of the top's registers by the lane's own
+insertion delay, which it reads from the lane's Liberty view, and the top's
+branches are then balanced in the same way.
+
 Resets
 ------
 
@@ -737,9 +746,9 @@ a synchroniser's first stage.
 Floorplan
 ---------
 
-The block is a strip of about 1,224 by 196 um, running east and west between
-the decrypt engine to the north and the DMA fabric to the south. A west region
-30 um wide holds the intake, the samplers, the sequencer and the register
+The block is a strip of 1,232.712 by 190.08 um, fixed at RTL freeze, running
+east and west between the decrypt engine to the north and the DMA fabric to
+the south. A west region 30 um wide holds the intake, the samplers, the sequencer and the register
 port, which sits at its north end under the north pins. The six lanes stand
 west to east along the north of the core, with channels of 8 um (12 um at
 most). A south strip 12 um tall runs the whole length under the lanes and
