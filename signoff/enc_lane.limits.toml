@@ -27,3 +27,9 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 193.752 x 177.12 um, from 50% utilization of the
+# core less the SRAMs and their halos.
+[[goal]]
+figure = "die_area_um2"
+max = 34318

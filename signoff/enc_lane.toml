@@ -46,12 +46,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after floorplan; the RTL ties scan_out low"
 
-# Outline at RTL freeze: 193.752 x 177.12 um, 48.6% utilization at the
-# floorplan and 52% once placed.
-[[goal]]
-figure = "die_area_um2"
-max = 34318
-
 # A beat's lane mask is bits 55:50. A lane picks its bit by its 3-bit
 # lane_id, which reaches up to bit 57, so bits 63:58 are never read.
 [[allow]]

@@ -67,3 +67,10 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_ciphertext_cycles"
 max = 57750
+
+# Outline at RTL freeze: 1,232.712 x 190.08 um (about 6.5 to 1), from six
+# lanes at 50% utilization, channels of at most 12 um, the west region and
+# the south strip.
+[[goal]]
+figure = "die_area_um2"
+max = 234314

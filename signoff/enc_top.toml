@@ -61,13 +61,6 @@ modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
-# Outline at RTL freeze: 1,232.712 x 190.08 um, from six lanes of 193.752 um
-# at 50% utilization, 7.992 um channels, the 30.24 um west region and the
-# 12.96 um south strip (6.49 to 1).
-[[goal]]
-figure = "die_area_um2"
-max = 234314
-
 # Crossings between reg_clk and core_clk
 [[crossing]]
 scheme = "synchroniser"
