@@ -46,7 +46,9 @@ abc -D $clock_period_ps -constr $out/abc.constr {*}$liberty_args {*}$dont_use_ar
 setundef -zero
 splitnets
 opt_clean -purge
-hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+# One tie cell for each constant bit, so that placement puts it by its load. A
+# single tie cell drove 289 SRAM write pins across the lane.
+hilomap -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf {*}$min_buffer
 check -assert -mapped
 

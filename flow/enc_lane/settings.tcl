@@ -27,30 +27,48 @@ set macro_halo 1.0
 set macro_orientations {R0 MY}
 set macro_grid_x 0.054
 set macro_grid_y 0.048
+# One entry an SRAM, so that each can be given its place in the rows
 set gang_patterns {
-  stage_x *u_stage_x_ram*
-  stage_y *u_stage_y_ram*
-  twiddle_q *u_twiddle_q_ram*
-  twiddle_t *u_twiddle_t_ram*
-  key *u_key_ram*
+  stage_x0 *u_stage_x_ram0.*
+  stage_x1 *u_stage_x_ram1.*
+  stage_x2 *u_stage_x_ram2.*
+  stage_y0 *u_stage_y_ram0.*
+  stage_y1 *u_stage_y_ram1.*
+  stage_y2 *u_stage_y_ram2.*
+  twiddle_q0 *u_twiddle_q_ram0.*
+  twiddle_q1 *u_twiddle_q_ram1.*
+  twiddle_q2 *u_twiddle_q_ram2.*
+  twiddle_t0 *u_twiddle_t_ram0.*
+  twiddle_t1 *u_twiddle_t_ram1.*
+  twiddle_t2 *u_twiddle_t_ram2.*
+  key0 *u_key_ram0.*
+  key1 *u_key_ram1.*
+  key2 *u_key_ram2.*
+  key3 *u_key_ram3.*
+  key4 *u_key_ram4.*
 }
 
-# Each row lists channels, gaps and SRAMs west to east, with the gang and the
-# orientation of each SRAM. R0 has its pins on the west edge and MY on the east
-# edge, so a pair MY, channel, R0 shares one channel of pins. The 26 um
-# channel of the south row is the spine.
+# Each row lists channels, gaps and SRAMs west to east, with the orientation
+# of each SRAM. R0 has its pins on the west edge and MY on the east edge, so a
+# pair MY, channel, R0 shares one channel of pins. The 26 um channel of the
+# south row is the spine.
+# A table SRAM takes its write word from a staging port: the key SRAMs from X
+# ports 0 (keys 0, 2, 4) and 1 (keys 1, 3), the twiddle SRAMs of index k from
+# Y port k. Every 128-bit write bus therefore runs between the SRAMs of its
+# group, and the X group is kept west of the spine and the Y group east of it,
+# with the SRAMs of one group on nearby channels.
 set south_row {
-  channel 5.0 twiddle_q R0 gap 1.0 stage_x MY channel 10.0 stage_x R0 gap 1.0 stage_x MY
+  channel 5.0 key3 R0 gap 1.0 stage_x1 MY channel 10.0 stage_x0 R0 gap 1.0 stage_x2 MY
   channel 26.0
-  stage_y R0 gap 1.0 stage_y MY channel 10.0 stage_y R0 gap 1.0 twiddle_t MY channel 5.0
+  stage_y0 R0 gap 1.0 stage_y1 MY channel 10.0 stage_y2 R0 gap 1.0 twiddle_t1 MY channel 5.0
 }
 # The centre channel of the north row takes the width that the spine forces
-# on the outline. It lies over the spine, so the north twiddle words run
-# straight down to the butterflies.
+# on the outline. It lies over the spine, so the words of the SRAMs beside it
+# run straight down to the butterflies.
 set north_row {
-  channel 5.0 key R0 gap 1.0 key MY channel 5.0 twiddle_q R0 gap 1.0 twiddle_q MY
+  channel 5.0 key1 R0 gap 1.0 key0 MY channel 5.0 key2 R0 gap 1.0 key4 MY
   channel 19.272
-  twiddle_t R0 gap 1.0 twiddle_t MY channel 5.0 key R0 gap 1.0 key MY channel 5.0 key R0
+  twiddle_q0 R0 gap 1.0 twiddle_q1 MY channel 5.0 twiddle_q2 R0 gap 1.0 twiddle_t0 MY channel 5.0 twiddle_t2 R0
 }
 
 # Pins by port, west to east along the south edge, centred on the spine
