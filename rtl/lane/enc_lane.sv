@@ -99,6 +99,8 @@ module enc_lane
   logic [BUTTERFLIES-1:0][2:0]  op_class;
   logic [BUTTERFLIES-1:0][3:0]  op_position;
   logic [BUTTERFLIES-1:0][3:0]  op_twiddle;
+  logic [4:0][BUTTERFLIES-1:0][3:0] key_pick_position;
+  logic [2:0][BUTTERFLIES-1:0][3:0] plain_pick_twiddle;
   logic [2:0]                   view_a_direct;
   logic [2:0]                   view_b_direct;
 
@@ -142,6 +144,8 @@ module enc_lane
     .op_class        (op_class),
     .op_position     (op_position),
     .op_twiddle      (op_twiddle),
+    .key_pick_position (key_pick_position),
+    .plain_pick_twiddle (plain_pick_twiddle),
     .view_a_direct   (view_a_direct),
     .view_b_direct   (view_b_direct)
   );
@@ -280,6 +284,8 @@ module enc_lane
     .op_class        (op_class),
     .op_position     (op_position),
     .op_twiddle      (op_twiddle),
+    .key_pick_position (key_pick_position),
+    .plain_pick_twiddle (plain_pick_twiddle),
     .twcap2_load     (twcap2_load),
     .twcap2_base     (twcap2_base),
     .twcap1_load     (twcap1_load),

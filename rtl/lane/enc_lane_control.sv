@@ -53,6 +53,8 @@ module enc_lane_control
   output logic [BUTTERFLIES-1:0][2:0]  op_class,
   output logic [BUTTERFLIES-1:0][3:0]  op_position,
   output logic [BUTTERFLIES-1:0][3:0]  op_twiddle,
+  output logic [4:0][BUTTERFLIES-1:0][3:0] key_pick_position,
+  output logic [2:0][BUTTERFLIES-1:0][3:0] plain_pick_twiddle,
   output logic [2:0]                   view_a_direct,
   output logic [2:0]                   view_b_direct
 );
@@ -81,6 +83,8 @@ module enc_lane_control
   // The table entry and the group rows of the next cycle are looked up ahead and
   // registered, so that every request leaves the control from a register.
   logic [ENTRY_BITS-1:0]   entry;
+  logic [ENTRY_BITS-1:0]   next_entry;
+  logic [MAX_DELAY:0][7:0] next_rows;
   logic [MAX_DELAY:0]      delay_valid;
   logic [MAX_DELAY:0][7:0] row_a;
   logic [MAX_DELAY:0][7:0] row_b;
@@ -185,8 +189,10 @@ module enc_lane_control
     offset <= next_offset;
     log_stride <= next_log_stride;
     kind <= next_kind;
-    entry <= SCHEDULE[({next_kind, next_offset}) * ENTRY_BITS +: ENTRY_BITS];
+    entry <= next_entry;
   end
+
+  assign next_entry = SCHEDULE[({next_kind, next_offset}) * ENTRY_BITS +: ENTRY_BITS];
 
   // Rows of the groups that the entry's delays name
   for (genvar d = 0; d <= MAX_DELAY; d++) begin : gen_rows
@@ -205,6 +211,8 @@ module enc_lane_control
         next_row_a = ((past[7:0] & ~(pair_bit - 8'd1)) << 1) | (past[7:0] & (pair_bit - 8'd1));
       end
     end
+
+    assign next_rows[d] = next_row_a;
 
     always_ff @(posedge clk) begin
       delay_valid[d] <= (next_group >= 9'(d)) && (past < ((next_kind == KIND_CROSS) ? 9'd128 : 9'd256));
@@ -279,6 +287,48 @@ module enc_lane_control
     assign op_position[i] = entry[OP0_POSITION + i * (OP1_VALID - OP0_VALID) +: 4];
     assign op_index = (12'd2048 >> log_stride) + ({row_a[op_delay], op_position[i]} >> (log_stride + 4'd1));
     assign op_twiddle[i] = op_index[3:0];
+  end
+
+  // Positions for the picks beside the key and plaintext twiddle SRAMs, one
+  // register an SRAM. Each is formed from the next cycle's entry and rows, so it
+  // equals op_position or op_twiddle of its cycle but leaves a register by its
+  // SRAM. The copies are kept, since synthesis would merge them into one.
+  for (genvar i = 0; i < BUTTERFLIES; i++) begin : gen_pick_positions
+    logic [2:0]  next_delay;
+    logic [3:0]  next_position;
+    logic [11:0] next_index;
+
+    assign next_delay = next_entry[OP0_DELAY + i * (OP1_VALID - OP0_VALID) +: 3];
+    assign next_position = next_entry[OP0_POSITION + i * (OP1_VALID - OP0_VALID) +: 4];
+    assign next_index = (12'd2048 >> next_log_stride) + ({next_rows[next_delay], next_position} >> (next_log_stride + 4'd1));
+
+    for (genvar j = 0; j < 5; j++) begin : gen_key
+      if ((key_positions(j) & MASK_W_KEY[16 * i +: 16]) != '0) begin : gen_used
+        (* keep *) logic [3:0] position_copy;
+
+        always_ff @(posedge clk) begin
+          position_copy <= next_position;
+        end
+
+        assign key_pick_position[j][i] = position_copy;
+      end else begin : gen_unused
+        assign key_pick_position[j][i] = '0;
+      end
+    end
+
+    for (genvar k = 0; k < 3; k++) begin : gen_plain
+      if ((ram_positions(k) & MASK_W_TWIDDLE[16 * i +: 16]) != '0) begin : gen_used
+        (* keep *) logic [3:0] twiddle_copy;
+
+        always_ff @(posedge clk) begin
+          twiddle_copy <= next_index[3:0];
+        end
+
+        assign plain_pick_twiddle[k][i] = twiddle_copy;
+      end else begin : gen_unused
+        assign plain_pick_twiddle[k][i] = '0;
+      end
+    end
   end
 
   assign view_a_direct = entry[VIEW_A_DIRECT +: 3];

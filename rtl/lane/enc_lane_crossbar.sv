@@ -3,7 +3,9 @@
 // later issue cycles, and twiddles, keys, noise and the output-phase rows are the
 // other sources. Results follow their position tags into the staging write words,
 // the collect registers of a cross-row stage, the output-phase rows or the product
-// output. Each butterfly's muxes keep only the positions its schedule uses.
+// output. Each butterfly's muxes keep only the positions its schedule uses. Key
+// and plaintext twiddle values are picked beside their SRAMs, so that only the
+// values issued in a cycle cross the lane to the butterflies.
 module enc_lane_crossbar
   import enc_lane_pkg::*;
   import enc_lane_schedule_pkg::*;
@@ -31,6 +33,8 @@ module enc_lane_crossbar
   input  logic [BUTTERFLIES-1:0][2:0]  op_class,
   input  logic [BUTTERFLIES-1:0][3:0]  op_position,
   input  logic [BUTTERFLIES-1:0][3:0]  op_twiddle,
+  input  logic [4:0][BUTTERFLIES-1:0][3:0] key_pick_position,
+  input  logic [2:0][BUTTERFLIES-1:0][3:0] plain_pick_twiddle,
   input  logic                         twcap2_load,
   input  logic [1:0]                   twcap2_base,
   input  logic                         twcap1_load,
@@ -62,9 +66,10 @@ module enc_lane_crossbar
   logic [15:0][17:0] captured;
   logic [383:0]      collected;
   logic [15:0][17:0] noise;
-  logic [15:0][17:0] twiddle;
+  logic [15:0][17:0] residue_value;
   logic [287:0]      residue_row;
-  logic [15:0][17:0] key_value;
+  logic [BUTTERFLIES-1:0][17:0] key_picked;
+  logic [BUTTERFLIES-1:0][17:0] plain_picked;
   logic [15:0][17:0] collect_value;
   logic [15:0][17:0] middle;
   logic [1:0][17:0]  finished;
@@ -77,8 +82,6 @@ module enc_lane_crossbar
   for (genvar p = 0; p < 16; p++) begin : gen_position
     localparam int RAM = ram_of(p);
     localparam int SLOT = p - word_base(RAM);
-    localparam int KEY_EVEN = 2 * p;
-    localparam int KEY_ODD = 2 * p + 1;
 
     logic [1:0] capture;
 
@@ -86,10 +89,8 @@ module enc_lane_crossbar
     assign view_a[p] = view_a_direct[RAM] ? read_value[p] : captured[p];
     assign view_b[p] = view_b_direct[RAM] ? read_value[p] : captured[p];
     assign collect_value[p] = collected[128 * RAM + 18 * SLOT +: 18];
-    assign twiddle[p] = plain ? plain_read[RAM][18 * SLOT +: 18] : residue_read[RAM][18 * SLOT +: 18];
+    assign residue_value[p] = residue_read[RAM][18 * SLOT +: 18];
     assign residue_row[18 * p +: 18] = residue_read[RAM][18 * SLOT +: 18];
-    assign key_value[p] = polarity ? key_read[KEY_ODD / 7][18 * (KEY_ODD % 7) +: 18]
-                                   : key_read[KEY_EVEN / 7][18 * (KEY_EVEN % 7) +: 18];
     assign noise[p] = {{12{read_noise[6 * p + 5]}}, read_noise[6 * p +: 6]};
 
     // Read captures, taken in the cycle the data is on the port whatever advance is
@@ -100,6 +101,60 @@ module enc_lane_crossbar
         captured[p] <= read_value[p];
       end
     end
+  end
+
+  // Key and plaintext twiddle picks, one a butterfly and SRAM. Their outputs are
+  // kept as nets, so that synthesis cannot merge the OR trees across SRAMs and
+  // placement can put each pick by its SRAM's pins.
+  for (genvar i = 0; i < BUTTERFLIES; i++) begin : gen_pick
+    logic [4:0][17:0] key_part;
+    logic [2:0][17:0] plain_part;
+
+    for (genvar j = 0; j < 5; j++) begin : gen_key
+      if ((key_positions(j) & MASK_W_KEY[16 * i +: 16]) != '0) begin : gen_used
+        (* keep *) logic [17:0] pick;
+
+        always_comb begin
+          pick = '0;
+          for (int p = 0; p < 16; p++) begin
+            if (MASK_W_KEY[16 * i + p] && key_pick_position[j][i] == 4'(p)) begin
+              if (polarity && (2 * p + 1) / 7 == j) begin
+                pick = key_read[j][18 * ((2 * p + 1) % 7) +: 18];
+              end
+              if (!polarity && (2 * p) / 7 == j) begin
+                pick = key_read[j][18 * ((2 * p) % 7) +: 18];
+              end
+            end
+          end
+        end
+
+        assign key_part[j] = pick;
+      end else begin : gen_unused
+        assign key_part[j] = '0;
+      end
+    end
+
+    for (genvar k = 0; k < 3; k++) begin : gen_plain
+      if ((ram_positions(k) & MASK_W_TWIDDLE[16 * i +: 16]) != '0) begin : gen_used
+        (* keep *) logic [17:0] pick;
+
+        always_comb begin
+          pick = '0;
+          for (int p = 0; p < 16; p++) begin
+            if (ram_of(p) == k && MASK_W_TWIDDLE[16 * i + p] && plain_pick_twiddle[k][i] == 4'(p)) begin
+              pick = plain_read[k][18 * (p - word_base(k)) +: 18];
+            end
+          end
+        end
+
+        assign plain_part[k] = pick;
+      end else begin : gen_unused
+        assign plain_part[k] = '0;
+      end
+    end
+
+    assign key_picked[i] = key_part[0] | key_part[1] | key_part[2] | key_part[3] | key_part[4];
+    assign plain_picked[i] = plain_part[0] | plain_part[1] | plain_part[2];
   end
 
   // Noise as signed 18-bit values, from the read port in LIFT and from the held X row in OUT0
@@ -166,10 +221,9 @@ module enc_lane_crossbar
     logic [17:0] b_view;
     logic [17:0] b_middle;
     logic [17:0] b_collected;
-    logic [17:0] w_twiddle;
+    logic [17:0] w_residue;
     logic [17:0] w_stride2;
     logic [17:0] w_stride1;
-    logic [17:0] w_key;
 
     always_comb begin
       case (op_class[i])
@@ -187,8 +241,7 @@ module enc_lane_crossbar
       b_view = '0;
       b_middle = '0;
       b_collected = '0;
-      w_twiddle = '0;
-      w_key = '0;
+      w_residue = '0;
       for (int p = 0; p < 16; p++) begin
         if (MASK_A_VIEW[16 * i + p] && op_position[i] == 4'(p)) begin
           a_view = view_a[p];
@@ -209,10 +262,7 @@ module enc_lane_crossbar
           b_collected = collect_value[p];
         end
         if (MASK_W_TWIDDLE[16 * i + p] && op_twiddle[i] == 4'(p)) begin
-          w_twiddle = twiddle[p];
-        end
-        if (MASK_W_KEY[16 * i + p] && op_position[i] == 4'(p)) begin
-          w_key = key_value[p];
+          w_residue = residue_value[p];
         end
       end
       a_finished = (MASK_A_FINISHED[2 * i +: 2] != '0) ? finished[op_position[i][0]] : '0;
@@ -240,12 +290,12 @@ module enc_lane_crossbar
         CLASS_PW: begin
           operand_a[i] = a_finished;
           operand_b[i] = b_collected;
-          operand_w[i] = w_key;
+          operand_w[i] = key_picked[i];
         end
         default: begin
           operand_a[i] = a_view;
           operand_b[i] = b_view;
-          operand_w[i] = w_twiddle;
+          operand_w[i] = plain ? plain_picked[i] : w_residue;
         end
       endcase
     end

@@ -50,6 +50,24 @@ package enc_lane_pkg;
     return ram == 2 ? 4 : 6;
   endfunction
 
+  // Positions held by one SRAM. Key SRAM j holds values 7j to 7j + 6 of a row,
+  // and value v belongs to position v / 2.
+  function automatic logic [15:0] key_positions(input int ram);
+    logic [15:0] positions = '0;
+    for (int v = 7 * ram; v < 7 * ram + 7 && v < 32; v++) begin
+      positions[v / 2] = 1'b1;
+    end
+    return positions;
+  endfunction
+
+  function automatic logic [15:0] ram_positions(input int ram);
+    logic [15:0] positions = '0;
+    for (int p = 0; p < 16; p++) begin
+      positions[p] = (ram_of(p) == ram);
+    end
+    return positions;
+  endfunction
+
   // Staging words keep a row's noise in the bits above their values.
   function automatic int spare_low(input int ram);
     return ram == 2 ? 72 : 108;
