@@ -621,21 +621,31 @@ module enc_lane
     .read_data    (key_read_data[4])
   );
 
-  // Output registers
+  // Output registers. The reset register also gates the valid and status
+  // outputs, so that they are low from the first edge of a reset, one cycle
+  // before the registers themselves are cleared.
+  logic res_valid_q;
+  logic st_busy_q;
+  logic st_done_q;
+
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
-      res_valid <= 1'b0;
+      res_valid_q <= 1'b0;
       res_data <= '0;
-      st_busy <= 1'b0;
-      st_done <= 1'b0;
+      st_busy_q <= 1'b0;
+      st_done_q <= 1'b0;
     end else begin
-      res_valid <= product_valid;
+      res_valid_q <= product_valid;
       if (product_valid) begin
         res_data <= product_value;
       end
-      st_busy <= busy_next;
-      st_done <= finish;
+      st_busy_q <= busy_next;
+      st_done_q <= finish;
     end
   end
+
+  assign res_valid = res_valid_q && reset_n;
+  assign st_busy = st_busy_q && reset_n;
+  assign st_done = st_done_q && reset_n;
 
 endmodule

@@ -42,6 +42,13 @@ module enc_top
   logic                   centre_rst_n;
   logic [LANES-1:0]       lane_rst_n;
 
+  // handshake outputs before the reset gates
+  logic                   slot_offer;
+  logic                   ent_offer;
+  logic                   ct_offer;
+  logic                   csr_answer;
+  logic                   done_level;
+
   // register port
   logic                   request;
   logic                   request_write;
@@ -126,12 +133,12 @@ module enc_top
     .reg_clk    (reg_clk),
     .rst_n      (reg_reset_n),
     .csr_req    (csr_req),
-    .csr_ack    (csr_ack),
+    .csr_ack    (csr_answer),
     .csr_we     (csr_we),
     .csr_addr   (csr_addr),
     .csr_wdata  (csr_wdata),
     .csr_rdata  (csr_rdata),
-    .done_irq   (done_irq),
+    .done_irq   (done_level),
     .request    (request),
     .write      (request_write),
     .address    (request_address),
@@ -189,7 +196,7 @@ module enc_top
     .slot_rows         (slot_rows),
     .slot_sent         (slot_sent),
     .ent_valid         (ent_valid),
-    .ent_ready         (ent_ready),
+    .ent_ready         (ent_offer),
     .ent_data          (ent_data),
     .gauss_load        (gauss_load),
     .ternary_load      (ternary_load),
@@ -204,7 +211,7 @@ module enc_top
     .clk              (core_clk),
     .rst_n            (top_rst_n),
     .slot_valid       (slot_valid),
-    .slot_ready       (slot_ready),
+    .slot_ready       (slot_offer),
     .slot_data        (slot_data),
     .slot_last        (slot_last),
     .busy             (busy),
@@ -286,11 +293,20 @@ module enc_top
     .row_entered     (row_entered),
     .ciphertext_sent (ciphertext_sent),
     .lockstep_error  (lockstep_error),
-    .ct_tvalid       (ct_tvalid),
+    .ct_tvalid       (ct_offer),
     .ct_tready       (ct_tready),
     .ct_tdata        (ct_tdata),
     .ct_tlast        (ct_tlast)
   );
+
+  // Reset gates. The registers behind these outputs are reset only after the
+  // synchroniser and the reset tree, so each reset port also holds its handshake
+  // outputs low directly, whatever state the flops start in.
+  assign slot_ready = slot_offer && core_rst_n;
+  assign ent_ready = ent_offer && core_rst_n;
+  assign ct_tvalid = ct_offer && core_rst_n;
+  assign csr_ack = csr_answer && reg_rst_n;
+  assign done_irq = done_level && reg_rst_n;
 
   // lanes
   enc_lane u_lane0 (
