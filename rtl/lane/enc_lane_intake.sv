@@ -327,8 +327,18 @@ module enc_lane_intake
                    || |(u_done & u_waiting) || |(e_done & e_waiting)
                    || (slot_beat && y_locked) || (noise_valid && x_locked);
 
+  // The check starts once rst_n has been low for 16 cycles in a row, because a
+  // random start leaves the lane's state unknown until a full reset reaches it.
+  logic [4:0] reset_cycles = '0;
+  logic       checking = 1'b0;
+
+  always @(posedge clk) begin
+    reset_cycles <= rst_n ? 5'd0 : reset_cycles + 5'(reset_cycles != 5'd16);
+    checking <= checking || reset_cycles == 5'd16;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checking) begin
       assert (!overrun) else $error("lane input overrun: a row buffer or a locked gang was written");
     end
   end

@@ -130,6 +130,16 @@ module enc_lane_staging_port
     end
   end
 
+  // The checks start once rst_n has been low for 16 cycles in a row, because a
+  // random start leaves the lane's state unknown until a full reset reaches it.
+  logic [4:0] reset_cycles = '0;
+  logic       checking = 1'b0;
+
+  always @(posedge clk) begin
+    reset_cycles <= rst_n ? 5'd0 : reset_cycles + 5'(reset_cycles != 5'd16);
+    checking <= checking || reset_cycles == 5'd16;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tracked <= '0;
@@ -150,11 +160,11 @@ module enc_lane_staging_port
         end
       end
 
-      if (engine_write) begin
+      if (engine_write && checking) begin
         assert (write_found && write_age <= 4'(LATENCY_LIMIT))
           else $error("staging row %0d written %0d cycles after its read, limit %0d", engine_write_row, write_age, LATENCY_LIMIT);
       end
-      if (engine_read || engine_write) begin
+      if ((engine_read || engine_write) && checking) begin
         assert (!(engine_read && write_back && read_pending) && !(engine_read && engine_write))
           else $error("staging row %0d read with its write pending, or two accesses in one cycle", engine_read_row);
       end

@@ -267,6 +267,22 @@ module enc_lane_tb;
     bc_hold <= random_hold && ($urandom_range(0, 7) == 0);
   end
 
+  // res_valid, st_busy and st_done are low from the first edge at which rst_n is low
+  bit rst_sampled = 1'b1;
+  bit reset_cut = 1'b0;
+  int cut_outputs = 0;
+
+  always @(posedge clk) begin
+    if (!rst_sampled && (res_valid || st_busy || st_done)) begin
+      $display("res_valid %b, st_busy %b, st_done %b after an edge with rst_n low, cycle %0d", res_valid, st_busy, st_done, cycle);
+      errors++;
+    end
+    if (reset_cut && rst_sampled && !rst_n) begin
+      cut_outputs = int'(res_valid) + int'(st_busy);
+    end
+    rst_sampled = rst_n;
+  end
+
   function automatic int compare(bit second);
     int mismatches = 0;
     for (int j = 0; j < N; j++) begin
@@ -380,10 +396,23 @@ module enc_lane_tb;
         pk0[k] = $urandom_range(0, int'(q) - 1);
         pk1[k] = $urandom_range(0, int'(q) - 1);
       end
+      // The second reset meets an output phase, whose valid and status outputs drop at its first edge.
+      if (run_index > 0) begin
+        beat(COMMAND, 64'(OUT0));
+        while (!res_valid) begin
+          @(posedge clk);
+        end
+        reset_cut = 1'b1;
+      end
       random_hold = 1'b0;
       rst_n <= 1'b0;
-      repeat (8) @(posedge clk);
+      repeat (32) @(posedge clk);
       rst_n <= 1'b1;
+      if (reset_cut && cut_outputs == 0) begin
+        $display("the reset met no output phase");
+        errors++;
+      end
+      reset_cut = 1'b0;
       @(posedge clk);
       // A constant for another lane is ignored
       constant(0, 12345, 6'(~(1 << LANE)));
