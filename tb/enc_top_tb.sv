@@ -366,18 +366,18 @@ module enc_top_tb;
       if (core_high_edges < 100)
         core_high_edges++;
     end
-    // The core reset reaches the port registers through two synchroniser flops and six tree stages.
-    window = (!core_rst_n && core_low_edges > CORE_RESET_REACH) ||
-             (core_rst_n && core_high_edges <= CORE_RESET_REACH && core_last_low > CORE_RESET_REACH);
+    // The handshake outputs are low from the first edge of a core reset, from any start state, until the
+    // reset has left the two synchroniser flops and the six tree stages. This holds from time 0.
+    window = !core_rst_n || (core_high_edges <= CORE_RESET_REACH && core_last_low > CORE_RESET_REACH);
+    if (window && (slot_ready !== 1'b0 || ent_ready !== 1'b0 || ct_tvalid !== 1'b0) && !window_reported) begin
+      window_reported = 1'b1;
+      fail($sformatf("slot_ready %b, ent_ready %b, ct_tvalid %b at edge %0d of a core reset", slot_ready, ent_ready, ct_tvalid,
+                     core_rst_n ? core_last_low + core_high_edges : core_low_edges));
+    end
 
     if (checks_live) begin
       if ($isunknown({slot_ready, ent_ready, ct_tvalid, csr_ack, done_irq}) || (ct_tvalid && $isunknown({ct_tlast, ct_tdata})))
         fail("a control output is unknown");
-      if (window && (slot_ready || ent_ready || ct_tvalid) && !window_reported) begin
-        window_reported = 1'b1;
-        fail($sformatf("slot_ready %b, ent_ready %b, ct_tvalid %b at edge %0d of a core reset", slot_ready, ent_ready, ct_tvalid,
-                       core_rst_n ? core_last_low + core_high_edges : core_low_edges));
-      end
       stalled = prev_tvalid && !prev_tready && core_rst_n && core_high_edges > CORE_RESET_REACH;
       if (stalled && !ct_tvalid)
         fail("ct_tvalid fell while ct_tready was low");
@@ -414,6 +414,7 @@ module enc_top_tb;
   // Register port monitors
   int reg_low_edges = 0;
   int reg_high_edges = 100;
+  bit reg_window_reported = 1'b0;
   int done_expect = DONE_ANY;
   bit rdata_free = 1'b1;
   logic prev_req = 1'b0;
@@ -427,6 +428,8 @@ module enc_top_tb;
     if (!reg_rst_n) begin
       reg_low_edges++;
       reg_high_edges = 0;
+      if (reg_low_edges == 1)
+        reg_window_reported = 1'b0;
       rdata_free = 1'b1;
     end else begin
       reg_low_edges = 0;
@@ -434,13 +437,18 @@ module enc_top_tb;
         reg_high_edges++;
     end
 
-    // Allow the two synchroniser flops and the register behind them before csr_ack and done_irq must be low
-    window = !reg_rst_n && reg_low_edges >= 4;
+    // csr_ack and done_irq are low from the first edge of a register port reset, from any start state,
+    // until the reset has left the two synchroniser flops. The host moves reg_rst_n at a reg_clk edge, so
+    // the check starts at the next one. This holds from time 0.
+    window = (!reg_rst_n && reg_low_edges >= 2) || (reg_rst_n && reg_high_edges <= 3);
     exempt = !reg_rst_n || reg_high_edges <= 3;
+    if (window && (csr_ack !== 1'b0 || done_irq !== 1'b0) && !reg_window_reported) begin
+      reg_window_reported = 1'b1;
+      fail($sformatf("csr_ack %b, done_irq %b at edge %0d of a register port reset", csr_ack, done_irq,
+                     reg_rst_n ? reg_high_edges : reg_low_edges));
+    end
 
     if (checks_live) begin
-      if (window && (csr_ack || done_irq))
-        fail($sformatf("csr_ack %b, done_irq %b during a register port reset", csr_ack, done_irq));
       if (!exempt && !prev_ack && csr_ack && !prev_req)
         fail("csr_ack rose with csr_req low");
       if (!exempt && prev_ack && !csr_ack && prev_req)
