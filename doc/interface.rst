@@ -133,7 +133,7 @@ value of 65537 or more is taken modulo t. ``slot_last`` must be high on beat
 2047 and low on the others. A mismatch sets ``STATUS.ERR_FRAME``, and the beat
 is used as if ``slot_last`` were correct.
 
-``slot_ready`` is low during a core reset, while the engine is idle with
+``slot_ready`` is low during a core reset (see Resets), while the engine is idle with
 ``LOAD_TARGET.TABLE`` at 0, and while the lanes still need the staging row that
 the next beat would overwrite. During the last phase of a ciphertext, slots of
 the next ciphertext are accepted at most one staging row (8 beats) behind the
@@ -182,7 +182,7 @@ magnitude, negated when bit 63 is 1.
 A ternary word gives 32 samples, sample i from bits 2i+1:2i: 00 and 01 give 0,
 10 gives +1 and 11 gives -1.
 
-``ent_ready`` is low during a core reset, while no run is active, and while
+``ent_ready`` is low during a core reset (see Resets), while no run is active, and while
 the samplers wait for room (see Throughput). A source that is valid every
 second cycle does not slow the engine.
 
@@ -208,8 +208,8 @@ The beats of a ciphertext come in the order c0[0] to c0[4095], then c1[0] to
 c1[4095]. ``ct_tlast`` is high on c1[4095]. Index j is the position in the
 transform's output order, the same order as the key image. ``ct_tready`` may
 fall at any beat for any time, without loss, and the engine then stalls.
-``ct_tvalid`` is low during a core reset and never falls while ``ct_tready``
-is low.
+``ct_tvalid`` is low during a core reset (see Resets) and otherwise never
+falls while ``ct_tready`` is low.
 
 Register port
 ~~~~~~~~~~~~~
@@ -342,10 +342,46 @@ edge. While ``scan_mode`` is 1 the reset ports drive the reset trees directly.
      - effect
    * - ``core_rst_n``
      - 32 ``core_clk``
-     - every ``core_clk`` register returns to its reset value, except the register port's core-side served flag, its read data register and the image and staging memories; a run in progress is abandoned without ``DONE``; ``slot_ready``, ``ent_ready`` and ``ct_tvalid`` are low after the ninth ``core_clk`` edge of the reset (two synchroniser flops and the six-stage reset tree) until the ninth edge after it ends; ``MOD_VALID`` is cleared
+     - every ``core_clk`` register returns to its reset value, except the register port's core-side served flag, its read data register and the image and staging memories; a run in progress is abandoned without ``DONE``; ``MOD_VALID`` is cleared
    * - ``reg_rst_n``
      - 8 ``reg_clk``
-     - ``csr_ack`` and ``done_irq`` are low after the third ``reg_clk`` edge of the reset; a request in progress is dropped; the core finishes its half of the handshake; the core state is unchanged
+     - a request in progress is dropped; the core finishes its half of the handshake; the core state is unchanged
+
+Every handshake output is held low by its own reset port, from the moment the
+port is low and whatever state the registers start in, so no transfer is
+offered or taken in any cycle of a reset. Once the port rises, the output stays
+low until the reset has passed its synchroniser (and for ``core_rst_n`` the
+six-stage reset tree) and the logic behind the port has left reset. Edges are
+counted from the first one that samples the reset port high. A reset shorter
+than its minimum may leave the logic behind the port in its old state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - port
+     - held low by
+     - after the reset port rises
+   * - ``slot_ready``
+     - ``core_rst_n``
+     - low through the eighth ``core_clk`` edge, then set by the intake
+   * - ``ent_ready``
+     - ``core_rst_n``
+     - low through the eighth ``core_clk`` edge, then low until a run is started
+   * - ``ct_tvalid``
+     - ``core_rst_n``
+     - low through the eighth ``core_clk`` edge, then low until a ciphertext beat is ready
+   * - ``csr_ack``
+     - ``reg_rst_n``
+     - low through the second ``reg_clk`` edge, then low until an access taken after the reset is served
+   * - ``done_irq``
+     - ``reg_rst_n``
+     - low through the second ``reg_clk`` edge, then follows ``STATUS.DONE`` from the third
+
+``ct_tdata`` and ``ct_tlast`` are not gated and carry no meaning while
+``ct_tvalid`` is low. A core reset alone does not gate ``csr_ack`` or
+``done_irq``. It clears ``DONE`` at its ninth ``core_clk`` edge, and
+``done_irq`` follows within three ``reg_clk`` edges.
 
 During a core reset no new register access is served. An access that the core
 served before the reset keeps ``csr_ack`` high and ``csr_rdata`` valid through

@@ -247,8 +247,9 @@ at the merge in the same cycle.
 Lane interface
 ~~~~~~~~~~~~~~
 
-Every lane port is registered at the lane's edge. All lane pins are on its
-south edge.
+Every lane port is registered at the lane's edge, and ``res_valid``,
+``st_busy`` and ``st_done`` also pass one gate with the lane's reset register
+(section Resets). All lane pins are on its south edge.
 
 .. list-table::
    :header-rows: 1
@@ -365,7 +366,10 @@ few cycles after ``st_done``; the next command waits for them.
 ``res_valid`` is low two cycles after ``bc_hold`` is high at the pin, with
 ``res_data`` held. Input writes go on during a hold.
 
-The lane registers ``rst_n`` at its pin, like every other port.
+The lane registers ``rst_n`` at its pin, like every other port. That reset
+register also holds ``res_valid``, ``st_busy`` and ``st_done`` low, so they
+are low from the first edge that samples ``rst_n`` low, one cycle before the
+output registers are cleared.
 
 Lane memories
 ~~~~~~~~~~~~~
@@ -723,6 +727,50 @@ pipelines (at most 8 stages each) and the sampler and intake pipelines behind
 them; 32 ``core_clk`` cycles cover this with margin. A register port reset
 passes two synchroniser flops and must clear the request and acknowledge
 registers; 8 ``reg_clk`` cycles cover this.
+
+The registers behind the handshake outputs are cleared only once the reset has
+passed its synchroniser, and on ``core_clk`` the reset tree as well. A
+register that is high when a reset begins, or starts high, would otherwise go
+on offering or taking transfers for the first eight cycles of the reset. Each
+reset port therefore also holds its handshake outputs low through an AND gate,
+from the moment it is low and from any start state. Once the port rises, the
+outputs stay low because the registers behind them are still held in reset,
+and by then the minimum reset length has cleared them. A lane does the same
+with its reset register, which samples ``rst_n`` directly:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - output
+     - held low by
+     - register behind it
+   * - ``slot_ready``
+     - ``core_rst_n``
+     - the intake's ready register, on the top's reset leaf
+   * - ``ent_ready``
+     - ``core_rst_n``
+     - the sequencer's ready register, on the top's reset leaf
+   * - ``ct_tvalid``
+     - ``core_rst_n``
+     - the merge's output register, on the centre reset leaf
+   * - ``csr_ack``, ``done_irq``
+     - ``reg_rst_n``
+     - the register port's acknowledge and interrupt registers, behind ``u_reg_reset``
+   * - lane ``res_valid``, ``st_busy``, ``st_done``
+     - the lane's reset register
+     - the lane's output registers
+
+The constraints bound each gate's path from its reset port: from
+``core_rst_n`` to the ``core_clk`` period less the output budget, and from
+``reg_rst_n`` to 5 ns less the budget. What each port shows in which cycle is
+in the interface document.
+
+The lane's assertions (the 13-cycle latency, the staging hazards and the input
+overrun) apply only once the lane's ``rst_n`` has been low for 16 cycles in a
+row. Before such a reset, a random start leaves the lane and the top's reset
+tree in unknown states and may give shorter low runs, while every core reset
+holds ``rst_n`` low for at least 32 cycles.
 
 The effect of each reset alone is in the interface document. The register
 port's core side keeps three registers through a core reset: the served flag,
