@@ -151,3 +151,9 @@ Case review
      - u is stored as a ternary value and turned into a residue by the first stage of ``NTT_X``.
      - ``test=lift``, moduli swapped between runs without a reset
      - passes
+   * - C5
+     - From a random or all-ones start, the gate-level bench sees a ciphertext beat 1.5 to 5.5 ns after the start, and a port register that is high when a core reset begins stays high for eight cycles, because the handshake registers are cleared only after the synchroniser and the reset tree. At the top, the lane's latency assertion fires on the unknown state before the reset reaches the lane.
+     - serious
+     - ``core_rst_n`` holds ``slot_ready``, ``ent_ready`` and ``ct_tvalid`` low through a gate, ``reg_rst_n`` does the same for ``csr_ack`` and ``done_irq``, and each lane's reset register for ``res_valid``, ``st_busy`` and ``st_done``. The lane's assertions start once its ``rst_n`` has been low for 16 cycles in a row.
+     - every bench run, whose reset window check runs from time 0, so gate-level runs test it from random and all-ones starts; ``test=core_reset``, ``test=reg_reset`` and ``test=both_resets`` in mid-traffic; the lane unit bench's reset in an output phase
+     - passes on the RTL, in the lane unit bench and at gate level on the synthesised top and lane netlists, every run from three random starts and from all ones; both checks fail on the previous RTL. Open: the final netlists predate the fix
