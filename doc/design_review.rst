@@ -157,3 +157,65 @@ Case review
      - ``core_rst_n`` holds ``slot_ready``, ``ent_ready`` and ``ct_tvalid`` low through a gate, ``reg_rst_n`` does the same for ``csr_ack`` and ``done_irq``, and each lane's reset register for ``res_valid``, ``st_busy`` and ``st_done``. The lane's assertions start once its ``rst_n`` has been low for 16 cycles in a row.
      - every bench run, whose reset window check runs from time 0, so gate-level runs test it from random and all-ones starts; ``test=core_reset``, ``test=reg_reset`` and ``test=both_resets`` in mid-traffic; the lane unit bench's reset in an output phase
      - passes on the RTL, in the lane unit bench and at gate level on the synthesised top and lane netlists, every run from three random starts and from all ones; both checks fail on the previous RTL. Open: the final netlists predate the fix
+
+Crossbar and arrangement review
+-------------------------------
+
+The lane did not route in its first full pass, so its read words and SRAM
+arrangement were changed: the SRAMs placed by write group, and the key and
+plaintext twiddle values picked beside their SRAMs. The changed plan was
+reviewed against the requirements before its RTL was committed. No row
+changes the schedule or any bench figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 24 8 24 22 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - X1
+     - A pick beside its SRAM driven by ``op_position`` or ``op_twiddle`` sends the select out from the control and the value back, and the twiddle position is ready only about 650 ps after the edge. Butterfly 1's twiddle operand would go from -33 ps to about -150 ps; with the picks alone placement gave -139.3 ps.
+     - serious
+     - Each picking SRAM has its own copy of the position register, loaded from the control's look-ahead entry, so the select leaves a register beside the SRAM.
+     - ``make lane-equiv`` (cycle equivalence with the previous RTL); placed setup of run ``lane-congestion-1``
+     - proven equal (24,604 equivalence cells); placed setup -54.8 ps, TNS -704 ps
+   * - X2
+     - A kept net stops synthesis from merging the picks' OR trees but not from sharing one decoder of the position across SRAMs, which sends up to 32 enables a gang across the lane.
+     - moderate
+     - The register copies are kept too (44 flops), so each SRAM decodes its own 4-bit position.
+     - the synthesized netlist, 44 copies and 198 kept pick bits
+     - passes
+   * - X3
+     - The plan gave no routing budget, so it could not show demand below supply.
+     - serious
+     - The specification's routing budget counts the nets across each SRAM pair, the spine, the centre channel and the band against their free tracks.
+     - ``scripts/routing_budget.tcl`` on the placed lanes of ``lane-route-1`` and ``lane-congestion-1``
+     - the fullest cut falls from 885 to 715 nets of 1,112 M6 tracks
+   * - X4
+     - One tie cell drove 289 constant SRAM write pins across the lane.
+     - moderate
+     - Synthesis gives each constant bit its own tie cell.
+     - the synthesized netlist (399 tie cells)
+     - passes
+   * - X5
+     - The residue twiddles, whose whole rows are timed into the butterflies, moved away from the centre in the first grouping.
+     - minor
+     - twiddle_q1 and twiddle_t0 swap places, so all three residue twiddle SRAMs stand next to the centre channel.
+     - the floorplan settings and ``make targets``
+     - passes
+   * - X6
+     - The expected reduction of the read bits was overstated, since the crossbar never routes the spare bits it does not read.
+     - minor
+     - The specification gives the cuts' measured nets instead.
+     - routing budget
+     - passes
+   * - X7
+     - The picks' OR across a gang is right only if exactly one SRAM holds each value, which the bench alone would not show for the key values that straddle two SRAMs (positions 3 and 10).
+     - minor
+     - The change is proven equal to the previous RTL cycle for cycle, with the SRAMs and clock gates as black boxes, and the proof is seen to fail on a spoiled pick.
+     - ``make lane-equiv EQUIV_REF=5a3713f``, ``make lane-equiv-bad EQUIV_REF=5a3713f``
+     - proven; the spoiled copy fails

@@ -432,6 +432,20 @@ ram3 hold seven values and ram4 four.
 The SRAM's clock is gated by its chip enable in ``sram_256x128``, which saves
 most of its power and keeps its read data stable until the next access.
 
+Key and plaintext twiddle values are picked beside their SRAMs. The butterflies
+take one key value a cycle (pk0 or pk1 of the position in hand, on butterfly
+0 only) and one plaintext twiddle a butterfly, so each key SRAM sends 18 bits
+to the butterflies instead of 128, and each plaintext twiddle SRAM 36. A pick
+is a position select on its SRAM's read word, driven by a copy of the
+position register that the control keeps for that SRAM. The copies are loaded
+from the control's look-ahead entry, so they hold the same value as the
+position of the cycle and leave a register beside the SRAM. The picks of a
+gang are ORed at the butterflies, since exactly one SRAM holds each value.
+The residue twiddles still send whole rows, because the stride-2 and stride-1
+twiddle registers of the output phases take values from all three SRAMs, and
+so do the staging gangs, whose capture registers hold whole rows for later
+issue cycles.
+
 Butterflies and the word pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -466,11 +480,43 @@ of one value is:
    * - 9
      - write data at the SRAM pins
 
-A word of six values takes three issue cycles on two butterflies. Two words on
-one SRAM are read in consecutive cycles, so each is written 12 cycles after
-its read. The requirement is 13. An RTL assertion in the lane fails any result
-word of a staging SRAM written more than 13 cycles after its read. Input
-writes (slots, noise, image words and the e1 copy) are not result words.
+A word of six values takes three issue cycles on two butterflies. The
+read-to-write-back time of a word counts from the cycle in which the control
+requests the read to the cycle in which it requests the write, so a word that
+goes straight through the pipeline above takes 9 cycles, and the issue
+cycles of the word and of its partners add the rest. The schedule generator
+gives, for two butterflies:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - stage kind
+     - worst word (cycles)
+     - why it waits
+   * - cross-row (stride 16 and up)
+     - 12
+     - the word pairs with the same SRAM's word of the other row, read next
+   * - stride 8
+     - 13
+     - a word of the middle SRAM pairs with values in both other SRAMs
+   * - stride 4
+     - 11
+     -
+   * - strides 2 and 1, lift
+     - 10, 10, 11
+     -
+
+The requirement is 13. It binds result words written back into a staging
+SRAM, and only those. An RTL assertion in the lane fails any such word
+written more than 13 cycles after its read, and ``make targets`` measures
+the worst word of each staging port in the lane's unit bench. Input writes
+(slots, noise, image words and the e1 copy) are not result words, and
+neither are the paths of the output phases: the stride-2 results into the
+output-phase rows (``middle``), the stride-1 pair into ``finished`` and the
+products to the result port. A register stage on those paths costs nothing
+against the requirement. It would move the stride-1 operations of the output
+phases a cycle later, which is a change of the output-phase schedule.
 
 Within a stage every word is read once and written once, so the stage has no
 read-after-write hazard of its own. Each SRAM port serves one read or write a
@@ -814,10 +860,93 @@ and MY) so that two pin edges share a channel, with back-to-back edges 1 um
 apart. Channels beside staging SRAMs are about 10 um wide, because they hold
 the read and write word registers of two rows, and those beside the tables
 about 5 um. The south row leaves a spine about 26 um wide in its middle for
-the lane's port registers and the butterflies. Staging X and Y sit nearest
-the spine, the twiddle gangs next and the key gang at the ends. Lane
-utilization is cell area (taps and buffers included, fill excluded) over the
-core less the macros and their halos, and starts at 50%.
+the lane's port registers and the butterflies. Lane utilization is cell area
+(taps and buffers included, fill excluded) over the core less the macros and
+their halos, and starts at 50%.
+
+The SRAMs are placed by write group. A table SRAM takes its write word from a
+staging port (keys 0, 2 and 4 from X port 0, keys 1 and 3 from X port 1, the
+twiddle SRAMs of index k from Y port k), so every key SRAM stands west of the
+spine with staging X, and every twiddle SRAM east of it with staging Y. The
+staging SRAMs face the spine or the 10 um channels next to it, and the
+residue twiddles, whose whole rows reach the butterflies, stand next to the
+north row's centre channel:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - row
+     - west to east (orientation)
+   * - north
+     - key1 (R0), key0 (MY), key2 (R0), key4 (MY), centre channel, twiddle_q0 (R0), twiddle_q1 (MY), twiddle_q2 (R0), twiddle_t0 (MY), twiddle_t2 (R0)
+   * - south
+     - key3 (R0), stage_x1 (MY), stage_x0 (R0), stage_x2 (MY), spine, stage_y0 (R0), stage_y1 (MY), stage_y2 (R0), twiddle_t1 (MY)
+
+In the first arrangement the tables stood at the ends of both rows and each
+write bus ran across the lane, about 660 um of 108- and 128-bit buses in all.
+Grouped, they span about 190 um.
+
+Routing budget
+~~~~~~~~~~~~~~
+
+Over an SRAM only M5 (vertical, 0.048 um pitch) and M6 (horizontal, 0.064 um)
+are free, so every bus between a channel and the spine crosses the SRAMs
+between them on M6. The table counts, for each cut line, the signal nets with
+pins on both sides (the least demand a router must meet) against the free
+tracks that cross the cut, after SRAM blockages and power straps and before
+any global-route adjustment. A vertical cut through an SRAM pair has about
+1,110 M6 tracks, a cut through the spine or a channel M2, M4 and M6. The
+figures were taken with ``scripts/routing_budget.tcl`` on the placed lane of
+run ``lane-route-1`` and on that of run ``lane-congestion-1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 18 22 22
+
+   * - cut
+     - free tracks
+     - nets, first arrangement
+     - nets, grouped with picks
+   * - south row, outer SRAM pairs (west, east)
+     - 1,112 each
+     - 144, 214
+     - 140, 110
+   * - south row, SRAM pairs beside the spine (west, east)
+     - 1,112 each
+     - 885, 657
+     - 715, 465
+   * - spine, west edge, middle, east edge
+     - 5,195, 4,418, 5,195
+     - 926, 1,583, 874
+     - 868, 1,293, 701
+   * - north row, outer west pair, inner west pair
+     - 1,125 each
+     - 143, 612
+     - 38, 191
+   * - north row, centre channel
+     - 4,431
+     - 1,134
+     - 367
+   * - north row, east pairs (inner, outer)
+     - 1,125 each
+     - 521, 352
+     - 205, 211
+   * - band between the rows, south and north edge (M3, M5)
+     - 9,103 each
+     - 1,564, 1,526
+     - 1,424, 1,329
+   * - south row, across its middle (M3, M5)
+     - 5,387
+     - 1,507
+     - 1,278
+
+The pairs beside the spine carry the staging buses (X and Y read words,
+capture, collect and write registers) and stay the fullest cuts, at 64% and
+42% of their M6 tracks. Routes are longer than a cut's minimum and the M6
+tracks also take the via stacks down to the pins, so the global router is set
+to leave a share of each layer free; the settings and the run that bears them
+out are in the run records.
 
 The narrow revision takes 3 um off the north of the top and of every lane. The
 lanes' north row moves down 3 um and the band between the rows narrows, so

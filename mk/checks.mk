@@ -178,11 +178,12 @@ scan-shift-bad:
 	$(scan_shift) --lane build/scan-shift/bad/enc_lane.v --out build/scan-shift/bad
 
 # Cycle equivalence of the lane's RTL with an earlier commit's, for changes that
-# keep the schedule; lane-equiv-bad spoils the key pick and must fail.
+# keep the schedule; lane-equiv-bad spoils the twiddle pick and must fail with
+# unproven cells.
 EQUIV_REF ?= HEAD
 .PHONY: lane-equiv lane-equiv-bad
 lane-equiv:
 	scripts/lane_equiv.sh $(EQUIV_REF) build/lane-equiv
 lane-equiv-bad:
-	scripts/lane_equiv.sh $(EQUIV_REF) build/lane-equiv-bad polarity | tee build/lane-equiv-bad.log; \
-	  grep -q "^lane_equiv: not proven" build/lane-equiv-bad.log
+	scripts/lane_equiv.sh $(EQUIV_REF) build/lane-equiv-bad spoil | tee build/lane-equiv-bad.log; \
+	  grep -q "^lane_equiv: not proven .*unproven" build/lane-equiv-bad.log

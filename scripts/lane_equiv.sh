@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Sequential equivalence of the lane's RTL against the RTL of an earlier commit,
 # for changes that must keep every cycle (the SRAMs and clock gates are black boxes).
-# Usage: scripts/lane_equiv.sh REF OUT [SPOIL]; SPOIL=polarity flips the key pick.
+# Usage: scripts/lane_equiv.sh REF OUT [spoil]; spoil gives the twiddle pick a wrong position.
 set -euo pipefail
 ref=$1
 out=$2
@@ -23,9 +23,9 @@ for module in $modules; do
   rename gold "$out/gold/$module.sv"
   rename gate "$out/gate/$module.sv"
 done
-if [ "$spoil" = polarity ]; then
-  sed -i 's/if (polarity && (2 \* p + 1)/if (!polarity \&\& (2 * p + 1)/' "$out/gate/enc_lane_crossbar.sv"
-  grep -q '!polarity && (2 \* p + 1)' "$out/gate/enc_lane_crossbar.sv" || { echo "lane_equiv: spoil not applied"; exit 2; }
+if [ "$spoil" = spoil ]; then
+  sed -i "s/twiddle_copy <= next_index\[3:0\];/twiddle_copy <= next_index[3:0] ^ 4'd1;/" "$out/gate/enc_lane_control.sv"
+  grep -q "next_index\[3:0\] ^ 4'd1" "$out/gate/enc_lane_control.sv" || { echo "lane_equiv: spoil not applied"; exit 2; }
 fi
 
 cat > "$out/blackboxes.sv" <<'SV'
@@ -56,6 +56,6 @@ yosys -q -l "$out/equiv.log" "$out/equiv.ys" > /dev/null 2>&1 || true
 if grep -q "Equivalence successfully proven" "$out/equiv.log"; then
   echo "lane_equiv: $(grep -o '[0-9]* are proven' "$out/equiv.log"), equal to $ref"
 else
-  echo "lane_equiv: not proven equal to $ref: $(grep -m1 -o 'ERROR.*' "$out/equiv.log" || echo 'no verdict in the log')"
+  echo "lane_equiv: not proven equal to $ref: $(grep -m1 -o 'Found [0-9]* unproven.*\|ERROR.*' "$out/equiv.log" || echo 'no verdict in the log')"
   exit 1
 fi

@@ -133,15 +133,12 @@ set route_hold_repair 1
 set signal_layers {M2 M6}
 set clock_layers {M4 M6}
 # The SRAMs block M1 to M4, so over two thirds of the lane only M5 and M6
-# are left, and M6 carries every bus from the staging channels to the spine.
-# The kit's 0.25 adjustment overflowed there by 7,017 at the first global
-# route, 0.1 by 305 after three passes, and 275 after ten without the clock
-# tree's spacing rule.
-set route_adjustments {M2 0.1 M3 0.1 M4 0.1 M5 0.05 M6 0.05}
+# are left. With the SRAMs placed by write group and the table values picked
+# beside their SRAMs, the placed lane routed globally at the kit's 0.25 on
+# every layer with an overflow of 3 (4,283 before), so the kit's value stands.
+set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
 set route_congestion_iterations 100
-# The detailed router left 5,094 violations after its ninth pass and lost a
-# fifth of the rest a pass from there, so the first full pass stops there.
-set route_end_iteration 8
+set route_end_iteration 64
 
 # Fill
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
