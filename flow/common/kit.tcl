@@ -3,6 +3,10 @@
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 
+# Vt flavours: the netlist is built in the first, and timing repair swaps
+# critical cells into the others
+set vt_flavours {LVT SLVT}
+
 # Liberty by corner
 proc kit_libs {corner vt} {
   global lib_dir
@@ -23,6 +27,9 @@ set sram_lef $platform_dir/lef/$sram_master.lef
 # Physical views
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
+set cell_lefs [lmap vt $vt_flavours {
+  string map [list _L_ _[string map {VT {}} $vt]_] $cell_lef
+}]
 
 # Cells
 set site asap7sc7p5t
@@ -41,3 +48,13 @@ set scan_twins {
 
 # Fractional drives crowd the pins, and flops without a scan twin would stay out of the chains.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+
+# Registers and clock cells stay in the first Vt, where the clock tree is
+# built and balanced. Buffers of every Vt stay usable: timing repair takes
+# its Vt classes from the buffers alone, and with one class it swaps no Vt.
+# It still inserts buffers, hold buffers among them, of the least leaky Vt.
+lappend dont_use {*}[lmap vt [lrange $vt_flavours 1 end] {
+  set suffix _ASAP7_75t_[string map {VT {}} $vt]
+  list DFF*$suffix CKINV*$suffix TIE*$suffix TAPCELL*$suffix FILLER*$suffix DECAP*$suffix
+}]
+set dont_use [concat {*}$dont_use]

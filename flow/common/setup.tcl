@@ -7,7 +7,9 @@ source $platform_dir/liberty_suppressions.tcl
 
 # Physical views
 read_lef $tech_lef
-read_lef $cell_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
 read_lef $sram_lef
 foreach block $hard_blocks {
   read_lef $hard_block_dir/$block.lef
@@ -18,8 +20,10 @@ set corners [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : {slo
 define_corners {*}$corners
 foreach corner $corners {
   set kit_corner [dict get {slow SS fast FF typical TT} $corner]
-  foreach lib [kit_libs $kit_corner LVT] {
-    read_liberty -corner $corner $lib
+  foreach vt $vt_flavours {
+    foreach lib [kit_libs $kit_corner $vt] {
+      read_liberty -corner $corner $lib
+    }
   }
   read_liberty -corner $corner $sram_lib
   foreach block $hard_blocks {
