@@ -70,6 +70,11 @@ set rail_width 0.018
 set rail_pitch 0.54
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+# Row ends and clock cells stay within 1.5 um of an M5 pair, except in the
+# spine, where no pair is added.
+set rail_reach 1.5
+set rail_inset 0.3
+set m5_keep_out {84.0 110.0}
 set tap_distance 25
 
 # Scan: four chains on core_clk
