@@ -31,6 +31,22 @@ proc mean_arrival {pins corner} {
   return [expr {$sum / [llength $pins]}]
 }
 
+# Mean arrival of a branch less its target, averaged over corners. Corners
+# and targets are lists of the same length, and taps are timed at the first.
+proc branch_error {sinks corners targets} {
+  set sum 0.0
+  foreach corner $corners target $targets {
+    set sum [expr {$sum + [mean_arrival $sinks $corner] - $target}]
+  }
+  return [expr {$sum / [llength $corners]}]
+}
+
+# Earliest, latest and median clock arrival at a set of pins
+proc arrival_spread {pins corner} {
+  set arrivals [lsort -real [lmap pin $pins {clock_arrival $pin $corner}]]
+  return [list [lindex $arrivals 0] [lindex $arrivals end] [lindex $arrivals [expr {[llength $arrivals] / 2}]]]
+}
+
 proc is_repeater {inst} {
   return [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]
 }
@@ -225,15 +241,19 @@ proc load_pins {net} {
 # Brings the mean arrival at the sinks of each branch to its target. Late
 # branches move up the tree first, each behind a buffer at its new tap that
 # drives the wire down to it, and a branch moved before moves with its buffer.
-# Early branches then get delay buffers ahead of their loads until they are
-# within half a buffer step. Branches is a list of {loads sinks target}; loads
-# on no net start on the nearest tap. Returns the moves, the delay buffers and
-# the branches left off their targets.
-proc balance_branches {block branches clock_net corner reach feed_buffer delay_buffer step} {
+# Branches early by more than the feed buffer's delay (one and a half steps)
+# move down the tree the same way, so that the tree's own buffers and wire
+# delay them. The rest of the
+# early branches then get delay buffers ahead of their loads until they are
+# within half a buffer step. Branches is a list of {loads sinks targets}, with
+# a target for each of the corners; loads on no net start on the nearest tap.
+# Returns the moves, the delay buffers and the branches left off their targets.
+proc balance_branches {block branches clock_net corners reach feed_buffer delay_buffer step} {
   set dbu [$block getDbUnitsPerMicron]
+  set corner [lindex $corners 0]
   set taps [tree_taps $clock_net $corner]
   foreach branch $branches {
-    lassign $branch loads sinks target
+    lassign $branch loads sinks
     if {[[iterm_of $block [lindex $loads 0]] getNet] eq "NULL"} {
       move_loads $block $loads [lindex [nearest_tap $taps [centre_of $block $loads]] 0]
     }
@@ -243,26 +263,28 @@ proc balance_branches {block branches clock_net corner reach feed_buffer delay_b
   set feeds [dict create]
   set moves 0
   for {set round 0} {$round < 5} {incr round} {
-    set late {}
+    set off_target {}
     for {set i 0} {$i < [llength $branches]} {incr i} {
-      lassign [lindex $branches $i] loads sinks target
-      set error [expr {[mean_arrival $sinks $corner] - $target}]
-      if {$error <= $step / 2.0} {
+      lassign [lindex $branches $i] loads sinks targets
+      set error [branch_error $sinks $corners $targets]
+      set fed [dict exists $feeds $i]
+      if {$error <= $step / 2.0 && ($fed || -$error <= 1.5 * $step)} {
         continue
       }
-      if {[dict exists $feeds $i]} {
-        lappend late [list $i [expr {[clock_arrival [[dict get $feeds $i] getName]/A $corner] - $error}]]
+      if {$fed} {
+        lappend off_target [list $i [expr {[clock_arrival [[dict get $feeds $i] getName]/A $corner] - $error}]]
       } else {
-        lappend late [list $i [expr {[clock_arrival [lindex $loads 0] $corner] - $error - 1.5 * $step}]]
+        lappend off_target [list $i [expr {[clock_arrival [lindex $loads 0] $corner] - $error - 1.5 * $step}] \
+          [clock_arrival [lindex $loads 0] $corner]]
       }
     }
-    if {![llength $late]} {
+    if {![llength $off_target]} {
       break
     }
     set taps [tree_taps $clock_net $corner]
     set new_feeds {}
-    foreach entry $late {
-      lassign $entry i latest
+    foreach entry $off_target {
+      lassign $entry i latest now
       set loads [lindex $branches $i 0]
       if {[dict exists $feeds $i]} {
         set feed [dict get $feeds $i]
@@ -271,6 +293,10 @@ proc balance_branches {block branches clock_net corner reach feed_buffer delay_b
         $feed setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
       } else {
         lassign [latest_tap $taps $latest [centre_of $block $loads] $reach] net arrival x y
+        # An early branch with no later tap in reach stays for delay buffers.
+        if {$latest > $now && $arrival < $now} {
+          continue
+        }
         move_loads $block $loads $net
         lappend new_feeds [list $i $x $y]
       }
@@ -299,8 +325,8 @@ proc balance_branches {block branches clock_net corner reach feed_buffer delay_b
   set added 0
   for {set round 0} {$round < 8} {incr round} {
     set early [lmap branch $branches {
-      lassign $branch loads sinks target
-      if {$target - [mean_arrival $sinks $corner] <= $step / 2.0} continue
+      lassign $branch loads sinks targets
+      if {-[branch_error $sinks $corners $targets] <= $step / 2.0} continue
       set loads
     }]
     if {![llength $early]} {
@@ -317,11 +343,153 @@ proc balance_branches {block branches clock_net corner reach feed_buffer delay_b
 
   set off {}
   foreach branch $branches {
-    lassign $branch loads sinks target
-    set error [expr {[mean_arrival $sinks $corner] - $target}]
+    lassign $branch loads sinks targets
+    set error [branch_error $sinks $corners $targets]
     if {abs($error) > $step} {
       lappend off [format "%s %+.1f ps" [lindex $loads 0] $error]
     }
   }
   return [list $moves $added $off]
+}
+
+# Register clock pins of each net that drives some, as a dict by net
+proc register_leaves {block} {
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [is_clock_gate $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isClocked] && [$iterm getNet] ne "NULL"} {
+        dict lappend leaves [[$iterm getNet] getName] [iterm_name $iterm]
+      }
+    }
+  }
+  return $leaves
+}
+
+# Pins split in halves across their longer side until no group spans more
+# than a bound in x plus y, in um
+proc split_pins {block pins bound} {
+  set dbu [$block getDbUnitsPerMicron]
+  set places [lmap pin $pins {
+    lassign [[[iterm_of $block $pin] getInst] getLocation] x y
+    list $pin [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+  }]
+  set xs [lmap place $places {lindex $place 1}]
+  set ys [lmap place $places {lindex $place 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $bound || [llength $pins] < 2} {
+    return [list $pins]
+  }
+  set sorted [lmap place [lsort -real -index [expr {$width > $height ? 1 : 2}] $places] {lindex $place 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_pins $block [lrange $sorted 0 [expr {$half - 1}]] $bound] \
+    [split_pins $block [lrange $sorted $half end] $bound]]
+}
+
+# Each leaf net whose registers span more than the bound keeps one group of
+# them, and each other group gets a copy of the net's driver at its centre,
+# on the driver's own inputs. The copies keep every register at the depth it
+# had, so the split adds no skew inside a branch. Returns the copies made.
+proc bound_leaves {block bound} {
+  set dbu [$block getDbUnitsPerMicron]
+  set added 0
+  dict for {net_name pins} [register_leaves $block] {
+    set net [$block findNet $net_name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    set groups [split_pins $block $pins $bound]
+    if {$driver eq "" || [llength $groups] < 2} {
+      continue
+    }
+    set source [$driver getInst]
+    foreach group [lrange $groups 1 end] {
+      incr added
+      set copy [odb::dbInst_create $block [$source getMaster] clock_leaf_$added]
+      foreach iterm [$source getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+      }
+      set leaf [odb::dbNet_create $block clock_leaf_net_$added]
+      $leaf setSigType CLOCK
+      [$copy findITerm [[$driver getMTerm] getName]] connect $leaf
+      move_loads $block $group $leaf
+      lassign [centre_of $block $group] x y
+      $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $copy setPlacementStatus PLACED
+    }
+  }
+  return $added
+}
+
+# Centres of the power net's straps on a layer, in um, sorted
+proc strap_centres {block net_name layer_name} {
+  set dbu [$block getDbUnitsPerMicron]
+  set centres {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq $layer_name} {
+        lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      }
+    }
+  }
+  return [lsort -real -unique $centres]
+}
+
+# Moves each clock cell that lies past the last strap of its row segment, and
+# farther than reach from it, to within reach. A cell between two straps is
+# fed from both sides and stays. Returns the cells moved.
+proc hold_near_straps {block insts straps reach} {
+  set dbu [$block getDbUnitsPerMicron]
+  set segments {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend segments [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set moved 0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set half [expr {([$box xMax] - [$box xMin]) / 2.0 / $dbu}]
+    set start ""
+    foreach segment $segments {
+      lassign $segment x0 y0 x1 y1
+      if {[$box yMin] >= $y0 && [$box yMin] < $y1 && [$box xMin] >= $x0 && [$box xMax] <= $x1} {
+        set start [expr {$x0 / double($dbu)}]
+        set end [expr {$x1 / double($dbu)}]
+      }
+    }
+    if {$start eq ""} {
+      continue
+    }
+    set west ""
+    set east ""
+    foreach x $straps {
+      if {$x > $start && $x <= $centre} {
+        set west $x
+      } elseif {$x > $centre && $x < $end && $east eq ""} {
+        set east $x
+      }
+    }
+    if {$west ne "" && $east ne ""} {
+      continue
+    }
+    set nearest [expr {$west ne "" ? $west : $east}]
+    if {$nearest eq "" || abs($nearest - $centre) <= $reach} {
+      continue
+    }
+    set target [expr {$centre < $nearest ? $nearest - $reach / 2 : $nearest + $reach / 2}]
+    set target [expr {min(max($target, $start + $half), $end - $half)}]
+    $inst setLocation [expr {round(($target - $half) * $dbu)}] [$box yMin]
+    incr moved
+  }
+  return $moved
 }

@@ -39,6 +39,18 @@ foreach gate $register_gates {
   $gate swapMaster [[ord::get_db] findMaster $register_gate_cell]
 }
 
+# Register gates at the centre of their registers
+# Placement leaves a gate near the logic of its enable, up to 40 um from its
+# registers, and the gated tree then starts with that wire.
+foreach gate $register_gates {
+  set sinks [clock_sinks [[$gate findITerm GCLK] getNet]]
+  if {[llength $sinks]} {
+    lassign [centre_of $block $sinks] x y
+    $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  }
+}
+detailed_placement
+
 # The tree builder would put the SRAM gates on a macro tree of their own and
 # balance it against the registers, so they leave the clock net until the
 # register tree stands. A gate alone would drive the
@@ -67,8 +79,11 @@ foreach clock_port $clock_ports {
 }
 
 # Register trees
-# In a lane, every clock gate counts as a plain sink and moves up the tree
-# later by the delay of its own branch. Naming the nets makes the tree builder
+# In a lane, every clock gate counts as a plain sink and moves up or down the
+# tree later by the delay of its own branch. With the gates' delays left in,
+# the tree builder put them on a tree of their own in clusters of four up to
+# 168 um across, whose wires reached 462 ps of slew at the first global
+# route. Naming the nets makes the tree builder
 # start below the pin buffers, and a gated net gets a tree only if it is named
 # too. At the top, the tree builder balances the lanes' clock pins against the
 # registers by the insertion delay in the lane's Liberty.
@@ -78,7 +93,8 @@ if {$clock_tree_balance eq "branches"} {
   set gated_nets [lmap gate $register_gates {[[$gate findITerm GCLK] getNet] getName}]
   clock_tree_synthesis -clk_nets [concat $tree_roots $gated_nets] \
     -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -sink_clustering_enable -repair_clock_nets -no_insertion_delay -apply_ndr none
+    -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets -no_insertion_delay -apply_ndr none
 } else {
   clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -repair_clock_nets -apply_ndr none
@@ -94,6 +110,16 @@ dict for {clock_port pin_buffer} $roots {
   $pin_buffer setLocation [$pin_box xMin] $y
 }
 repair_clock_nets
+
+# Leaf nets bounded
+# The tree builder clusters only large nets, so a gate's leaf can take its
+# registers from up to 50 um apart. One such leaf to e1_value[11] had 174 ps
+# of wire once routed, so wide leaves are split, a copy of the driver for
+# each part.
+if {[info exists clock_leaf_span]} {
+  set copies [bound_leaves $block $clock_leaf_span]
+  utl::info FLW 58 "$copies leaf drivers copied for registers over $clock_leaf_span um apart."
+}
 detailed_placement
 estimate_parasitics -placement
 
@@ -105,15 +131,21 @@ estimate_parasitics -placement
 foreach clock_port $clock_ports {
   set clock_net [[$block findBTerm $clock_port] getNet]
   set branches [tree_branches $clock_net]
-  set arrivals [lsort -real [lmap pin [concat {*}[lmap branch $branches {lindex $branch 1}]] {
-    clock_arrival $pin slow
-  }]]
-  set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-  utl::info FLW 50 [format "%s tree: %d branches, %d clock pins from %.1f to %.1f ps, median %.1f ps." \
-    $clock_port [llength $branches] [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $target]
-  lassign [balance_branches $block [lmap branch $branches {list {*}$branch $target}] \
-    $clock_net slow $clock_tap_reach $clock_feed_buffer $clock_delay_buffer $clock_delay_step] moved padded off
+  set pins [concat {*}[lmap branch $branches {lindex $branch 1}]]
+  foreach corner {slow fast} {
+    lassign [arrival_spread $pins $corner] low high median($corner)
+    utl::info FLW 50 [format "%s tree at %s: %d branches, %d clock pins from %.1f to %.1f ps, median %.1f ps." \
+      $clock_port $corner [llength $branches] [llength $pins] $low $high $median($corner)]
+  }
+  set targets [list $median(slow) $median(fast)]
+  lassign [balance_branches $block [lmap branch $branches {list {*}$branch $targets}] \
+    $clock_net {slow fast} $clock_tap_reach $clock_feed_buffer $clock_delay_buffer $clock_delay_step] moved padded off
   utl::info FLW 51 "$clock_port: $moved moves up the tree, $padded delay buffers added."
+  foreach corner {slow fast} {
+    lassign [arrival_spread $pins $corner] low high median($corner)
+    utl::info FLW 56 [format "%s tree balanced at %s: clock pins from %.1f to %.1f ps, median %.1f ps." \
+      $clock_port $corner $low $high $median($corner)]
+  }
   foreach line $off {
     utl::warn FLW 54 "Clock branch off its target: $line."
   }
@@ -148,6 +180,20 @@ if {[llength $sram_branches]} {
   foreach line $off {
     utl::warn FLW 55 "SRAM clock off its target: $line."
   }
+}
+
+# Clock cells near the power straps
+# A clock buffer draws the most current of any cell, and at the far end of a
+# channel row its rails dropped 5 mV. Cells beyond rail_reach of the nearest
+# strap on their row move to within it.
+if {[info exists rail_reach]} {
+  set clock_cells [lmap inst [$block getInsts] {
+    if {![is_clock_gate $inst] && ![regexp {^(clkbuf|clkload|clock_|sram_clock)} [$inst getName]]} continue
+    set inst
+  }]
+  set moved [hold_near_straps $block $clock_cells [strap_centres $block VDD M5] $rail_reach]
+  utl::info FLW 59 "$moved of [llength $clock_cells] clock cells moved to within $rail_reach um of a strap."
+  detailed_placement
 }
 
 # SRAM clock lead over the registers that drive each SRAM
@@ -188,6 +234,14 @@ set hold_buffers [llength [lmap inst [$block getInsts] {
   if {![string match hold* [$inst getName]]} continue
   set inst
 }]]
+set vt_counts [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} continue
+  regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> flavour
+  dict incr vt_counts $flavour
+}
+utl::info FLW 57 "Cells by Vt: $vt_counts."
 lassign [utilization $block $macro_halo] percent cells free
 utl::info FLW 53 [format "%d hold buffers. Utilization %.1f%%: %.0f um2 of cells in %.0f um2." \
   $hold_buffers $percent $cells $free]
