@@ -31,16 +31,6 @@ proc mean_arrival {pins corner} {
   return [expr {$sum / [llength $pins]}]
 }
 
-# Mean arrival of a branch less its target, averaged over corners. Corners
-# and targets are lists of the same length, and taps are timed at the first.
-proc branch_error {sinks corners targets} {
-  set sum 0.0
-  foreach corner $corners target $targets {
-    set sum [expr {$sum + [mean_arrival $sinks $corner] - $target}]
-  }
-  return [expr {$sum / [llength $corners]}]
-}
-
 # Earliest, latest and median clock arrival at a set of pins
 proc arrival_spread {pins corner} {
   set arrivals [lsort -real [lmap pin $pins {clock_arrival $pin $corner}]]
@@ -241,19 +231,15 @@ proc load_pins {net} {
 # Brings the mean arrival at the sinks of each branch to its target. Late
 # branches move up the tree first, each behind a buffer at its new tap that
 # drives the wire down to it, and a branch moved before moves with its buffer.
-# Branches early by more than the feed buffer's delay (one and a half steps)
-# move down the tree the same way, so that the tree's own buffers and wire
-# delay them. The rest of the
-# early branches then get delay buffers ahead of their loads until they are
-# within half a buffer step. Branches is a list of {loads sinks targets}, with
-# a target for each of the corners; loads on no net start on the nearest tap.
-# Returns the moves, the delay buffers and the branches left off their targets.
-proc balance_branches {block branches clock_net corners reach feed_buffer delay_buffer step} {
+# Early branches then get delay buffers ahead of their loads until they are
+# within half a buffer step. Branches is a list of {loads sinks target}; loads
+# on no net start on the nearest tap. Returns the moves, the delay buffers and
+# the branches left off their targets.
+proc balance_branches {block branches clock_net corner reach feed_buffer delay_buffer step} {
   set dbu [$block getDbUnitsPerMicron]
-  set corner [lindex $corners 0]
   set taps [tree_taps $clock_net $corner]
   foreach branch $branches {
-    lassign $branch loads sinks
+    lassign $branch loads sinks target
     if {[[iterm_of $block [lindex $loads 0]] getNet] eq "NULL"} {
       move_loads $block $loads [lindex [nearest_tap $taps [centre_of $block $loads]] 0]
     }
@@ -263,28 +249,26 @@ proc balance_branches {block branches clock_net corners reach feed_buffer delay_
   set feeds [dict create]
   set moves 0
   for {set round 0} {$round < 5} {incr round} {
-    set off_target {}
+    set late {}
     for {set i 0} {$i < [llength $branches]} {incr i} {
-      lassign [lindex $branches $i] loads sinks targets
-      set error [branch_error $sinks $corners $targets]
-      set fed [dict exists $feeds $i]
-      if {$error <= $step / 2.0 && ($fed || -$error <= 1.5 * $step)} {
+      lassign [lindex $branches $i] loads sinks target
+      set error [expr {[mean_arrival $sinks $corner] - $target}]
+      if {$error <= $step / 2.0} {
         continue
       }
-      if {$fed} {
-        lappend off_target [list $i [expr {[clock_arrival [[dict get $feeds $i] getName]/A $corner] - $error}]]
+      if {[dict exists $feeds $i]} {
+        lappend late [list $i [expr {[clock_arrival [[dict get $feeds $i] getName]/A $corner] - $error}]]
       } else {
-        lappend off_target [list $i [expr {[clock_arrival [lindex $loads 0] $corner] - $error - 1.5 * $step}] \
-          [clock_arrival [lindex $loads 0] $corner]]
+        lappend late [list $i [expr {[clock_arrival [lindex $loads 0] $corner] - $error - 1.5 * $step}]]
       }
     }
-    if {![llength $off_target]} {
+    if {![llength $late]} {
       break
     }
     set taps [tree_taps $clock_net $corner]
     set new_feeds {}
-    foreach entry $off_target {
-      lassign $entry i latest now
+    foreach entry $late {
+      lassign $entry i latest
       set loads [lindex $branches $i 0]
       if {[dict exists $feeds $i]} {
         set feed [dict get $feeds $i]
@@ -293,10 +277,6 @@ proc balance_branches {block branches clock_net corners reach feed_buffer delay_
         $feed setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
       } else {
         lassign [latest_tap $taps $latest [centre_of $block $loads] $reach] net arrival x y
-        # An early branch with no later tap in reach stays for delay buffers.
-        if {$latest > $now && $arrival < $now} {
-          continue
-        }
         move_loads $block $loads $net
         lappend new_feeds [list $i $x $y]
       }
@@ -325,8 +305,8 @@ proc balance_branches {block branches clock_net corners reach feed_buffer delay_
   set added 0
   for {set round 0} {$round < 8} {incr round} {
     set early [lmap branch $branches {
-      lassign $branch loads sinks targets
-      if {-[branch_error $sinks $corners $targets] <= $step / 2.0} continue
+      lassign $branch loads sinks target
+      if {$target - [mean_arrival $sinks $corner] <= $step / 2.0} continue
       set loads
     }]
     if {![llength $early]} {
@@ -343,91 +323,13 @@ proc balance_branches {block branches clock_net corners reach feed_buffer delay_
 
   set off {}
   foreach branch $branches {
-    lassign $branch loads sinks targets
-    set error [branch_error $sinks $corners $targets]
+    lassign $branch loads sinks target
+    set error [expr {[mean_arrival $sinks $corner] - $target}]
     if {abs($error) > $step} {
       lappend off [format "%s %+.1f ps" [lindex $loads 0] $error]
     }
   }
   return [list $moves $added $off]
-}
-
-# Register clock pins of each net that drives some, as a dict by net
-proc register_leaves {block} {
-  set leaves [dict create]
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isSequential] || [$master isBlock] || [is_clock_gate $inst]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isClocked] && [$iterm getNet] ne "NULL"} {
-        dict lappend leaves [[$iterm getNet] getName] [iterm_name $iterm]
-      }
-    }
-  }
-  return $leaves
-}
-
-# Pins split in halves across their longer side until no group spans more
-# than a bound in x plus y, in um
-proc split_pins {block pins bound} {
-  set dbu [$block getDbUnitsPerMicron]
-  set places [lmap pin $pins {
-    lassign [[[iterm_of $block $pin] getInst] getLocation] x y
-    list $pin [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
-  }]
-  set xs [lmap place $places {lindex $place 1}]
-  set ys [lmap place $places {lindex $place 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$width + $height <= $bound || [llength $pins] < 2} {
-    return [list $pins]
-  }
-  set sorted [lmap place [lsort -real -index [expr {$width > $height ? 1 : 2}] $places] {lindex $place 0}]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_pins $block [lrange $sorted 0 [expr {$half - 1}]] $bound] \
-    [split_pins $block [lrange $sorted $half end] $bound]]
-}
-
-# Each leaf net whose registers span more than the bound keeps one group of
-# them, and each other group gets a copy of the net's driver at its centre,
-# on the driver's own inputs. The copies keep every register at the depth it
-# had, so the split adds no skew inside a branch. Returns the copies made.
-proc bound_leaves {block bound} {
-  set dbu [$block getDbUnitsPerMicron]
-  set added 0
-  dict for {net_name pins} [register_leaves $block] {
-    set net [$block findNet $net_name]
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    set groups [split_pins $block $pins $bound]
-    if {$driver eq "" || [llength $groups] < 2} {
-      continue
-    }
-    set source [$driver getInst]
-    foreach group [lrange $groups 1 end] {
-      incr added
-      set copy [odb::dbInst_create $block [$source getMaster] clock_leaf_$added]
-      foreach iterm [$source getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-          [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
-        }
-      }
-      set leaf [odb::dbNet_create $block clock_leaf_net_$added]
-      $leaf setSigType CLOCK
-      [$copy findITerm [[$driver getMTerm] getName]] connect $leaf
-      move_loads $block $group $leaf
-      lassign [centre_of $block $group] x y
-      $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-      $copy setPlacementStatus PLACED
-    }
-  }
-  return $added
 }
 
 # Centres of the power net's straps on a layer, in um, sorted

@@ -39,18 +39,6 @@ foreach gate $register_gates {
   $gate swapMaster [[ord::get_db] findMaster $register_gate_cell]
 }
 
-# Register gates at the centre of their registers
-# Placement leaves a gate near the logic of its enable, up to 40 um from its
-# registers, and the gated tree then starts with that wire.
-foreach gate $register_gates {
-  set sinks [clock_sinks [[$gate findITerm GCLK] getNet]]
-  if {[llength $sinks]} {
-    lassign [centre_of $block $sinks] x y
-    $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  }
-}
-detailed_placement
-
 # The tree builder would put the SRAM gates on a macro tree of their own and
 # balance it against the registers, so they leave the clock net until the
 # register tree stands. A gate alone would drive the
@@ -79,11 +67,8 @@ foreach clock_port $clock_ports {
 }
 
 # Register trees
-# In a lane, every clock gate counts as a plain sink and moves up or down the
-# tree later by the delay of its own branch. With the gates' delays left in,
-# the tree builder put them on a tree of their own in clusters of four up to
-# 168 um across, whose wires reached 462 ps of slew at the first global
-# route. Naming the nets makes the tree builder
+# In a lane, every clock gate counts as a plain sink and moves up the tree
+# later by the delay of its own branch. Naming the nets makes the tree builder
 # start below the pin buffers, and a gated net gets a tree only if it is named
 # too. At the top, the tree builder balances the lanes' clock pins against the
 # registers by the insertion delay in the lane's Liberty.
@@ -93,8 +78,7 @@ if {$clock_tree_balance eq "branches"} {
   set gated_nets [lmap gate $register_gates {[[$gate findITerm GCLK] getNet] getName}]
   clock_tree_synthesis -clk_nets [concat $tree_roots $gated_nets] \
     -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-    -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets -no_insertion_delay -apply_ndr none
+    -sink_clustering_enable -repair_clock_nets -no_insertion_delay -apply_ndr none
 } else {
   clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -repair_clock_nets -apply_ndr none
@@ -110,16 +94,6 @@ dict for {clock_port pin_buffer} $roots {
   $pin_buffer setLocation [$pin_box xMin] $y
 }
 repair_clock_nets
-
-# Leaf nets bounded
-# The tree builder clusters only large nets, so a gate's leaf can take its
-# registers from up to 50 um apart. One such leaf to e1_value[11] had 174 ps
-# of wire once routed, so wide leaves are split, a copy of the driver for
-# each part.
-if {[info exists clock_leaf_span]} {
-  set copies [bound_leaves $block $clock_leaf_span]
-  utl::info FLW 58 "$copies leaf drivers copied for registers over $clock_leaf_span um apart."
-}
 detailed_placement
 estimate_parasitics -placement
 
@@ -137,9 +111,8 @@ foreach clock_port $clock_ports {
     utl::info FLW 50 [format "%s tree at %s: %d branches, %d clock pins from %.1f to %.1f ps, median %.1f ps." \
       $clock_port $corner [llength $branches] [llength $pins] $low $high $median($corner)]
   }
-  set targets [list $median(slow) $median(fast)]
-  lassign [balance_branches $block [lmap branch $branches {list {*}$branch $targets}] \
-    $clock_net {slow fast} $clock_tap_reach $clock_feed_buffer $clock_delay_buffer $clock_delay_step] moved padded off
+  lassign [balance_branches $block [lmap branch $branches {list {*}$branch $median(slow)}] \
+    $clock_net slow $clock_tap_reach $clock_feed_buffer $clock_delay_buffer $clock_delay_step] moved padded off
   utl::info FLW 51 "$clock_port: $moved moves up the tree, $padded delay buffers added."
   foreach corner {slow fast} {
     lassign [arrival_spread $pins $corner] low high median($corner)

@@ -105,11 +105,6 @@ set clock_delay_buffer BUFx4_ASAP7_75t_L
 set register_gate_cell ICGx4_ASAP7_75t_L
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 set clock_delay_step 18
-# Leaves hold at most 12 registers within 20 um. A gate's leaf across the
-# e1_value registers, 50 um wide, reached 195 ps of slew once routed.
-set clock_cluster_size 12
-set clock_cluster_diameter 20
-set clock_leaf_span 20
 set clock_tap_reach 30
 set sram_clock_lead 50
 
