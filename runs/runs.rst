@@ -101,3 +101,21 @@ is a figure that the stage does not give.
      - 0
      - 0
      - 2,092
+   * - ``lane-clock-vt-1``
+     - enc_lane
+     - clock tree, committed flow (run 5)
+     - -2.4
+     - -5.7
+     - +4.9
+     - -
+     - -
+     - 4,549
+   * - ``lane-clock-vt-1``
+     - enc_lane
+     - global route, trial tree (run 2)
+     - -323.6
+     - -13,429
+     - -143.0
+     - -
+     - -
+     - 4,654

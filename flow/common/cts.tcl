@@ -95,6 +95,22 @@ dict for {clock_port pin_buffer} $roots {
 }
 repair_clock_nets
 detailed_placement
+
+# Clock cells near the power straps
+# A clock buffer draws the most current of any cell, and at the far end of a
+# channel row its rails dropped 5 mV. Cells past the last strap of their row
+# move to within rail_reach of it, once legalized and before the balance, so
+# that the balance sees them where they stay.
+if {[info exists rail_reach]} {
+  set clock_cells [lmap inst [$block getInsts] {
+    if {![is_clock_gate $inst] && ![regexp {^(clkbuf|clkload|clock_|sram_clock)} [$inst getName]]} continue
+    set inst
+  }]
+  set moved [hold_near_straps $block $clock_cells [strap_centres $block VDD M5] $rail_reach]
+  utl::info FLW 59 "$moved of [llength $clock_cells] clock cells moved to within $rail_reach um of a strap."
+}
+
+detailed_placement
 estimate_parasitics -placement
 
 # Branches balanced on each tree
@@ -153,20 +169,6 @@ if {[llength $sram_branches]} {
   foreach line $off {
     utl::warn FLW 55 "SRAM clock off its target: $line."
   }
-}
-
-# Clock cells near the power straps
-# A clock buffer draws the most current of any cell, and at the far end of a
-# channel row its rails dropped 5 mV. Cells beyond rail_reach of the nearest
-# strap on their row move to within it.
-if {[info exists rail_reach]} {
-  set clock_cells [lmap inst [$block getInsts] {
-    if {![is_clock_gate $inst] && ![regexp {^(clkbuf|clkload|clock_|sram_clock)} [$inst getName]]} continue
-    set inst
-  }]
-  set moved [hold_near_straps $block $clock_cells [strap_centres $block VDD M5] $rail_reach]
-  utl::info FLW 59 "$moved of [llength $clock_cells] clock cells moved to within $rail_reach um of a strap."
-  detailed_placement
 }
 
 # SRAM clock lead over the registers that drive each SRAM
