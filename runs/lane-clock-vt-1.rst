@@ -123,8 +123,8 @@ To judge the grid before routing we ran ``analyze_power_grid`` at TT on the
 placed lane with placement parasitics and a data activity of 1%, which brings
 the power to sign-off's mix (clock power from the clock, little from data).
 On the baseline's clock-tree database it gave 4.98 mV (VDD) and 5.43 mV (VSS)
-at ``clkbuf_4_11_0_core_clk_pin10808``, the sign-off figures and place on the
-routed lane. The same database with the new grid gave 2.78 and 3.21 mV, and
+at ``clkbuf_4_11_0_core_clk_pin10808``, within 0.02 mV of sign-off's figures
+on the routed lane and at the same cell. The same database with the new grid gave 2.78 and 3.21 mV, and
 run 5's clock-tree database, the committed flow's, 2.91 and 2.71 mV (0.42%
 and 0.39%).
 
@@ -240,6 +240,6 @@ Not done
   target, so any lead from 32 to 68 ps passes, and which SRAMs land inside
   the window follows small changes upstream: 15 of 17 in the baseline, 14 in
   run 2, 9 in run 3, 7 in run 4 (smallest single lead at FF 3.3 ps) and 10
-  in run 5. Hold at the SRAM inputs is then left to repair. A smaller step for the
-  SRAM branches (a weaker delay buffer, or a tap search on the lead itself)
-  is needed.
+  in run 5. Hold at the SRAM inputs is then left to repair. The SRAM
+  branches need a finer step (a weaker delay buffer, or a tap search on the
+  lead itself).
