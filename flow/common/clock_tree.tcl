@@ -31,6 +31,12 @@ proc mean_arrival {pins corner} {
   return [expr {$sum / [llength $pins]}]
 }
 
+# Earliest, latest and median clock arrival at a set of pins
+proc arrival_spread {pins corner} {
+  set arrivals [lsort -real [lmap pin $pins {clock_arrival $pin $corner}]]
+  return [list [lindex $arrivals 0] [lindex $arrivals end] [lindex $arrivals [expr {[llength $arrivals] / 2}]]]
+}
+
 proc is_repeater {inst} {
   return [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]
 }
@@ -324,4 +330,68 @@ proc balance_branches {block branches clock_net corner reach feed_buffer delay_b
     }
   }
   return [list $moves $added $off]
+}
+
+# Centres of the power net's straps on a layer, in um, sorted
+proc strap_centres {block net_name layer_name} {
+  set dbu [$block getDbUnitsPerMicron]
+  set centres {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq $layer_name} {
+        lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      }
+    }
+  }
+  return [lsort -real -unique $centres]
+}
+
+# Moves each clock cell that lies past the last strap of its row segment, and
+# farther than reach from it, to within reach. A cell between two straps is
+# fed from both sides and stays. Returns the cells moved.
+proc hold_near_straps {block insts straps reach} {
+  set dbu [$block getDbUnitsPerMicron]
+  set segments {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend segments [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set moved 0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set half [expr {([$box xMax] - [$box xMin]) / 2.0 / $dbu}]
+    set start ""
+    foreach segment $segments {
+      lassign $segment x0 y0 x1 y1
+      if {[$box yMin] >= $y0 && [$box yMin] < $y1 && [$box xMin] >= $x0 && [$box xMax] <= $x1} {
+        set start [expr {$x0 / double($dbu)}]
+        set end [expr {$x1 / double($dbu)}]
+      }
+    }
+    if {$start eq ""} {
+      continue
+    }
+    set west ""
+    set east ""
+    foreach x $straps {
+      if {$x > $start && $x <= $centre} {
+        set west $x
+      } elseif {$x > $centre && $x < $end && $east eq ""} {
+        set east $x
+      }
+    }
+    if {$west ne "" && $east ne ""} {
+      continue
+    }
+    set nearest [expr {$west ne "" ? $west : $east}]
+    if {$nearest eq "" || abs($nearest - $centre) <= $reach} {
+      continue
+    }
+    set target [expr {$centre < $nearest ? $nearest - $reach / 2 : $nearest + $reach / 2}]
+    set target [expr {min(max($target, $start + $half), $end - $half)}]
+    $inst setLocation [expr {round(($target - $half) * $dbu)}] [$box yMin]
+    incr moved
+  }
+  return $moved
 }

@@ -95,6 +95,22 @@ dict for {clock_port pin_buffer} $roots {
 }
 repair_clock_nets
 detailed_placement
+
+# Clock cells near the power straps
+# A clock buffer draws the most current of any cell, and at the far end of a
+# channel row its rails dropped 5 mV. Cells past the last strap of their row
+# move to within rail_reach of it, once legalized and before the balance, so
+# that the balance sees them where they stay.
+if {[info exists rail_reach]} {
+  set clock_cells [lmap inst [$block getInsts] {
+    if {![is_clock_gate $inst] && ![regexp {^(clkbuf|clkload|clock_|sram_clock)} [$inst getName]]} continue
+    set inst
+  }]
+  set moved [hold_near_straps $block $clock_cells [strap_centres $block VDD M5] $rail_reach]
+  utl::info FLW 59 "$moved of [llength $clock_cells] clock cells moved to within $rail_reach um of a strap."
+}
+
+detailed_placement
 estimate_parasitics -placement
 
 # Branches balanced on each tree
@@ -105,15 +121,20 @@ estimate_parasitics -placement
 foreach clock_port $clock_ports {
   set clock_net [[$block findBTerm $clock_port] getNet]
   set branches [tree_branches $clock_net]
-  set arrivals [lsort -real [lmap pin [concat {*}[lmap branch $branches {lindex $branch 1}]] {
-    clock_arrival $pin slow
-  }]]
-  set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-  utl::info FLW 50 [format "%s tree: %d branches, %d clock pins from %.1f to %.1f ps, median %.1f ps." \
-    $clock_port [llength $branches] [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $target]
-  lassign [balance_branches $block [lmap branch $branches {list {*}$branch $target}] \
+  set pins [concat {*}[lmap branch $branches {lindex $branch 1}]]
+  foreach corner {slow fast} {
+    lassign [arrival_spread $pins $corner] low high median($corner)
+    utl::info FLW 50 [format "%s tree at %s: %d branches, %d clock pins from %.1f to %.1f ps, median %.1f ps." \
+      $clock_port $corner [llength $branches] [llength $pins] $low $high $median($corner)]
+  }
+  lassign [balance_branches $block [lmap branch $branches {list {*}$branch $median(slow)}] \
     $clock_net slow $clock_tap_reach $clock_feed_buffer $clock_delay_buffer $clock_delay_step] moved padded off
   utl::info FLW 51 "$clock_port: $moved moves up the tree, $padded delay buffers added."
+  foreach corner {slow fast} {
+    lassign [arrival_spread $pins $corner] low high median($corner)
+    utl::info FLW 56 [format "%s tree balanced at %s: clock pins from %.1f to %.1f ps, median %.1f ps." \
+      $clock_port $corner $low $high $median($corner)]
+  }
   foreach line $off {
     utl::warn FLW 54 "Clock branch off its target: $line."
   }
@@ -188,6 +209,14 @@ set hold_buffers [llength [lmap inst [$block getInsts] {
   if {![string match hold* [$inst getName]]} continue
   set inst
 }]]
+set vt_counts [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} continue
+  regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> flavour
+  dict incr vt_counts $flavour
+}
+utl::info FLW 57 "Cells by Vt: $vt_counts."
 lassign [utilization $block $macro_halo] percent cells free
 utl::info FLW 53 [format "%d hold buffers. Utilization %.1f%%: %.0f um2 of cells in %.0f um2." \
   $hold_buffers $percent $cells $free]
