@@ -21,6 +21,16 @@ stitch_scan_chains [ord::get_db_block]
 # Port buffers
 buffer_ports
 
+# Tie cells
+# Synthesis leaves one tie cell for every constant, which at the top drives
+# the buffers of the constant csr_rdata bits along the north edge. There each
+# load gets a tie cell of its own beside it.
+if {[info exists tie_each_load] && $tie_each_load} {
+  foreach tie [list $tie_low $tie_high] {
+    repair_tie_fanout -separation $tie_separation [join $tie /]
+  }
+}
+
 # Electrical repair
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin

@@ -44,11 +44,18 @@ set pin_groups {
 set pin_length 0.3
 
 # Power grid
+# M7 straps are as wide as M7 may be, and M8 and M9 carry the bumps' current
+# across the block. The first M5 straps stand clear of the west pins, which are
+# 0.3 um long, so no via pad of theirs meets a pin. Each via array keeps the
+# deck's cut spacing.
 set rail_width 0.018
 set rail_pitch 0.54
-set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
-set m8_strap {width 1.6 spacing 0.4 pitch 10.8 offset 2.0}
-set m9_strap {width 1.6 spacing 0.4 pitch 10.0 offset 2.0}
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 1.5}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 2.7}
+set m7_strap {width 0.544 spacing 0.456 pitch 5.0 offset 1.0}
+set m8_strap {width 1.6 spacing 0.4 pitch 5.4 offset 2.0}
+set m9_strap {width 1.6 spacing 0.4 pitch 5.0 offset 2.0}
+set cut_pitches {M5 {0.072 0.072} M6 {0.078 0.078} M7 {0.078 0.078} M8 {0.114 0.114}}
 set tap_distance 25
 
 # Scan: the lanes' chains pass through, and the top's own run between
@@ -64,8 +71,12 @@ set scan_column_width 4.0
 set held_ports {scan_en scan_mode}
 set place_density 0.60
 set cell_padding 0
-set slew_margin 10
-set cap_margin 10
+# The strip's long broadcast nets came out of extraction up to 40% slower
+# than global routing had estimated them, so repair keeps wider margins here.
+set slew_margin 30
+set cap_margin 20
+set tie_each_load 1
+set tie_separation 0.5
 # Cells that the placer leaves over a lane have to reach the strip or a
 # channel, up to the lane's own height away.
 set legalize_displacement {200 150}
