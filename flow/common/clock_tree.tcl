@@ -325,3 +325,127 @@ proc balance_branches {block branches clock_net corner reach feed_buffer delay_b
   }
   return [list $moves $added $off]
 }
+
+# Trunk for hardened blocks
+# At the top a trunk of buffers runs along the south strip from the root, one
+# under each lane's clock pin. Each trunk buffer drives its lane's pin, the
+# next trunk buffer and the root of a region: the registers and clock gates
+# nearest that lane, whose tree the tree builder then builds.
+
+# Builds the trunk below a root buffer at a height of y um. Returns a dict of
+# the trunk buffers, the lanes' clock pins and the regions' root buffers, west
+# to east, with an empty name for a lane that has no register nearest to it.
+proc build_trunk {block driver buffer y} {
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $buffer]
+  set root_net [[$driver findITerm Y] getNet]
+
+  # Lanes' pins off the root net, by x
+  set lanes {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal] || ![[[$iterm getInst] getMaster] isBlock]} continue
+    set box [$iterm getBBox]
+    lappend lanes [list [iterm_name $iterm] [expr {([$box xMin] + [$box xMax]) / 2}]]
+    $iterm disconnect
+  }
+  set lanes [lsort -integer -index 1 $lanes]
+
+  # Registers and clock gates to the region of the nearest lane pin
+  set members [dict create]
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x
+    set best 0
+    foreach lane $lanes index [lsearch -all $lanes *] {
+      if {abs([lindex $lane 1] - $x) < abs([lindex $lanes $best 1] - $x)} {
+        set best $index
+      }
+    }
+    dict lappend members $best $iterm
+  }
+
+  set net $root_net
+  set trunk {}
+  set regions {}
+  foreach lane $lanes index [lsearch -all $lanes *] {
+    lassign $lane pin x
+    set location [list [expr {$x - [$master getWidth] / 2}] [expr {round($y * $dbu)}]]
+    set tap [make_buffer $block $master clock_trunk_$index $net $location]
+    set tap_net [[$tap findITerm Y] getNet]
+    [iterm_of $block $pin] connect $tap_net
+    lappend trunk $tap
+    set net $tap_net
+    if {![dict exists $members $index]} {
+      lappend regions ""
+      continue
+    }
+    set region [make_buffer $block $master clock_region_$index $tap_net $location]
+    set region_net [[$region findITerm Y] getNet]
+    foreach iterm [dict get $members $index] {
+      $iterm disconnect
+      $iterm connect $region_net
+    }
+    lappend regions [$region getName]
+  }
+  return [dict create trunk $trunk lanes [lmap lane $lanes {lindex $lane 0}] regions $regions]
+}
+
+proc make_buffer {block master name input location} {
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Delay buffers ahead of some load pins, until their mean arrival reaches a
+# target. The chain runs east from a point, 2 um a buffer, since a cluster of
+# clock buffers draws more current than its rails can carry.
+proc delay_loads {loads point target corner buffer step} {
+  set added 0
+  lassign $point x y
+  while {$target - [mean_arrival $loads $corner] > $step / 2.0 && $added < 64} {
+    insert_buffer -buffer_cell $buffer -load_pins [lmap pin $loads {sta::find_pin $pin}] \
+      -location [list [expr {$x + 2.0 * $added}] $y] -buffer_name clock_delay -net_name clock_delay
+    incr added
+    estimate_parasitics -placement
+  }
+  return $added
+}
+
+# A block's insertion delay at one pin, from its Liberty view
+proc block_insertion {lib pin} {
+  set file [open $lib]
+  set text [read $file]
+  close $file
+  set pattern "pin\\(\"$pin\"\\).*?max_clock_tree_path.*?cell_rise\[^\}\]*values\\(\"(\[0-9.\]+)\"\\)"
+  if {![regexp $pattern $text -> delay]} {
+    error "$lib gives no insertion delay at $pin"
+  }
+  return $delay
+}
+
+# Clock pins of the registers that an input port reaches or that reach an
+# output port
+proc port_registers {ports} {
+  set pins {}
+  foreach port $ports {
+    if {[get_property $port direction] eq "input"} {
+      set ends [get_fanout -from $port -endpoints_only -flat]
+    } else {
+      set ends [get_fanin -to $port -startpoints_only -flat]
+    }
+    foreach pin $ends {
+      if {[get_property $pin is_port]} continue
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+      if {[$inst findITerm CLK] ne "NULL"} {
+        lappend pins [$inst getName]/CLK
+      }
+    }
+  }
+  return [lsort -unique $pins]
+}

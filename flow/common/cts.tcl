@@ -73,8 +73,16 @@ foreach clock_port $clock_ports {
 # too. At the top, the tree builder balances the lanes' clock pins against the
 # registers by the insertion delay in the lane's Liberty.
 repair_clock_inverters
-if {$clock_tree_balance eq "branches"} {
+if {$clock_tree_balance in {branches trunk}} {
   set tree_roots [lmap pin_buffer [dict values $roots] {[[$pin_buffer findITerm Y] getNet] getName}]
+  if {$clock_tree_balance eq "trunk"} {
+    set trunk [build_trunk $block [dict get $roots [lindex $clock_ports 0]] $clock_root_buffer $clock_trunk_height]
+    set region_nets [lmap region [dict get $trunk regions] {
+      if {$region eq ""} continue
+      [[[$block findInst $region] findITerm Y] getNet] getName
+    }]
+    set tree_roots [concat $region_nets [lrange $tree_roots 1 end]]
+  }
   set gated_nets [lmap gate $register_gates {[[$gate findITerm GCLK] getNet] getName}]
   clock_tree_synthesis -clk_nets [concat $tree_roots $gated_nets] \
     -root_buf $clock_root_buffer -buf_list $clock_buffers \
@@ -103,6 +111,7 @@ estimate_parasitics -placement
 # moved up or delayed to meet it. At the top, the tree builder's own balance
 # left a clock gate's registers 150 ps late and others 150 ps early.
 foreach clock_port $clock_ports {
+  if {$clock_tree_balance eq "trunk" && $clock_port eq [lindex $clock_ports 0]} continue
   set clock_net [[$block findBTerm $clock_port] getNet]
   set branches [tree_branches $clock_net]
   set arrivals [lsort -real [lmap pin [concat {*}[lmap branch $branches {lindex $branch 1}]] {
@@ -117,6 +126,112 @@ foreach clock_port $clock_ports {
   foreach line $off {
     utl::warn FLW 54 "Clock branch off its target: $line."
   }
+}
+
+# Regions on the trunk
+# Each region's branches meet its mean arrival. Then the region's head or its
+# lanes' pins are delayed, so that the region's registers meet the lanes',
+# one insertion delay after the pins. Last, the branches of the registers at
+# the ports meet the mean arrival of all registers, from which the port
+# budgets count.
+if {$clock_tree_balance eq "trunk"} {
+  set clock_port [lindex $clock_ports 0]
+  set insertion [block_insertion $hard_block_dir/[lindex $hard_blocks 0]_slow.lib $clock_port]
+  set region_branches {}
+  set regions [lmap region [dict get $trunk regions] {if {$region eq ""} continue; set region}]
+  foreach region $regions {
+    set branches [tree_branches [[[$block findInst $region] findITerm Y] getNet]]
+    set sinks [concat {*}[lmap branch $branches {lindex $branch 1}]]
+    set target [mean_arrival $sinks slow]
+    lassign [balance_branches $block [lmap branch $branches {list {*}$branch $target}] \
+      [[[$block findInst $region] findITerm Y] getNet] slow $clock_tap_reach $clock_feed_buffer $clock_delay_buffer $clock_delay_step] moved padded off
+    utl::info FLW 56 [format "%s: %d branches, %d clock pins at a mean of %.1f ps; %d moves up the tree, %d delay buffers." \
+      $region [llength $branches] [llength $sinks] $target $moved $padded]
+    foreach line $off {
+      utl::warn FLW 54 "Clock branch off its target: $line."
+    }
+    lappend region_branches $region $branches
+  }
+
+  # A lane with no region of its own shares the nearest region to its west.
+  # Each region's head is delayed until its registers are no earlier than
+  # any of its lanes' registers, and then each of its lanes' pins until they
+  # meet the region's.
+  set lanes_of {}
+  set previous [lindex $regions 0]
+  foreach region [dict get $trunk regions] lane [dict get $trunk lanes] {
+    if {$region ne ""} {
+      set previous $region
+    }
+    dict lappend lanes_of $previous $lane
+  }
+  dict for {region lanes} $lanes_of {
+    set sinks [concat {*}[lmap branch [dict get $region_branches $region] {lindex $branch 1}]]
+    set head [[$block findInst $region] getName]/A
+    lassign [[$block findInst $region] getLocation] x y
+    set point [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set target [tcl::mathfunc::max [mean_arrival $sinks slow] \
+      {*}[lmap lane $lanes {expr {[clock_arrival $lane slow] + $insertion}}]]
+    set delays [delay_loads [list $head] $point [expr {[clock_arrival $head slow] + $target - [mean_arrival $sinks slow]}] \
+      slow $clock_delay_buffer $clock_delay_step]
+    foreach lane $lanes {
+      set box [[iterm_of $block $lane] getBBox]
+      set lane_point [list [expr {[$box xMin] / double($dbu)}] $clock_trunk_height]
+      incr delays [delay_loads [list $lane] $lane_point [expr {$target - $insertion}] slow \
+        $clock_delay_buffer $clock_delay_step]
+    }
+    utl::info FLW 57 [format "%s: %d delay buffers; registers at %.1f ps, lanes' pins %s at %s ps." $region $delays \
+      [mean_arrival $sinks slow] [join $lanes ", "] [join [lmap lane $lanes {format %.1f [clock_arrival $lane slow]}] ", "]]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+
+  set clock_net [[$block findBTerm $clock_port] getNet]
+  set all_sinks [concat {*}[lmap branch [tree_branches $clock_net] {lindex $branch 1}]]
+  set mean [mean_arrival $all_sinks slow]
+  set port_pins [port_registers [get_ports $port_clocked_ports]]
+  set moved_total 0
+  set padded_total 0
+  foreach region $regions {
+    set port_branches [lmap branch [tree_branches [[[$block findInst $region] findITerm Y] getNet]] {
+      if {![llength [lmap pin [lindex $branch 1] {if {$pin ni $port_pins} continue; set pin}]]} continue
+      list {*}$branch $mean
+    }]
+    if {![llength $port_branches]} continue
+    lassign [balance_branches $block $port_branches [[[$block findInst $region] findITerm Y] getNet] slow $clock_tap_reach \
+      $clock_feed_buffer $clock_delay_buffer $clock_delay_step] moved padded off
+    incr moved_total $moved
+    incr padded_total $padded
+    foreach line $off {
+      utl::warn FLW 54 "Port register branch off the mean: $line."
+    }
+  }
+  estimate_parasitics -placement
+
+  # A port branch that the region's tree cannot bring early enough hangs on
+  # the region's trunk buffer instead, ahead of the region's own delay,
+  # behind a feed buffer and delay buffers of its own.
+  foreach region [dict get $trunk regions] tap [dict get $trunk trunk] {
+    if {$region eq ""} continue
+    foreach branch [tree_branches [[[$block findInst $region] findITerm Y] getNet]] {
+      lassign $branch loads sinks
+      if {![llength [lmap pin $sinks {if {$pin ni $port_pins} continue; set pin}]]} continue
+      if {[mean_arrival $sinks slow] - $mean <= $clock_delay_step} continue
+      set centre [centre_of $block $loads]
+      move_loads $block $loads [[$tap findITerm Y] getNet]
+      estimate_parasitics -placement
+      insert_buffer -buffer_cell $clock_feed_buffer -load_pins [lmap pin $loads {sta::find_pin $pin}] \
+        -location $centre -buffer_name clock_feed -net_name clock_feed
+      estimate_parasitics -placement
+      incr moved_total
+      set below [expr {[mean_arrival $sinks slow] - [mean_arrival $loads slow]}]
+      incr padded_total [delay_loads $loads $centre [expr {$mean - $below}] slow $clock_delay_buffer $clock_delay_step]
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  utl::info FLW 58 [format "%d port registers brought to the mean of %.1f ps: %d moves up the tree, %d delay buffers; they are now at %.1f ps, all registers at %.1f ps." \
+    [llength $port_pins] $mean $moved_total $padded_total [mean_arrival $port_pins slow] [mean_arrival $all_sinks slow]]
 }
 
 # SRAM gates on the tree, ahead of the registers that drive their SRAM

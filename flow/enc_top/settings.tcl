@@ -82,11 +82,17 @@ set tie_separation 0.5
 set legalize_displacement {200 150}
 
 # Clock tree
-# The tree builder balances the lanes' clock pins against the top's registers
-# by the lanes' insertion delay, which it reads from their Liberty, and the
-# flow then balances the top's own branches.
+# A trunk of buffers runs along the south strip from the root, one under each
+# lane's clock pin, and drives that pin and the root of a region: the
+# registers and clock gates nearest that lane, whose tree the tree builder
+# builds. The flow balances each region's branches, delays the region's head
+# or its lanes' pins until its registers meet the lanes' registers one lane
+# insertion delay (from the lane's Liberty) after the pins, and then brings
+# the port registers' branches to the mean arrival of all registers.
 set clock_ports {core_clk reg_clk}
-set clock_tree_balance insertion_delay
+set clock_tree_balance trunk
+set clock_trunk_height 5.94
+set port_clocked_ports {slot_* ent_* ct_*}
 set clock_pin_buffer BUFx16f_ASAP7_75t_L
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
