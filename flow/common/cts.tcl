@@ -70,8 +70,8 @@ foreach clock_port $clock_ports {
 # In a lane, every clock gate counts as a plain sink and moves up the tree
 # later by the delay of its own branch. Naming the nets makes the tree builder
 # start below the pin buffers, and a gated net gets a tree only if it is named
-# too. At the top, the tree builder balances the lanes' clock pins against the
-# registers by the insertion delay in the lane's Liberty.
+# too. At the top, the lanes' pins and the regions of registers nearest each
+# lane hang on a trunk first, and the tree builder builds each region's tree.
 repair_clock_inverters
 if {$clock_tree_balance in {branches trunk}} {
   set tree_roots [lmap pin_buffer [dict values $roots] {[[$pin_buffer findITerm Y] getNet] getName}]

@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Prints the [power] table of signoff/enc_top.toml: the supply bumps' feed
-points on the top's M9 straps."""
+"""Prints the [power] table of signoff/enc_top.toml, the bumps' feed points."""
 
 import re
 import sys
