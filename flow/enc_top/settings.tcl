@@ -44,11 +44,18 @@ set pin_groups {
 set pin_length 0.3
 
 # Power grid
+# M7 straps are as wide as M7 may be, and M8 and M9 carry the bumps' current
+# across the block. The first M5 straps stand clear of the west pins, which are
+# 0.3 um long, so no via pad of theirs meets a pin. Each via array keeps the
+# deck's cut spacing.
 set rail_width 0.018
 set rail_pitch 0.54
-set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
-set m8_strap {width 1.6 spacing 0.4 pitch 10.8 offset 2.0}
-set m9_strap {width 1.6 spacing 0.4 pitch 10.0 offset 2.0}
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 1.5}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 2.7}
+set m7_strap {width 0.544 spacing 0.456 pitch 5.0 offset 1.0}
+set m8_strap {width 1.6 spacing 0.4 pitch 5.4 offset 2.0}
+set m9_strap {width 1.6 spacing 0.4 pitch 5.0 offset 2.0}
+set cut_pitches {M5 {0.072 0.072} M6 {0.078 0.078} M7 {0.078 0.078} M8 {0.114 0.114}}
 set tap_distance 25
 
 # Scan: the lanes' chains pass through, and the top's own run between
@@ -64,18 +71,28 @@ set scan_column_width 4.0
 set held_ports {scan_en scan_mode}
 set place_density 0.60
 set cell_padding 0
-set slew_margin 10
-set cap_margin 10
+# The strip's long broadcast nets came out of extraction up to 40% slower
+# than global routing had estimated them, so repair keeps wider margins here.
+set slew_margin 30
+set cap_margin 20
+set tie_each_load 1
+set tie_separation 0.5
 # Cells that the placer leaves over a lane have to reach the strip or a
 # channel, up to the lane's own height away.
 set legalize_displacement {200 150}
 
 # Clock tree
-# The tree builder balances the lanes' clock pins against the top's registers
-# by the lanes' insertion delay, which it reads from their Liberty, and the
-# flow then balances the top's own branches.
+# A trunk of buffers runs along the south strip from the root, one under each
+# lane's clock pin, and drives that pin and the root of a region: the
+# registers and clock gates nearest that lane, whose tree the tree builder
+# builds. The flow balances each region's branches, delays the region's head
+# or its lanes' pins until its registers meet the lanes' registers one lane
+# insertion delay (from the lane's Liberty) after the pins, and then brings
+# the port registers' branches to the mean arrival of all registers.
 set clock_ports {core_clk reg_clk}
-set clock_tree_balance insertion_delay
+set clock_tree_balance trunk
+set clock_trunk_height 5.94
+set port_clocked_ports {slot_* ent_* ct_*}
 set clock_pin_buffer BUFx16f_ASAP7_75t_L
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
