@@ -394,6 +394,7 @@ proc hold_near_straps {block insts straps reach} {
     incr moved
   }
   return $moved
+}
 
 # Trunk for hardened blocks
 # At the top a trunk of buffers runs along the south strip from the root, one
