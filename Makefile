@@ -101,8 +101,9 @@ build/%/6_final.odb build/%/6_final.def build/%/6_final.v build/%/6_final.spef: 
 
 # GDS: the kit's cell layouts placed as instances, the SRAMs as empty cells
 kit := $(FLOW_HOME)/platforms/asap7
-gds_lefs := $(kit)/lef/asap7_tech_1x_201209.lef $(kit)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(kit)/lef/fakeram_256x128.lef
-gds_cells := $(kit)/gds/asap7sc7p5t_28_L_220121a.gds
+gds_lefs := $(kit)/lef/asap7_tech_1x_201209.lef $(kit)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(kit)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(kit)/lef/fakeram_256x128.lef
+gds_cells := $(kit)/gds/asap7sc7p5t_28_L_220121a.gds $(kit)/gds/asap7sc7p5t_28_SL_220121a.gds
 lane_gds_of = $(if $(call views_of,$(1)),build/enc_lane$(subst enc_top,,$(1))/6_final.gds)
 build/%/6_final.gds: build/%/6_final.def flow/common/gds.py $$(call lane_gds_of,$$*)
 	$(call run_stage,gds,$(PYTHON) flow/common/gds.py $(kit)/KLayout/asap7.lyt $< $(call block_of,$*) $@ \
