@@ -751,10 +751,18 @@ In a lane the tree builder balances the register tree with every clock gate
 taken as a plain sink, and the flow then moves each gate's branch up the tree
 or delays it until its registers sit at the median arrival. The SRAM clock
 gates leave the clock net before the tree is built and are hung on it at the
-tap that leads the SRAM's driving flops by 50 ps. At the top the tree builder
-clocks each lane's pin ahead of the top's registers by the lane's own
-insertion delay, which it reads from the lane's Liberty view, and the top's
-branches are then balanced in the same way.
+tap that leads the SRAM's driving flops by 50 ps. Clock cells past the last
+M5 strap pair of a row segment are moved to within 1.5 um of it, since the
+lane's worst drop was at such a buffer.
+
+At the top a trunk of buffers runs east along the south strip from the root,
+one under each lane's clock pin. Each trunk buffer drives its lane's pin and
+a region, the top's registers and gates nearest that lane, whose tree the
+tree builder builds. A region's head, or its lanes' pins, is delayed until
+the region's registers meet the lane's registers one lane insertion delay
+(read from the lane's Liberty view) after the lane pin, and the port
+registers' branches are brought to the mean arrival of all registers, to
+which the port budgets are counted.
 
 Resets
 ------
