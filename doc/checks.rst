@@ -19,8 +19,21 @@ final netlist and the lane's final netlist, so that ``u_lane0`` to
 Liberty view. The top's SPEF is read once and the lane's SPEF once for each
 instance (``read_spef -path u_laneK``). The constraints are the top's own
 (``constraints/enc_top.func.sdc`` and ``constraints/enc_top.shift.sdc``),
-with every clock propagated. The port budgets in them are taken against the
-mean clock arrival of the flat design, as in the flow.
+with every clock propagated.
+
+The port budgets in the SDC count from the mean clock arrival at the
+registers (``at_mean_arrival``). The top's sign-off reads each lane as a
+macro, and a macro's registers are left out of that mean, so the reference is
+the mean over the top's own registers. Read flat, the lanes' registers would
+join the mean and move the reference, and every input's hold check with it.
+In the run record ``eco-1`` the lanes' 22,656 registers were clocked 158 ps
+ahead of the top's 2,326 on average at SS, which made the mean 143 ps earlier
+and the host inputs' hold 136 ps worse than the top's sign-off found it. The
+session therefore reads a copy of the SDC (``MODE.CORNER.sdc`` in the output
+folder) in which the mean, and the register nearest to it that serves as the
+reference pin, are taken over the registers outside ``u_lane0`` to
+``u_lane5``. The log's ``PORT`` lines give that mean, the mean over all
+registers for comparison, and the reference pin of each clock.
 
 Each session covers one mode at one corner, which gives four sessions: setup
 and hold at SS in ``func`` and ``shift``, and hold at FF in both modes. The
@@ -36,6 +49,8 @@ A session fails on:
 * a driver with loads whose net has no parasitics or only part of them
   (``report_parasitic_annotation``). Drivers without loads, such as the unused
   bits of an SRAM's read port, are counted and printed but do not fail;
+* an SDC that takes no port budget from ``at_mean_arrival``, or that uses
+  ``mean_clock_arrival``, whose figure would count the lanes' registers;
 * a warning or error while reading the SDC;
 * negative setup or hold slack.
 

@@ -143,11 +143,75 @@ if {[dict get $missing unannotated] || [dict get $missing partial]} {
   problem "nets without full parasitics, listed in $out/$name.parasitics.txt"
 }
 
+# Port reference
+# The top's sign-off reads each lane as a macro, whose registers do not count
+# towards the mean clock arrival that the port budgets start from. Read flat,
+# the lanes' registers would join that mean and move it later by about their
+# own insertion delay, so the session reads a copy of the SDC whose budgets
+# take the mean over the top's own registers.
+proc top_at_mean_arrival {clock} {
+  global lanes
+  lassign [::clock_arrival::measure $clock] name pins all_means
+  if {![dict size $all_means]} {
+    error "$name reaches no register with a propagated arrival"
+  }
+  set own [dict filter $pins script {pin corners} {
+    expr {[lindex [split [sta::get_full_name $pin] /] 0] ni $lanes}
+  }]
+  set times {}
+  dict for {pin corners} $own {
+    dict for {corner time} $corners {
+      dict lappend times $corner $time
+    }
+  }
+  if {![dict size $times]} {
+    error "$name reaches none of the top's own registers"
+  }
+  set means [dict map {corner values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+
+  # The register nearest that mean, as at_mean_arrival picks it
+  set ranked {}
+  dict for {pin corners} $own {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} continue
+    set off 0
+    dict for {corner time} [dict get $rising $name] {
+      set off [expr {max($off, abs($time - [dict get $means $corner]))}]
+    }
+    lappend ranked [list $off [sta::get_full_name $pin] $pin]
+  }
+  if {![llength $ranked]} {
+    error "$name reaches every register of the top inverted"
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+  dict for {corner mean} $means {
+    puts [format "PORT %s %s: mean arrival %.1f ps over the top's %d registers (%.1f ps over all %d), reference %s" \
+      $name $corner [sta::time_sta_ui $mean] [dict size $own] [sta::time_sta_ui [dict get $all_means $corner]] \
+      [dict size $pins] $label]
+  }
+  return [list -clock $name -reference_pin $pin]
+}
+
+set channel [open $sdc]
+set text [read $channel]
+close $channel
+set references [regsub -all {\mat_mean_arrival\M} $text top_at_mean_arrival text]
+if {[regexp {\mmean_clock_arrival\M} $text]} {
+  problem "$sdc uses mean_clock_arrival, whose figure would count the lanes' registers"
+}
+if {!$references} {
+  problem "$sdc takes no port budget from at_mean_arrival"
+}
+set session_sdc $out/$name.sdc
+set channel [open $session_sdc w]
+puts -nonewline $channel $text
+close $channel
+
 # Constraints
-# The clock tree is built, so the port budgets in the SDC are taken against
-# the mean arrival of the propagated clock.
+# The clock tree is built, so the port budgets are taken against the mean
+# arrival of the propagated clock.
 set ::clock_tree_built 1
-lassign [captured [list read_sdc $sdc]] failed text
+lassign [captured [list read_sdc $session_sdc]] failed text
 if {$failed || [regexp -line {^\[?(Warning|WARNING|Error|ERROR).*$} $text line]} {
   problem "$sdc: [expr {$failed ? [lindex [split [string trim $text] \n] end] : $line}]"
 }
