@@ -48,7 +48,9 @@ cts_inputs = build/$*/3_place.odb $(setup_scripts) flow/common/cts.tcl flow/comm
 grt_inputs = build/$*/4_cts.odb $(setup_scripts) flow/common/global_route.tcl flow/common/timing_report.tcl \
   $(settings) $(constraints) $(call views_of,$*)
 route_inputs = build/$*/5_1_grt.odb $(setup_scripts) flow/common/route.tcl $(settings) $(constraints) $(call views_of,$*)
-final_inputs = build/$*/5_2_route.odb $(setup_scripts) flow/common/final.tcl flow/common/timing_report.tcl \
+eco_inputs = build/$*/5_2_route.odb $(setup_scripts) flow/common/eco.tcl flow/common/timing_report.tcl \
+  $(settings) $(constraints) $(call views_of,$*)
+final_inputs = build/$*/5_3_eco.odb $(setup_scripts) flow/common/final.tcl flow/common/timing_report.tcl \
   $(settings) $(constraints) $(call views_of,$*)
 
 # Run one stage of a block: environment, log and run time.
@@ -94,7 +96,13 @@ build/%/stamps/route: build/%/5_1_grt.odb FORCE
 build/%/5_2_route.odb: build/%/stamps/route
 	$(call run_stage,route,$(OPENROAD) -threads $(THREADS) flow/common/route.tcl)
 
-build/%/stamps/final: build/%/5_2_route.odb FORCE
+# ECO: repair on the routed database and an incremental route
+build/%/stamps/eco: build/%/5_2_route.odb FORCE
+	@flow/stamp $@ $(eco_inputs)
+build/%/5_3_eco.odb: build/%/stamps/eco
+	$(call run_stage,eco,$(OPENROAD) -threads $(THREADS) flow/common/eco.tcl)
+
+build/%/stamps/final: build/%/5_3_eco.odb FORCE
 	@flow/stamp $@ $(final_inputs)
 build/%/6_final.odb build/%/6_final.def build/%/6_final.v build/%/6_final.spef: build/%/stamps/final
 	$(call run_stage,final,$(OPENROAD) -threads $(THREADS) flow/common/final.tcl)
@@ -135,13 +143,14 @@ build/%/6_final.png: build/%/6_final.gds flow/common/layout_image.py
 
 # Block targets, of the revision that REVISION names
 define block_targets
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final
 $(1)-synth: build/$(1)/1_synth.v
 $(1)-floorplan: build/$(1)$(suffix)/2_floorplan.odb
 $(1)-place: build/$(1)$(suffix)/3_place.odb build/$(1)$(suffix)/3_place.png
 $(1)-cts: build/$(1)$(suffix)/4_cts.odb
 $(1)-grt: build/$(1)$(suffix)/5_1_grt.odb
 $(1)-route: build/$(1)$(suffix)/5_2_route.odb
+$(1)-eco: build/$(1)$(suffix)/5_3_eco.odb
 $(1)-final: build/$(1)$(suffix)/6_final.gds build/$(1)$(suffix)/6_final.png
 endef
 $(foreach block,enc_lane enc_top,$(eval $(call block_targets,$(block))))

@@ -4,7 +4,7 @@ source flow/common/area.tcl
 source flow/common/checks.tcl
 source flow/common/timing_report.tcl
 
-read_db $out/5_2_route.odb
+read_db $out/5_3_eco.odb
 set ::clock_tree_built 1
 read_constraints $sdc_file
 set block [ord::get_db_block]

@@ -1,0 +1,202 @@
+# ECO on the routed database: slew, capacitance and hold repair on extracted
+# parasitics, then an incremental route of the nets that changed
+source flow/common/setup.tcl
+source flow/common/area.tcl
+source flow/common/checks.tcl
+source flow/common/timing_report.tcl
+
+read_db $out/5_2_route.odb
+set ::clock_tree_built 1
+read_constraints $sdc_file
+free_held_ports
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use $dont_use
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set start [clock seconds]
+
+# Nets named like an instance
+# As in the final stage: a SPEF reader takes such a net's nodes for pins of
+# the instance.
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+  }
+}
+
+# Parasitics of the routed wires
+# Nets that the repair changes get placement estimates, the rest keep their
+# extracted parasitics.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set spef $out/5_3_eco.routed.spef
+write_spef $spef
+estimate_parasitics -placement
+foreach corner $corners {
+  read_spef -corner $corner $spef
+}
+file delete $spef
+timing_report $out/reports/5_3_eco.before
+
+# Cells before the repair
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Routing resources, as at global route
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# Repair
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set hold_start [clock seconds]
+# repair_timing takes a routed design's parasitics from an incremental global
+# route after every endpoint that it repairs, and the router clears its arrays
+# for the whole die each time, which at the top cost 0.8 s an endpoint (over
+# 40 minutes for the 2,000 endpoints at global route). The hold repair is
+# therefore called below the command, with placement estimates for the nets
+# that it changes.
+est::set_parasitics_src placement
+array set margins [list -setup_margin $setup_margin -hold_margin $hold_margin]
+rsz::repair_hold [rsz::parse_time_margin_arg -setup_margin margins] [rsz::parse_time_margin_arg -hold_margin margins] \
+  0 [expr {$hold_buffer_percent / 100.0}] 10000 -1 0 1
+
+# Hold endpoints that the repair left
+# The repair undoes a buffer that raises its driver's slew at all, so it
+# leaves some endpoints short (RSZ-0064), among them scan paths between
+# flops far apart on the tree. Each such endpoint gets one buffer beside its
+# pin a round, as long as its setup slack can pay for two more buffers at SS.
+set mend_buffer [lindex $min_buffer 0]
+set mended 0
+for {set round 1} {$round <= 20} {incr round} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                  -slack_max [expr {$hold_margin - 0.01}]] {
+    lappend ends [get_full_name [get_property $path endpoint]]
+  }
+  set count 0
+  foreach name $ends {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set setup [get_property $pin slack_max]
+    if {$setup eq "INF" || $setup < $setup_margin + 40} continue
+    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    incr mended
+    insert_buffer -buffer_cell $mend_buffer -load_pins $pin -buffer_name hold_mend_$mended -net_name hold_mend_net_$mended \
+      -location [list [expr {[$box xMin] / double([$block getDbUnitsPerMicron])}] [expr {[$box yMin] / double([$block getDbUnitsPerMicron])}]]
+    incr count
+  }
+  if {!$count} {
+    break
+  }
+}
+utl::info FLW 91 "Hold repair took [expr {[clock seconds] - $hold_start}] s, [llength $ends] endpoints left short."
+timing_report $out/reports/5_3_eco.repaired
+
+# Changed cells
+set changed {}
+set added 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    dict set changed $name $inst
+    incr added
+  } elseif {[lindex [dict get $masters $name] 0] ne [[$inst getMaster] getName]} {
+    dict set changed $name $inst
+  }
+}
+utl::info FLW 92 "$added cells added, [expr {[dict size $changed] - $added}] resized."
+
+# Legalization
+# Every other cell is locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# Nets to route again: those of every cell that was added, resized or moved
+set moved $changed
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [lindex [dict get $masters $name] 1] ne [$inst getLocation]} {
+    dict set moved $name $inst
+  }
+}
+set touched {}
+foreach inst [dict values $moved] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+proc unroute {nets} {
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+unroute [dict values $touched]
+utl::info FLW 93 "[dict size $touched] nets to route again."
+global_route -end_incremental -congestion_report_file $out/reports/5_3_eco.congestion.rpt
+
+# Detailed route
+# The router can stop on a pin without access points (DRT-1231) on a net
+# that the repair did not touch. That net's wires go as well, and the router
+# runs again.
+set drc_report $out/reports/5_3_eco.drc.rpt
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -droute_end_iter $route_end_iteration -output_drc $drc_report -verbose 1} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$attempt == 4 || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
+    write_db $out/5_3_eco.failed.odb
+    error $message
+  }
+  set slash [string last / $pin_name]
+  set iterm [[$block findInst [string range $pin_name 0 [expr {$slash - 1}]]] findITerm [string range $pin_name [expr {$slash + 1}] end]]
+  utl::warn FLW 94 "No access to $pin_name, whose net [[$iterm getNet] getName] is routed again."
+  unroute [list [$iterm getNet]]
+}
+
+# Checks
+check_antennas -report_file $out/reports/5_3_eco.antennas.txt
+if {![design_is_routed -verbose]} {
+  write_db $out/5_3_eco.failed.odb
+  error "the design has unrouted nets"
+}
+proc violations {file} {
+  set report [open $file]
+  set count [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+  return $count
+}
+set before [violations $out/reports/5_2_route.drc.rpt]
+set after [violations $drc_report]
+utl::info FLW 95 "Routing violations: $before before the ECO, $after after it."
+if {$after > $before} {
+  utl::warn FLW 96 "The ECO added [expr {$after - $before}] routing violations, listed in 5_3_eco.drc.rpt."
+}
+lassign [utilization $block $macro_halo] percent cells free
+utl::info FLW 97 [format "Utilization %.1f%%: %.0f um2 of cells in %.0f um2. ECO took %d s." \
+  $percent $cells $free [expr {[clock seconds] - $start}]]
+finish_stage $block $out/5_3_eco.odb
