@@ -100,6 +100,7 @@ build/%/5_2_route.odb: build/%/stamps/route
 build/%/stamps/eco: build/%/5_2_route.odb FORCE
 	@flow/stamp $@ $(eco_inputs)
 build/%/5_3_eco.odb: build/%/stamps/eco
+	$(call run_stage,eco_extract,env FLOW_ECO_STEP=extract $(OPENROAD) -threads $(THREADS) flow/common/eco.tcl)
 	$(call run_stage,eco,$(OPENROAD) -threads $(THREADS) flow/common/eco.tcl)
 
 build/%/stamps/final: build/%/5_3_eco.odb FORCE

@@ -6,14 +6,6 @@ source flow/common/checks.tcl
 source flow/common/timing_report.tcl
 
 read_db $out/5_2_route.odb
-set ::clock_tree_built 1
-read_constraints $sdc_file
-free_held_ports
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_dont_use $dont_use
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set start [clock seconds]
 
@@ -27,12 +19,28 @@ foreach net [$block getNets] {
 }
 
 # Parasitics of the routed wires
+# Extraction drops the router's patches from the database, after which the
+# ECO route counted 349,000 violations in its first pass, so the wires are
+# extracted in a session of their own ahead of the repair.
+set spef $out/5_3_eco.routed.spef
+if {[info exists ::env(FLOW_ECO_STEP)] && $::env(FLOW_ECO_STEP) eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  exit
+}
+
+set ::clock_tree_built 1
+read_constraints $sdc_file
+free_held_ports
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use $dont_use
+set_propagated_clock [all_clocks]
+
 # Nets that the repair changes get placement estimates, the rest keep their
 # extracted parasitics.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set spef $out/5_3_eco.routed.spef
-write_spef $spef
 estimate_parasitics -placement
 foreach corner $corners {
   read_spef -corner $corner $spef
@@ -157,10 +165,11 @@ utl::info FLW 93 "[dict size $touched] nets to route again."
 global_route -end_incremental -congestion_report_file $out/reports/5_3_eco.congestion.rpt
 
 # Detailed route
-# The router can stop on a pin without access points (DRT-1231) on a net
-# that the repair did not touch. That net's wires go as well, and the router
-# runs again.
+# The router can stop on a pin without access points (DRT-1231) near the new
+# cells, whether or not its net was touched. The wires of every net within
+# 2 um of that pin's cell go as well, and the router runs again.
 set drc_report $out/reports/5_3_eco.drc.rpt
+set dbu [$block getDbUnitsPerMicron]
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route -droute_end_iter $route_end_iteration -output_drc $drc_report -verbose 1} message]
@@ -173,9 +182,24 @@ for {set attempt 1} {1} {incr attempt} {
     error $message
   }
   set slash [string last / $pin_name]
-  set iterm [[$block findInst [string range $pin_name 0 [expr {$slash - 1}]]] findITerm [string range $pin_name [expr {$slash + 1}] end]]
-  utl::warn FLW 94 "No access to $pin_name, whose net [[$iterm getNet] getName] is routed again."
-  unroute [list [$iterm getNet]]
+  set box [[$block findInst [string range $pin_name 0 [expr {$slash - 1}]]] getBBox]
+  set reach [expr {2 * $dbu}]
+  set nearby {}
+  foreach inst [$block getInsts] {
+    set other [$inst getBBox]
+    if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach ||
+        [$other yMax] < [$box yMin] - $reach || [$other yMin] > [$box yMax] + $reach} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set nearby [$net getName] $net
+      }
+    }
+  }
+  utl::warn FLW 94 "No access to $pin_name: [dict size $nearby] nets within 2 um are routed again."
+  unroute [dict values $nearby]
 }
 
 # Checks
