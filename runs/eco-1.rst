@@ -20,7 +20,11 @@ hold endpoints that the repair left, legalizes the new and resized cells with
 every other cell locked, destroys the wires of every net on a cell that was
 added, resized or moved, and routes those nets again: ``global_route
 -start_incremental`` ahead of the repair and ``-end_incremental`` after it,
-then ``detailed_route`` with the block's own pass limit. The final stage now
+then ``detailed_route`` with the block's own pass limit. When the router
+stops on a pin without access points (DRT-1231), the wires of every net
+within 2 um of that pin's cell go as well and the route starts again, four
+times at most. The stage counts the router's violations against those of
+``5_2_route.drc.rpt`` and warns when there are more. The final stage now
 reads ``5_3_eco.odb`` and fills it as before.
 
 Why hold repair was slow at the top
@@ -41,17 +45,18 @@ arrays that cover the whole 1,233 by 190 um die (memset, page faults and
     65.85%  [kernel]      asm_exc_page_fault
 
 It repaired 300 of the 992 endpoints in 3.8 minutes, 0.77 s an endpoint, so
-one pass over the 2,000 endpoints at global route needs about 40 minutes,
-which is what was seen. The host ports and the lanes' arcs are not the
+one pass over the 2,062 hold endpoints that the clock tree stage found needs
+about 26 minutes, and more with the wider die of the global route's grid,
+which fits the 40 minutes seen. The host ports and the lanes' arcs are not the
 cause: the time goes per endpoint, into the router. The stage calls the hold
 repair below the command (``rsz::repair_hold``) after setting the source to
 placement estimates, and the whole repair then takes 20 s at the top and
-28 s in the lane.
+33 s in the lane.
 
 Two more traps came up on the way:
 
-* ``repair_timing -hold`` left 114 endpoints at the top and 29 in the lane
-  short of the margin (RSZ-0064). It undoes any buffer that raises its
+* The hold repair leaves endpoints short of the margin (RSZ-0064), 29 of
+  the lane's 251. It undoes any buffer that raises its
   driver's slew at all, which stops chains such as the lane's scan paths
   between flops 156 ps apart on the tree. The stage gives each such endpoint
   one ``BUFx2`` beside its pin a round (``insert_buffer -load_pins``) while
@@ -145,11 +150,15 @@ The repair took 33 s, of which the mending of 29 endpoints that
 hold from -96.0 to -27.8 ps with 76 buffers). The 13 endpoints left have less
 than 40 ps of setup slack. 1,413 nets were to be routed again.
 
-The lane's incremental global route of those nets was still in the
-router's maze passes after more than 7 minutes, where the top's took
-seconds: over the SRAMs only M5 and M6 are left, and the lane's own global
-route needed 21 to 45 extra passes to clear its overflow. The detailed route
-that follows starts from the 5,094 violations of ``lane-route-1``.
+The lane's incremental global route of those nets took about 20 minutes,
+where the top's took seconds: ``perf`` found it in the router's maze passes
+(``mazeRouteMSMD``), as over the SRAMs only M5 and M6 are left. The detailed
+route then counted no violations in the first 20% of its first pass and
+28,486 at 30%. We stopped it there, 43
+minutes into the stage, to keep within the time we had, so the lane has no
+ECO database yet and whether the ECO leaves the lane's 5,094 violations no
+worse is not known. Its 733 hold buffers go into a lane at 59% of its free
+area, and we have not looked at where the first pass's violations lie.
 
 Flat timing and the port reference
 ----------------------------------
