@@ -46,8 +46,8 @@ arrays that cover the whole 1,233 by 190 um die (memset, page faults and
 
 It repaired 300 of the 992 endpoints in 3.8 minutes, 0.77 s an endpoint, so
 one pass over the 2,062 hold endpoints that the clock tree stage found needs
-about 26 minutes, and more with the wider die of the global route's grid,
-which fits the 40 minutes seen. The host ports and the lanes' arcs are not the
+about 26 minutes, and the repair makes several passes, which fits the 40
+minutes seen without an end. The host ports and the lanes' arcs are not the
 cause: the time goes per endpoint, into the router. The stage calls the hold
 repair below the command (``rsz::repair_hold``) after setting the source to
 placement estimates, and the whole repair then takes 20 s at the top and
