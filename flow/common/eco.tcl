@@ -9,6 +9,15 @@ read_db $out/5_2_route.odb
 set block [ord::get_db_block]
 set start [clock seconds]
 
+# A block whose ECO route is not yet clean passes its routed database through.
+if {!$eco_repair} {
+  if {!([info exists ::env(FLOW_ECO_STEP)] && $::env(FLOW_ECO_STEP) eq "extract")} {
+    utl::warn FLW 98 "ECO repair is off for $design: the routed database passes through unchanged."
+    finish_stage $block $out/5_3_eco.odb
+  }
+  exit
+}
+
 # Nets named like an instance
 # As in the final stage: a SPEF reader takes such a net's nodes for pins of
 # the instance.

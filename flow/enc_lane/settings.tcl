@@ -145,5 +145,11 @@ set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
 set route_congestion_iterations 100
 set route_end_iteration 64
 
+# ECO
+# The ECO's incremental route of the first pass's lane had not ended after 43
+# minutes (28,486 violations 30% into its first pass), so the lane's routed
+# database passes through until that route is made to converge.
+set eco_repair 0
+
 # Fill
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

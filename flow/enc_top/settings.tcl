@@ -119,5 +119,11 @@ set route_adjustments {M2 0.1 M3 0.1 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
 set route_congestion_iterations 100
 set route_end_iteration 64
 
+# ECO
+# At the top the ECO's 2,897 hold buffers crowded the south strip, and the
+# incremental route left 655 violations where there were none, so the top's
+# routed database passes through until the repair keeps out of the strip.
+set eco_repair 0
+
 # Fill
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
