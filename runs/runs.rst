@@ -119,3 +119,39 @@ is a figure that the stage does not give.
      - -
      - -
      - 4,654
+   * - ``lane-congestion-1``
+     - enc_lane
+     - global route at 0.25, first arrangement (placed, no repair)
+     - -78.0
+     - -
+     - -
+     - 4,283
+     - -
+     - -
+   * - ``lane-congestion-1``
+     - enc_lane
+     - global route at 0.25, grouped SRAMs and picks (placed, no repair)
+     - -54.8
+     - -704
+     - -17.3
+     - 3
+     - -
+     - 4,197
+   * - ``eco-1``
+     - enc_top
+     - ECO on the routed database of ``top-route-1``
+     - -29.5
+     - -280
+     - -108.5
+     - -
+     - 655
+     - -
+   * - ``top-grid-1``
+     - enc_top
+     - sign-off run on the rebuilt grid and clock trunk
+     - -114.6
+     - -
+     - -17.4
+     - 0
+     - 0
+     - -
