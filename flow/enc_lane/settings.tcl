@@ -140,9 +140,13 @@ set clock_layers {M4 M6}
 # The SRAMs block M1 to M4, so over two thirds of the lane only M5 and M6
 # are left. With the SRAMs placed by write group and the table values picked
 # beside their SRAMs, the placed lane routed globally at the kit's 0.25 on
-# every layer with an overflow of 3 (4,283 before), so the kit's value stands.
-set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
-set route_congestion_iterations 100
+# every layer with an overflow of 3 (4,283 before). After the clock tree and
+# its 1,965 hold buffers it overflowed by 1,552 after three extra passes and
+# had not cleared after 27, nearly all on M4 to M6 over the SRAM pairs beside
+# the spine, a track or two a gcell. M4 to M6 therefore keep 0.15, and the
+# detailed route is the judge of it.
+set route_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.15}
+set route_congestion_iterations 50
 set route_end_iteration 64
 
 # ECO
@@ -152,4 +156,5 @@ set route_end_iteration 64
 set eco_repair 0
 
 # Fill
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# The placer fills beside each Vt with fillers of that Vt.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -126,4 +126,5 @@ set route_end_iteration 64
 set eco_repair 0
 
 # Fill
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# The placer fills beside each Vt with fillers of that Vt.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
