@@ -176,3 +176,24 @@ scan-shift-bad:
 	$(call placed_netlist,enc_lane,)
 	$(scan_shift) --lane build/scan-shift/placed/enc_lane.v --out build/scan-shift/bad --damage build/scan-shift/bad/enc_lane.v
 	$(scan_shift) --lane build/scan-shift/bad/enc_lane.v --out build/scan-shift/bad
+
+# Pins of the narrow top against the base revision's. PINS_STAGE=2_floorplan
+# compares the floorplans.
+PINS_STAGE ?= 6_final
+PINS_BASE ?= build/enc_top/$(PINS_STAGE).odb
+PINS_NARROW ?= build/enc_top-narrow/$(PINS_STAGE).odb
+pins_summary = grep -h "^PASS\|^FAIL\|^check_pins" $(1)
+
+.PHONY: pins pins-bad
+pins:
+	@mkdir -p build/pins
+	@$(OPENROAD) -python scripts/check_pins.py $(PINS_BASE) $(PINS_NARROW) > build/pins/pins.log 2>&1; status=$$?; \
+	  $(call pins_summary,build/pins/pins.log); exit $$status
+
+# Expected to fail: the narrow top with one west pin and one south pin moved
+# by a track and two north pins swapped
+pins-bad:
+	@mkdir -p build/pins/bad
+	$(OPENROAD) -python scripts/check_pins.bad.py $(PINS_NARROW) build/pins/bad/enc_top.odb > build/pins/bad/spoil.log 2>&1
+	@$(OPENROAD) -python scripts/check_pins.py $(PINS_BASE) build/pins/bad/enc_top.odb > build/pins/bad/pins.log 2>&1; status=$$?; \
+	  $(call pins_summary,build/pins/bad/pins.log); exit $$status
