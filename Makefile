@@ -162,3 +162,4 @@ ci-lane: build/enc_lane/3_place.odb
 	$(call check_floorplan,enc_lane)
 
 include mk/checks.mk
+include mk/handoff.mk
