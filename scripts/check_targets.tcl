@@ -35,8 +35,9 @@ if {[dict exists $target aspect]} {
   puts [format "NOTE outline %.3f x %.3f um, %.2f to 1" $width $height $aspect]
 }
 
-# Narrow revision: the base outline less its north 3 um
-set narrow_outlines {enc_lane {193.752 174.12} enc_top {1232.712 187.08}}
+# Narrow revision: the top loses its north 3 um, and the lane is the base
+# revision's
+set narrow_outlines {enc_lane {193.752 177.12} enc_top {1232.712 187.08}}
 if {$revision eq "narrow"} {
   lassign [dict get $narrow_outlines $name] narrow_width narrow_height
   result [expr {[$die xMin] == 0 && [$die yMin] == 0 && abs($width - $narrow_width) < 1e-6 && abs($height - $narrow_height) < 1e-6}] \

@@ -15,14 +15,13 @@ set clock_gate_min_flops 8
 # 0.054 um site grid. The height is a multiple of 2.16 um (eight rows), so
 # that both rows sit flush with the core and every SRAM's M4 pins lie on the
 # 0.048 um M4 tracks. With the first synthesis (about 3,960 um2 of cells after
-# the scan swap, taps included) 177.12 um gives 49% utilization, and the
-# narrow revision's 3 um less gives 53%.
-# The narrow revision loses the north 3 um, which is no multiple of the
-# 0.048 um M4 track pitch, so its north row moves down 3.024 um and leaves
-# 0.024 um above it.
+# the scan swap, taps included) 177.12 um gives 49% utilization.
+# The narrow revision keeps this lane. A lane 3 um lower still had overflow
+# after three times the passes that this one needs in global route, so the
+# narrow revision's 3 um come out of the top's south strip.
 set revision [expr {[info exists ::env(FLOW_REVISION)] ? $::env(FLOW_REVISION) : "base"}]
 set core_width 193.752
-set core_height [dict get {base 177.12 narrow 174.12} $revision]
+set core_height [dict get {base 177.12 narrow 177.12} $revision]
 set macro_halo 1.0
 set macro_orientations {R0 MY}
 set macro_grid_x 0.054

@@ -20,13 +20,14 @@ set clock_gate_min_flops 8
 # of 0.432 um, so every lane's M5 pins sit on the top's M5 tracks and its
 # rows on the top's sites. South to north: the 12.96 um strip, then the
 # 177.12 um lanes flush with the north edge. The narrow revision is 3 um
-# lower, with narrow lanes.
+# lower with the same lanes. Its 187.08 um die holds 692 whole rows, so the
+# core and the lanes end 0.24 um under the north edge, over a 9.72 um strip.
 set core_width 1232.712
 set core_height [dict get {base 190.08 narrow 187.08} $revision]
 set macro_halo 1.0
 set west_region_width 30.24
 set lane_pitch 201.744
-set strip_height 12.96
+set strip_height [dict get {base 12.96 narrow 9.72} $revision]
 set macro_orientations {R0}
 
 # Pins by port and edge. Each group runs from its start in the given order at
