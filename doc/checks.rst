@@ -88,6 +88,10 @@ wires.
    * - outline about 6 to 1
      - ``check_targets.tcl``
      - Die width over die height of the top, within 10% of 6 (5.4 to 6.6).
+   * - narrow outline: the top without its north 3 um, the base lane
+     - ``check_targets.tcl``
+     - With ``REVISION=narrow``, the die is exactly 1,232.712 by 187.08 um at
+       the top and 193.752 by 177.12 um in the lane, from the origin.
    * - pin sides
      - floorplan check
      - Every pin of the top lies on its edge (west: clock, reset, slot, entropy
@@ -118,6 +122,29 @@ wires.
        must have written, every write must follow a read, and the bench must
        print ``BENCH PASS``. The lane's own assertion checks the same limit
        in every bench run; the monitor gives the figure.
+
+Pins
+----
+
+The narrow revision must keep every west, south and east pin of the top
+exactly where the base revision has it, and move the north pins down with the
+edge. ``scripts/check_pins.py`` runs in OpenROAD's Python (``openroad
+-python``) on the top's database of each revision and checks that the narrow
+die is the base die less 3 um at the north; that both have the same signal
+ports; that every west, south and east pin has exactly the base revision's
+shapes and layers; that every north pin has the base revision's shapes moved
+3 um down, so the same layer, width and x; and that the north pins run west to
+east in the base revision's order. A pin that touches no edge, or two, fails.
+The lane's pins are held by its own sign-off configuration, whose frozen check
+compares their shapes.
+
+::
+
+    make pins                         # build/enc_top/6_final.odb against build/enc_top-narrow/6_final.odb
+    make pins PINS_STAGE=2_floorplan  # the floorplans
+
+``PINS_BASE`` and ``PINS_NARROW`` name other databases. The log is in
+``build/pins/``.
 
 Sign-off run
 ------------
@@ -167,6 +194,14 @@ targets, which are expected to fail.
      - ``FAIL pin_sides 1 pins off their edge bc_valid``,
        ``FAIL macro_orientation``, ``FAIL routed_layers 1 routed nets up to
        M7``, ``FAIL slvt_share ... 33.3%``
+   * - pins
+     - ``make pins-bad``: a copy of the narrow top with ``slot_valid`` one
+       track north, ``ct_tvalid`` one track east, and ``csr_req`` and
+       ``csr_ack`` swapped (``scripts/check_pins.bad.py``)
+     - ``FAIL west_shapes ... moved: ['slot_valid']``, ``FAIL south_shapes
+       ... moved: ['ct_tvalid']``, ``FAIL north_shapes ... moved:
+       ['csr_ack', 'csr_req']``, ``FAIL north_order ... first difference at
+       2: csr_req against csr_ack``
    * - targets (latency)
      - in the same target, schedule tables generated with
        ``tools/lane_schedule.py --late-write CROSS``
@@ -244,6 +279,18 @@ out, so none of them has run on it.
        shift SDC times the ports of the ``reg_clk`` chain against
        ``core_clk``, so their 5 ns scan budget falls inside the 1 ns bound on
        crossings between the clocks.
+
+   * - ``make pins`` with ``PINS_BASE`` and ``PINS_NARROW``
+     - the base top's floorplan against the narrow top's floorplan of
+       ``narrow-floorplan-1`` (the base lanes 3.24 um south)
+     - Every pin kept: 193 west, 131 south, none east, and 82 north pins 3 um
+       lower in their order.
+   * - ``check_targets.tcl`` with ``FLOW_REVISION=narrow``
+     - placed databases: the narrow top of ``narrow-floorplan-1``, the base
+       top, the base lane and the plan's 174.12 um lane
+     - Narrow outline met on the narrow top and the base lane, and failed, as
+       it must, on the base top (190.08 um) and on the 174.12 um lane. The
+       narrow top is 6.59 to 1.
 
 A check of the merge of the top's and the lane's SPEF across a lane port, on
 ``res_valid`` of ``u_lane0`` with the first inputs, found 7.77 fF of wire on
