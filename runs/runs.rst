@@ -101,3 +101,12 @@ is a figure that the stage does not give.
      - 0
      - 0
      - 2,092
+   * - ``narrow-floorplan-1``
+     - both, narrow
+     - global route (comparison)
+     - lane -328.9 (174.12 um lane), top -258.6 (base lanes south)
+     - lane -36,873, top -1,782
+     - lane -211.0, top -104.9
+     - lane 1,783, top 0
+     - -
+     - -
