@@ -50,18 +50,18 @@ upwards, in the direction given.
      - ports in order
    * - west
      - M4
-     - y = 3.984 to 77.712 um, pitch 0.384 um, south to north
+     - y = 3.996 to 77.724 um, pitch 0.384 um, south to north
      - ``scan_out[27:0]``, ``scan_in[27:0]``, ``scan_mode``, ``scan_en``,
-       ``core_rst_n``, ``core_clk`` (y = 26.640), ``slot_valid``,
+       ``core_rst_n``, ``core_clk`` (y = 26.652), ``slot_valid``,
        ``slot_ready``, ``slot_last``, ``slot_data[63:0]``, ``ent_valid``,
        ``ent_ready``, ``ent_data[63:0]``
    * - south
      - M5
-     - x = 603.888 to 628.848 um, pitch 0.192 um, west to east
+     - x = 603.900 to 628.860 um, pitch 0.192 um, west to east
      - ``ct_tvalid``, ``ct_tready``, ``ct_tlast``, ``ct_tdata[127:0]``
    * - north
      - M5
-     - x = 2.976 to 22.416 um, pitch 0.24 um, west to east
+     - x = 2.988 to 22.428 um, pitch 0.24 um, west to east
      - ``reg_clk``, ``reg_rst_n``, ``csr_req``, ``csr_ack``, ``csr_we``,
        ``csr_addr[11:0]``, ``csr_wdata[31:0]``, ``csr_rdata[31:0]``,
        ``done_irq``
@@ -297,5 +297,7 @@ Estimated and not checked
 * DRC and LVS are those of sign-off, and both fail on the base revision
   (``top-route-1``, ``lane-route-1``).
 * Antennas are not checked, since the kit has no antenna rules.
-* The narrow revision's views have not been built, because its layout has not
-  been routed.
+* ``make handoff`` was run on the base revision's final databases of
+  ``lane-route-1`` and ``top-route-1`` and gave all 18 files. The narrow
+  revision's views have not been built, because its layout has not been
+  routed.

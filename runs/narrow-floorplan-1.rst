@@ -96,7 +96,7 @@ The band is where the spine's buses turn east and west to the staging and
 table channels, and over the SRAMs only M5 and M6 are left. The base lane's
 band already runs its M2 at 89% and its spine's M2 and M3 at 89 and 91%, and
 the base lane's detailed route leaves 5,094 violations in the spine
-(``lane-route-1``). A band 36% lower puts the overflow on the horizontal
+(``lane-route-1``). A band 36% narrower puts the overflow on the horizontal
 layers that the band offers, M4 and M6, and the lane's utilization after the
 tree reaches 62%. The narrow lane's slack after this route is better than the
 base lane's, but it is read on a route with 1,783 overflow, whose detours the
@@ -208,8 +208,10 @@ Open after this run
   netlist with the base revision's. The flow stitches scan chains by
   placement, so a re-placed level comes out with its flops in another chain
   order: against the base lane's final netlist, the placed narrow lane showed
-  3,550 flops whose scan input differs (``signoff run --only frozen``). The
-  narrow top will show the same until its chains are stitched in the base
+  3,550 flops whose scan input differs, and the narrow top of this run
+  2,291 of its 2,382 (``signoff run --only frozen`` on copies of the
+  configurations that name these databases). Ports and pin order passed on
+  the top. The check fails until the narrow chains are stitched in the base
   revision's order.
 * Nothing was detail-routed, and no timing was read at FF. The top's figures
   rest on the lane's views, whose SRAM paths are estimates (typical view
