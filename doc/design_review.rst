@@ -219,3 +219,23 @@ changes the schedule or any bench figure.
      - The change is proven equal to the previous RTL cycle for cycle, with the SRAMs and clock gates as black boxes, and the proof is seen to fail on a spoiled pick.
      - ``make lane-equiv EQUIV_REF=5a3713f``, ``make lane-equiv-bad EQUIV_REF=5a3713f``
      - proven; the spoiled copy fails
+
+Narrow revision
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 24 8 24 22 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - N1
+     - Taking the north 3 um from the lanes, as first planned, narrows the band between a lane's SRAM rows from 9.12 to 5.86 um, where the lane is shortest of tracks. At placement and global route that lane still overflowed by 1,783 after 19 passes, where the base lane was clean.
+     - serious
+     - The narrow revision keeps the base lane and moves the lanes 3.24 um south, into the strip (9.72 um). The strip's cells rise from 11.9% to 15.7% and its M4 load from 25.7% to 36.4%.
+     - ``narrow-floorplan-1``; ``make pins`` (west, south and east pins unchanged, north pins in order and at their x)
+     - decided at global route; the narrow top is not yet routed. Open: the floorplan check still holds the strip to 12 um, and the narrow top's scan order differs from the base's, which the [frozen] logic check fails

@@ -853,7 +853,8 @@ east and west between the decrypt engine to the north and the DMA fabric to
 the south. A west region 30 um wide holds the intake, the samplers, the sequencer and the register
 port, which sits at its north end under the north pins. The six lanes stand
 west to east along the north of the core, with channels of 8 um (12 um at
-most). A south strip 12 um tall runs the whole length under the lanes and
+most). A south strip 12 um tall (9.72 um in the narrow revision) runs the
+whole length under the lanes and
 carries the broadcast, merge and reset pipelines, with the output buffer at
 its centre under the ``ct_`` pins. The lanes' pins face this strip.
 
@@ -956,11 +957,17 @@ tracks also take the via stacks down to the pins, so the global router is set
 to leave a share of each layer free; the settings and the run that bears them
 out are in the run records.
 
-The narrow revision takes 3 um off the north of the top and of every lane. The
-lanes' north row moves down 3 um and the band between the rows narrows, so
-lane utilization rises to about 54% (at most 56%). Lane pins stay where they
-are. The top's west, south and east pins keep their places, and its north
-pins move down with the edge, in the same order and at the same x.
+The narrow revision takes 3 um off the north of the top and keeps the base
+lane. The six lanes move 3.24 um south, into the south strip, which narrows
+from 12.96 to 9.72 um (a 187.08 um die holds 692 whole rows, so the core ends
+at 186.84 um). Taking the 3 um from the lanes instead would have narrowed the
+band between their SRAM rows from 9.12 to 5.86 um, where the lane is shortest
+of tracks: at placement and global route that lane still overflowed by 1,783
+after 19 passes, while the base lane was clean, and the strip kept 36% of its
+M4 tracks free with the lanes moved south (``narrow-floorplan-1``). Lane
+utilization stays at the base lane's. The top's west, south and east pins
+keep their places, and its north pins move down with the edge, in the same
+order and at the same x.
 
 Power
 -----
