@@ -854,9 +854,8 @@ the south. A west region 30 um wide holds the intake, the samplers, the sequence
 port, which sits at its north end under the north pins. The six lanes stand
 west to east along the north of the core, with channels of 8 um (12 um at
 most). A south strip 12 um tall (9.72 um in the narrow revision) runs the
-whole length under the lanes and
-carries the broadcast, merge and reset pipelines, with the output buffer at
-its centre under the ``ct_`` pins. The lanes' pins face this strip.
+whole length under the lanes and carries the broadcast, merge and reset
+pipelines, with the output buffer at its centre under the ``ct_`` pins. The lanes' pins face this strip.
 
 The top routes signals on M1 to M7 and the lanes on M1 to M6. M7 is vertical,
 so the top crosses a lane only north to south, and every east-west wire of
