@@ -190,19 +190,19 @@ the block. The block shares it between its levels, because their drops add:
    * - level
      - share
      - measured
-   * - top, from the M9 pins to the cells and to the lanes' M6 pins
+   * - top, from the bumps to the cells and to the lanes' M6 pins
      - 1.4%
-     - 4.46% on ``VDD`` and 4.58% on ``VSS``, with the lanes counted at 0 mW (``top-route-1``); over its share
+     - 0.40% on ``VDD`` and 1.16% on ``VSS``, with each lane at its own run's 28.1 mW (``top-grid-1``)
    * - lane, from its M6 pins to its cells
      - 0.6%
      - 0.71% on ``VDD`` and 0.78% on ``VSS`` (``lane-route-1``); over its share
 
-The chip's own grid must therefore deliver the supply to the M9 straps without
-taking from the block's 2%. Sign-off feeds each net over the whole length of
-its M9 pins, that is, it takes every point of every strap as the ideal supply.
-The specification plans the feed at points on the M9 straps under 16 um bump
-pads on a 50 um pitch. That feed has not been modelled, so the drop with real
-bumps is not known yet and will be larger than the figures above.
+The chip's bumps must deliver the supply to the block's M9 straps without
+taking from the block's 2%. Sign-off feeds each net at points on the M9 straps
+under 16 um bump pads on a 50 um pitch, ``VDD`` and ``VSS`` alternating, as
+the specification plans; ``flow/enc_top/bumps.py`` prints those points for
+the sign-off configuration from the M9 strap settings. A chip whose bumps lie
+elsewhere must check the drop again.
 
 The block draws 176.2 mW in the testbench's sustained workload at TT, with
 each lane at 28.1 mW and each SRAM counted with the required 0.5 mW
@@ -292,8 +292,8 @@ Estimated and not checked
   compare them with the layout, and the project's flat timing of the top with
   its six lanes (``make flat-timing``) is the only check that they agree. Its
   last run on the base revision failed on setup and hold.
-* The drop with a bump feed, the current density in the straps and the power
-  of a workload other than the testbench's sustained run were not measured.
+* The current density in the straps and the power of a workload other than
+  the testbench's sustained run were not measured.
 * DRC and LVS are those of sign-off, and both fail on the base revision
   (``top-route-1``, ``lane-route-1``).
 * Antennas are not checked, since the kit has no antenna rules.

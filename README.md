@@ -17,35 +17,61 @@ routed lane.
 
 ## Status
 
-The design is **not signed off**. Both levels of the base revision have been
-through a first full pass to GDS and a whole `signoff run`, and every miss
-stands in `signoff/pending` with its figure. The narrow revision has not been
-laid out past its floorplan.
+The design is **not signed off**. Both levels of the base revision went
+through a first full pass to GDS and a whole `signoff run` (`lane-route-1`,
+`top-route-1`); this round worked on the misses at their causes, and every
+miss that stands is in `signoff/pending` with its figure. `make signoff` has
+not been run whole. The narrow revision is decided and scripted
+(`narrow-floorplan-1`) but not laid out past global route.
 
-RTL freeze: the RTL and the lane's schedule are frozen at commit cf0068e. The
-base outline that follows from it is 1,232.712 by 190.08 um (6.49 to 1): six
-lanes of 193.752 by 177.12 um (48.6% utilization at the floorplan, 52.3%
-placed) at a pitch of 201.744 um, which leaves 7.992 um channels, the 30.24 um
-west region and the 12.96 um south strip. The die areas are goals in the
-sign-off configurations (34,317 um2 for the lane, 234,314 um2 for the top).
+What changed in this round:
+
+* The lane's routing demand (`lane-congestion-1`). The SRAMs are placed by
+  write group, and key and plaintext twiddle values are picked beside their
+  SRAMs from register copies of the position, proven equal to the previous
+  RTL cycle for cycle (`make lane-equiv`). Global route of the placed lane at
+  the kit's 0.25 adjustment went from 4,283 overflow to 3.
+* Ports in reset: every handshake output is held idle from the first edge of
+  its reset (design review, case C5). The bench, coverage and mutants pass,
+  and gate-level runs of the synthesized netlists pass from random and
+  all-ones starts.
+* SLVT is used: the flow reads both Vt libraries in every stage, so repair
+  swaps Vt on critical paths (`lane-clock-vt-1`).
+* The top's grid reaches M5 to M9 without wide via stacks, fed at the
+  specification's bumps, with the lanes counted at their own power
+  (`top-grid-1`); the top's clock runs on a trunk along the south strip, with
+  its port registers at the mean arrival.
+* Flat timing takes its port reference from the top's own registers, as the
+  top's sign-off does (`make flat-timing`).
+* An ECO stage on the routed database is in the flow (`eco-1`) but switched
+  off for both blocks, because its incremental route did not converge.
+
+RTL freeze: the RTL and the lane's schedule were frozen at commit cf0068e.
+Since then two changes went in, each with its design review rows and the
+bench, coverage and mutants run again: the handshake outputs in reset
+(commit fa9fd5f) and the table picks (commit 8ec2a63). The base outline is
+1,232.712 by 190.08 um (6.49 to 1): six lanes of 193.752 by 177.12 um at a
+pitch of 201.744 um, which leaves 7.992 um channels, the 30.24 um west region
+and the 12.96 um south strip. The narrow revision (187.08 um) keeps the base
+lane and narrows the strip to 9.72 um.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| throughput | about 55,000 cycles a ciphertext (goal 57,750) | 55,964 cycles | signoff `bench`, `lane-route-1` |
-| staging read to write-back | at most 13 cycles | 13 at the worst port | `make targets` |
-| bench | every run passes | 10 of 10 | signoff `bench` |
+| throughput | about 55,000 cycles a ciphertext (goal 57,750) | 55,964 cycles | signoff `bench` |
+| staging read to write-back | at most 13 cycles | 13 at the worst port (stride 8) | `make targets` |
+| bench | every run passes | 14 of 14 at the top, 13 of 13 in the lane's view | signoff `bench` |
 | coverage | 90% of lines and branches | passed | signoff `coverage`, in CI |
 | mutants | 85% of 30, 70% of 20 control | passed | signoff `mutants` |
-| core_clk setup | 1.0 ns at SS 0.63 V 100 C, 5% OCV, 30 ps | lane -337.6 ps; top -37.8 ps; flat -337.8 ps | `lane-route-1`, `top-route-1`, `make flat-timing` |
-| hold | at SS and FF, 8 ps | lane -128.8 ps; top -102.4 ps; flat -238.5 ps | `lane-route-1`, `top-route-1`, `make flat-timing` |
-| lane utilization | 50% at start, at most 56% narrow | 48.6% base, 52.4% narrow at floorplan; 59.1% routed | `make targets` |
+| core_clk setup | 1.0 ns at SS 0.63 V 100 C, 5% OCV, 30 ps | LANE_SETUP; top -114.6 ps | LANE_RUN, `top-grid-1` |
+| hold | at SS and FF, 8 ps | LANE_HOLD; top -15.8 ps at SS, -17.4 ps at FF | LANE_RUN, `top-grid-1` |
+| lane utilization | 50% at start, at most 56% narrow | 48.6% at the floorplan, LANE_UTIL routed; the narrow revision keeps the base lane | `make targets` |
 | channels between lanes | at most 12 um | 7.99 um | `make targets` |
 | outline | about 6 to 1 | 6.49 to 1 | `make targets` |
 | layers | lanes M1-M6, top M1-M7, power M8-M9 | lane up to M6, top up to M7, grid on M8 and M9 | `make targets` |
-| Vt mix | SLVT at most 25% of cells | 0% (LVT only) | `make targets` |
-| IR drop | 0.6% lane, 1.4% top | lane 0.71% VDD, 0.78% VSS; top 4.46% VDD, 4.58% VSS with the lanes counted at 0 mW | signoff `ir` |
-| routing, DRC, LVS | clean | lane 5,094 router violations, 114 shorts; top 0 router violations, 27 pin shorts to VSS at the west edge, 1 LVS short, and the deck finds M6 and M7 over their width at the grid's via stacks (1,843) | `lane-route-1`, `top-route-1` |
-| scan | every flop in a chain of at most 1,500 | 28 chains at the top (24 through the lanes), longest 940 flops, all flushed | `make scan-shift` |
+| Vt mix | SLVT at most 25% of cells | LANE_SLVT | LANE_RUN |
+| IR drop | 0.6% lane, 1.4% top | lane LANE_IR; top 0.40% VDD, 1.16% VSS with the lanes at 28.1 mW each | LANE_RUN, `top-grid-1` |
+| routing, DRC, LVS | clean | LANE_ROUTING; top 0 router violations, 1 LVS short at two lane pins, DRC TOP_DRC | LANE_RUN, `top-grid-1`, TOP_RUN |
+| scan | every flop in a chain of at most 1,500 | 28 chains at the top (24 through the lanes), longest 940 flops, all flushed | `make scan-shift` (`lane-route-1`) |
 | lane size | about 22,000 cells | 27,273 cells after synthesis, 3,759 flops | signoff `size` |
 
 Figures come from the runs named in the last column; `runs/runs.rst` lists
