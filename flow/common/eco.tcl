@@ -13,7 +13,7 @@ set start [clock seconds]
 if {!$eco_repair} {
   if {!([info exists ::env(FLOW_ECO_STEP)] && $::env(FLOW_ECO_STEP) eq "extract")} {
     utl::warn FLW 98 "ECO repair is off for $design: the routed database passes through unchanged."
-    finish_stage $block $out/5_3_eco.odb
+    write_db $out/5_3_eco.odb
   }
   exit
 }
