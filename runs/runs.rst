@@ -164,3 +164,21 @@ is a figure that the stage does not give.
      - lane 1,783, top 0
      - -
      - -
+   * - ``lane-route-2``
+     - enc_lane
+     - GDS and sign-off run, grouped SRAMs and picks, SLVT
+     - -227.1
+     - -11,012
+     - -159.5
+     - 0
+     - 0
+     - 4,759
+   * - ``top-route-2``
+     - enc_top
+     - final stage and sign-off run, on the first pass's lane
+     - -215.1
+     - -1,125
+     - -47.2
+     - 0
+     - 0
+     - 2,074

@@ -10,10 +10,11 @@ The lane is hardened once and placed six times.
 
 ![Routed block](runs/enc_top_route.png)
 
-The routed block, 1,232.712 by 190.08 um: the west region with the intake,
-samplers and register port, the six lanes side by side with their 17 SRAMs
-each, and the south strip under them. `runs/enc_lane_route.png` shows one
-routed lane.
+The routed block of run `top-route-2`, 1,232.712 by 190.08 um: the west region
+with the intake, samplers and register port, the six lanes side by side with
+their 17 SRAMs each, and the south strip under them. The lanes in this
+picture are those of the first pass (`lane-route-1`); `runs/enc_lane_route.png`
+shows the lane of `lane-route-2`, with its SRAMs by write group.
 
 ## Status
 
@@ -62,15 +63,15 @@ lane and narrows the strip to 9.72 um.
 | bench | every run passes | 14 of 14 at the top, 13 of 13 in the lane's view | signoff `bench` |
 | coverage | 90% of lines and branches | passed | signoff `coverage`, in CI |
 | mutants | 85% of 30, 70% of 20 control | passed | signoff `mutants` |
-| core_clk setup | 1.0 ns at SS 0.63 V 100 C, 5% OCV, 30 ps | lane -337.6 ps; top -114.6 ps | `lane-route-1`, `top-grid-1` |
-| hold | at SS and FF, 8 ps | lane -128.8 ps; top -15.8 ps at SS, -17.4 ps at FF | `lane-route-1`, `top-grid-1` |
-| lane utilization | 50% at start, at most 56% narrow | 48.6% at the floorplan, 59.1% routed; the narrow revision keeps the base lane | `make targets` |
+| core_clk setup | 1.0 ns at SS 0.63 V 100 C, 5% OCV, 30 ps | lane -227.1 ps (235 endpoints); top -215.1 ps (22 endpoints, into lane 0) | `lane-route-2`, `top-route-2` |
+| hold | at SS and FF, 8 ps | lane -159.5 ps at FF (no hold repair after routing); top -21.8 ps at FF | `lane-route-2`, `top-route-2` |
+| lane utilization | 50% at start, at most 56% narrow | 48.6% at the floorplan, 59.2% routed; the narrow revision keeps the base lane | `make targets`, `lane-route-2` |
 | channels between lanes | at most 12 um | 7.99 um | `make targets` |
 | outline | about 6 to 1 | 6.49 to 1 | `make targets` |
 | layers | lanes M1-M6, top M1-M7, power M8-M9 | lane up to M6, top up to M7, grid on M8 and M9 | `make targets` |
-| Vt mix | SLVT at most 25% of cells | 1.1% at the lane's clock tree (`lane-clock-vt-1`); 0% in `lane-route-1` | `lane-route-1` |
+| Vt mix | SLVT at most 25% of cells | lane 452 of 32,693 cells (1.4%) at the clock tree, and 504 swaps at global route | `lane-route-2` |
 | IR drop | 0.6% lane, 1.4% top | lane 0.71% VDD, 0.78% VSS; top 0.40% VDD, 1.16% VSS with the lanes at 28.1 mW each | `lane-route-1`, `top-grid-1` |
-| routing, DRC, LVS | clean | lane 5,094 router violations, 114 shorts (first arrangement); top 0 router violations, 1 LVS short at two lane pins, DRC not yet run on the rebuilt grid | `lane-route-1`, `top-grid-1`, `top-route-1` |
+| routing, DRC, LVS | clean | lane: routing and LVS pass (0 router violations); top: 0 router violations, 1 LVS short at two lane pins, DRC not yet run on the rebuilt grid | `lane-route-2`, `top-grid-1` |
 | scan | every flop in a chain of at most 1,500 | 28 chains at the top (24 through the lanes), longest 940 flops, all flushed | `make scan-shift` (`lane-route-1`) |
 | lane size | about 22,000 cells | 27,273 cells after synthesis, 3,759 flops | signoff `size` |
 
