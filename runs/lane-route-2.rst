@@ -98,3 +98,57 @@ forms the B operand's position and selects the operand into
 The launching register is clocked 62 ps after the capturing one, and one
 AO32x1 drives 31 fF at 350 ps of slew. Next come the staging write words of
 X port 1, whose SRAM now faces the 10 um channel west of the spine.
+
+Sign-off
+--------
+
+``signoff run signoff/enc_lane.toml -j 6`` on this database. Routing and LVS
+pass (114 shorts in ``lane-route-1``), the deck's DRC passes on the 72 of 360
+windows it draws, and gatesim passes from random, all-ones and zero starts
+with the reset gates of the handshake outputs. Design, equivalence,
+structure, placement, grid, power, macros, crossings, parasitics, corners,
+constraints, exceptions, SDC, RTL, bench and coverage pass as well. Open,
+in the tool's words::
+
+    fail setup/func/SS: -0.22712 ns (at least 0), u_control.log_stride[1]$_DFF_P_/QN to gen_butterfly[1].u_butterfly.b_1[0]$_DFF_P_/D; 235 of 9716 endpoints miss
+    fail hold/func/FF: -0.15949 ns (at least 0), u_intake.e_buffer[40]$_DFFE_PP_/QN to gen_staging[2].u_x_port.write_data[72]$_DFF_P_/D; 168 of 9716 endpoints miss
+    fail slew/func/TT: 395.1 ps (at most 60), gen_staging[2].u_x_port.write_data[77]$_DFF_P_/CLK; 42 of 3767 pins over
+    fail slew/func/SS: 179 pins over; worst _26448_/A 0.7433 ns (at most 0.32)
+    fail capacitance/func/SS: 1 pins over; worst gen_staging[2].u_x_port.write_data[78]$_DFF_P_/QN 47.44 fF (at most 46.08)
+    fail drop/VDD: 0.65443 % (at most 0.6), 4.58 mV at clock_feed9171 (85.374, 31.59)
+    fail drop/VSS: 0.66014 % (at most 0.6), 4.62 mV at clock_feed9169 (85.374, 31.86)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``lane-route-1``
+     - ``lane-route-2``
+   * - router violations
+     - 5,094 (stopped after nine passes)
+     - 0 (22 passes)
+   * - LVS shorts
+     - 114
+     - 0
+   * - setup WNS at SS / failing endpoints
+     - -337.6 ps / 1,237
+     - -227.1 ps / 235
+   * - hold WNS (worse of SS and FF)
+     - -128.8 ps
+     - -159.5 ps
+   * - clock pins over 60 ps slew at TT, worst
+     - 13, 194.6 ps
+     - 42, 395.1 ps
+   * - data pins over 320 ps slew at SS
+     - 262
+     - 179
+   * - static drop VDD / VSS
+     - 0.71% / 0.78%
+     - 0.654% / 0.660%
+
+Hold and slew are worse because nothing repairs them on the routed wires:
+the repair at global route stopped short of hold, and the ECO stage that
+would repair both is off (``eco-1``). The worst clock slew is on the clock
+net of X port 2's write word, in the 10 um channel west of the spine, and
+the drop is at the clock buffers on the spine's west edge, which the strap
+pairs added at the channel row ends do not reach.
