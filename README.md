@@ -34,8 +34,8 @@ What changed in this round:
   the kit's 0.25 adjustment went from 4,283 overflow to 3.
 * Ports in reset: every handshake output is held idle from the first edge of
   its reset (design review, case C5). The bench, coverage and mutants pass,
-  and gate-level runs of the synthesized netlists pass from random and
-  all-ones starts.
+  and sign-off's gate-level runs of the lane's final netlist pass from
+  random, all-ones and zero starts (`lane-route-2`).
 * SLVT is used: the flow reads both Vt libraries in every stage, so repair
   swaps Vt on critical paths (`lane-clock-vt-1`).
 * The top's grid reaches M5 to M9 without wide via stacks, fed at the
@@ -70,8 +70,8 @@ lane and narrows the strip to 9.72 um.
 | outline | about 6 to 1 | 6.49 to 1 | `make targets` |
 | layers | lanes M1-M6, top M1-M7, power M8-M9 | lane up to M6, top up to M7, grid on M8 and M9 | `make targets` |
 | Vt mix | SLVT at most 25% of cells | lane 452 of 32,693 cells (1.4%) at the clock tree, and 504 swaps at global route | `lane-route-2` |
-| IR drop | 0.6% lane, 1.4% top | lane 0.71% VDD, 0.78% VSS; top 0.40% VDD, 1.16% VSS with the lanes at 28.1 mW each | `lane-route-1`, `top-grid-1` |
-| routing, DRC, LVS | clean | lane: routing and LVS pass (0 router violations); top: 0 router violations, 1 LVS short at two lane pins, DRC not yet run on the rebuilt grid | `lane-route-2`, `top-grid-1` |
+| IR drop | 0.6% lane, 1.4% top | lane 0.654% VDD, 0.660% VSS; top 0.40% VDD, 1.16% VSS with the lanes at 28.1 mW each | `lane-route-2`, `top-grid-1` |
+| routing, DRC, LVS | clean | lane: routing, DRC (72 of 360 windows) and LVS pass; top: 0 router violations, 1 LVS short at two lane pins, DRC not yet run on the rebuilt grid | `lane-route-2`, `top-grid-1` |
 | scan | every flop in a chain of at most 1,500 | 28 chains at the top (24 through the lanes), longest 940 flops, all flushed | `make scan-shift` (`lane-route-1`) |
 | lane size | about 22,000 cells | 27,273 cells after synthesis, 3,759 flops | signoff `size` |
 
