@@ -315,3 +315,28 @@ both.
 The narrow revision keeps the base revision's width of 1,232.712 um and loses
 3 um of height, so its outline is 1,232.712 by 187.08 um, 6.59 to 1, just
 inside the check's 6.6.
+
+Lane equivalence across a change
+--------------------------------
+
+A change of the lane's RTL that must keep every cycle, such as the key and
+plaintext twiddle picks, is proven equal to the RTL before it with
+``make lane-equiv EQUIV_REF=COMMIT`` (``scripts/lane_equiv.sh``). Both
+versions are read with their modules renamed, the SRAMs and clock gates as
+black boxes, and Yosys's ``equiv_make``, ``equiv_simple -seq 3`` and
+``equiv_induct -seq 3`` must prove every equivalence cell. The script fails
+on any unproven cell and on a log without a verdict. ``make lane-equiv-bad``
+gives the plaintext twiddle pick's position register a wrong value and must
+fail with unproven cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - run
+     - result
+   * - ``make lane-equiv EQUIV_REF=5a3713f`` at commit 8ec2a63
+     - proven: 24,604 equivalence cells, about 4 minutes alone and 18 under
+       load
+   * - ``make lane-equiv-bad EQUIV_REF=5a3713f``
+     - failed as it must: 111 cells unproven

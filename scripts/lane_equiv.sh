@@ -56,6 +56,6 @@ yosys -q -l "$out/equiv.log" "$out/equiv.ys" > /dev/null 2>&1 || true
 if grep -q "Equivalence successfully proven" "$out/equiv.log"; then
   echo "lane_equiv: $(grep -o '[0-9]* are proven' "$out/equiv.log"), equal to $ref"
 else
-  echo "lane_equiv: not proven equal to $ref: $(grep -m1 -o 'Found [0-9]* unproven.*\|ERROR.*' "$out/equiv.log" || echo 'no verdict in the log')"
+  echo "lane_equiv: not proven equal to $ref: $(grep -o 'Found [0-9]* unproven.*\|ERROR.*' "$out/equiv.log" | tail -1 || echo 'no verdict in the log')"
   exit 1
 fi
