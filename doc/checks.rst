@@ -336,7 +336,6 @@ fail with unproven cells.
    * - run
      - result
    * - ``make lane-equiv EQUIV_REF=5a3713f`` at commit 8ec2a63
-     - proven: 24,604 equivalence cells, about 4 minutes alone and 18 under
-       load
+     - proven: 24,604 equivalence cells, in 18 minutes on a loaded machine
    * - ``make lane-equiv-bad EQUIV_REF=5a3713f``
      - failed as it must: 111 cells unproven
