@@ -47,6 +47,12 @@ What changed in this round:
 * An ECO stage on the routed database is in the flow (`eco-1`) but switched
   off for both blocks, because its incremental route did not converge.
 
+The lane's sign-off run (`lane-route-2`) passes every check but four: slack
+(setup -227.1 ps, hold -159.5 ps), clocks (slew), electrical (slew) and the
+static drop (0.654% against 0.6%). The top's run (`top-route-2`) was built
+against the first pass's lane, and its routing, LVS, DRC and drop were not
+judged again in this round.
+
 RTL freeze: the RTL and the lane's schedule were frozen at commit cf0068e.
 Since then two changes went in, each with its design review rows and the
 bench, coverage and mutants run again: the handshake outputs in reset
