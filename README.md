@@ -79,7 +79,7 @@ lane and narrows the strip to 9.72 um.
 | IR drop | 0.6% lane, 1.4% top | lane 0.654% VDD, 0.660% VSS; top 0.40% VDD, 1.16% VSS with the lanes at 28.1 mW each | `lane-route-2`, `top-grid-1` |
 | routing, DRC, LVS | clean | lane: routing, DRC (72 of 360 windows) and LVS pass; top: 0 router violations, 1 LVS short at two lane pins, DRC not yet run on the rebuilt grid | `lane-route-2`, `top-grid-1` |
 | scan | every flop in a chain of at most 1,500 | 28 chains at the top (24 through the lanes), longest 940 flops, all flushed | `make scan-shift` (`lane-route-1`) |
-| lane size | about 22,000 cells | 27,273 cells after synthesis, 3,759 flops | signoff `size` |
+| lane size | about 22,000 cells | 27,736 cells after synthesis, 3,767 clock pins | signoff `size`, `lane-route-2` |
 
 Figures come from the runs named in the last column; `runs/runs.rst` lists
 them all. The SRAM has a typical view only, so every figure on an SRAM path is
