@@ -21,7 +21,8 @@ rtl_enc_top := $(rtl_common) $(rtl_top)
 
 # Revisions: base, and narrow without the north 3 um. A build folder is named
 # after its block, with -narrow for the narrow revision, which starts from the
-# base revision's netlist.
+# base revision's netlist. Both revisions have the same lane, built once in
+# build/enc_lane.
 REVISION ?= base
 suffix := $(if $(filter narrow,$(REVISION)),-narrow)
 block_of = $(firstword $(subst -, ,$(1)))
@@ -33,8 +34,8 @@ constraints = constraints/$(call block_of,$*).func.sdc
 # the routed lane for the top's layout
 lane_view_names := enc_lane.lef enc_lane_slow.lib enc_lane_fast.lib enc_lane_typical.lib
 placed_lane_views := $(addprefix build/enc_lane/views/placed/,$(lane_view_names))
-final_lane_views = $(addprefix build/enc_lane$(1)/views/,$(lane_view_names))
-views_of = $(if $(filter enc_top,$(call block_of,$(1))),$(call final_lane_views,$(subst enc_top,,$(1))))
+final_lane_views := $(addprefix build/enc_lane/views/,$(lane_view_names))
+views_of = $(if $(filter enc_top,$(call block_of,$(1))),$(final_lane_views))
 
 # Inputs of each stage, hashed into its stamp
 setup_scripts := flow/common/kit.tcl flow/common/setup.tcl flow/common/checks.tcl flow/common/area.tcl flow/common/scan.tcl
@@ -113,7 +114,7 @@ kit := $(FLOW_HOME)/platforms/asap7
 gds_lefs := $(kit)/lef/asap7_tech_1x_201209.lef $(kit)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(kit)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(kit)/lef/fakeram_256x128.lef
 gds_cells := $(kit)/gds/asap7sc7p5t_28_L_220121a.gds $(kit)/gds/asap7sc7p5t_28_SL_220121a.gds
-lane_gds_of = $(if $(call views_of,$(1)),build/enc_lane$(subst enc_top,,$(1))/6_final.gds)
+lane_gds_of = $(if $(call views_of,$(1)),build/enc_lane/6_final.gds)
 build/%/6_final.gds: build/%/6_final.def flow/common/gds.py $$(call lane_gds_of,$$*)
 	$(call run_stage,gds,$(PYTHON) flow/common/gds.py $(kit)/KLayout/asap7.lyt $< $(call block_of,$*) $@ \
 	  "$(gds_lefs) $(filter %.lef,$(call views_of,$*))" "$(gds_cells) $(call lane_gds_of,$*)" "fakeram_256x128")
@@ -147,16 +148,17 @@ build/%/6_final.png: build/%/6_final.gds flow/common/layout_image.py
 define block_targets
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final
 $(1)-synth: build/$(1)/1_synth.v
-$(1)-floorplan: build/$(1)$(suffix)/2_floorplan.odb
-$(1)-place: build/$(1)$(suffix)/3_place.odb build/$(1)$(suffix)/3_place.png
-$(1)-cts: build/$(1)$(suffix)/4_cts.odb
-$(1)-grt: build/$(1)$(suffix)/5_1_grt.odb
-$(1)-route: build/$(1)$(suffix)/5_2_route.odb
-$(1)-eco: build/$(1)$(suffix)/5_3_eco.odb
-$(1)-final: build/$(1)$(suffix)/6_final.gds build/$(1)$(suffix)/6_final.png
+$(1)-floorplan: build/$(1)$(2)/2_floorplan.odb
+$(1)-place: build/$(1)$(2)/3_place.odb build/$(1)$(2)/3_place.png
+$(1)-cts: build/$(1)$(2)/4_cts.odb
+$(1)-grt: build/$(1)$(2)/5_1_grt.odb
+$(1)-route: build/$(1)$(2)/5_2_route.odb
+$(1)-eco: build/$(1)$(2)/5_3_eco.odb
+$(1)-final: build/$(1)$(2)/6_final.gds build/$(1)$(2)/6_final.png
 endef
-$(foreach block,enc_lane enc_top,$(eval $(call block_targets,$(block))))
-enc_lane-final: $(call final_lane_views,$(suffix))
+$(eval $(call block_targets,enc_lane,))
+$(eval $(call block_targets,enc_top,$(suffix)))
+enc_lane-final: $(final_lane_views)
 
 # Floorplan and scan targets
 .PHONY: check-floorplan ci-lane

@@ -47,9 +47,9 @@ four-state:
 # Flat timing of the top with its six lanes: setup and hold at the slow
 # corner and hold at the fast corner, in both modes, one session each
 FLAT_TOP_NETLIST ?= build/enc_top$(suffix)/6_final.v
-FLAT_LANE_NETLIST ?= build/enc_lane$(suffix)/6_final.v
+FLAT_LANE_NETLIST ?= build/enc_lane/6_final.v
 FLAT_TOP_SPEF ?= build/enc_top$(suffix)/6_final.spef
-FLAT_LANE_SPEF ?= build/enc_lane$(suffix)/6_final.spef
+FLAT_LANE_SPEF ?= build/enc_lane/6_final.spef
 flat_sessions := func.slow shift.slow func.fast shift.fast
 flat_session = FLAT_MODE=$(word 1,$(subst ., ,$(1))) FLAT_CORNER=$(word 2,$(subst ., ,$(1))) FLAT_OUT=$(2) \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF) \
@@ -76,7 +76,7 @@ flat-timing-bad:
 # in the lane bench. TARGETS_STAGE=3_place checks the placed databases.
 TARGETS_STAGE ?= 6_final
 check_block_floorplan = FLOW_REVISION=$(REVISION) FLOW_CHECK_BLOCK=$(1) FLOW_CHECK_DB=$(2) \
-  FLOW_CHECK_START=build/$(1)$(suffix)/2_floorplan.odb FLOW_CHECK_SETTINGS=flow/$(1)/settings.tcl $(OPENROAD) scripts/check_floorplan.tcl
+  FLOW_CHECK_START=build/$(1)$(if $(filter enc_top,$(1)),$(suffix))/2_floorplan.odb FLOW_CHECK_SETTINGS=flow/$(1)/settings.tcl $(OPENROAD) scripts/check_floorplan.tcl
 check_block_targets = FLOW_REVISION=$(REVISION) TARGETS_BLOCK=$(1) TARGETS_DB=$(2) FLOW_SETTINGS=flow/$(1)/settings.tcl \
   $(OPENROAD) scripts/check_targets.tcl
 latency_bench = rm -f $(2)/latency.log; verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
@@ -90,10 +90,10 @@ targets:
 	@mkdir -p build/targets/$(REVISION)
 	@failed=""; \
 	$(foreach block,enc_lane enc_top, \
-	  $(call check_block_floorplan,$(block),build/$(block)$(suffix)/$(TARGETS_STAGE).odb) > build/targets/$(REVISION)/$(block).floorplan.log 2>&1 \
+	  $(call check_block_floorplan,$(block),build/$(block)$(if $(filter enc_top,$(block)),$(suffix))/$(TARGETS_STAGE).odb) > build/targets/$(REVISION)/$(block).floorplan.log 2>&1 \
 	    || failed="$$failed $(block):floorplan"; \
 	  $(call targets_summary,build/targets/$(REVISION)/$(block).floorplan.log); \
-	  $(call check_block_targets,$(block),build/$(block)$(suffix)/$(TARGETS_STAGE).odb) > build/targets/$(REVISION)/$(block).targets.log 2>&1 \
+	  $(call check_block_targets,$(block),build/$(block)$(if $(filter enc_top,$(block)),$(suffix))/$(TARGETS_STAGE).odb) > build/targets/$(REVISION)/$(block).targets.log 2>&1 \
 	    || failed="$$failed $(block):targets"; \
 	  $(call targets_summary,build/targets/$(REVISION)/$(block).targets.log); ) \
 	$(call latency_bench,$(lane_unit_files),build/targets/$(REVISION)) || failed="$$failed latency"; \
@@ -104,7 +104,7 @@ targets:
 # cross-row write comes two cycles late
 targets-bad:
 	@mkdir -p build/targets/bad
-	TARGETS_DB=build/enc_lane$(suffix)/$(TARGETS_STAGE).odb TARGETS_BAD_DB=build/targets/bad/enc_lane.odb \
+	TARGETS_DB=build/enc_lane/$(TARGETS_STAGE).odb TARGETS_BAD_DB=build/targets/bad/enc_lane.odb \
 	  $(OPENROAD) scripts/check_targets.bad.tcl > build/targets/bad/spoil.log 2>&1
 	$(PYTHON) tools/lane_schedule.py --late-write CROSS --output build/targets/bad/enc_lane_schedule_pkg.sv > /dev/null
 	@failed=""; \
@@ -128,7 +128,7 @@ signoff:
 	@mkdir -p build/signoff
 	@rm -f $(signoff_failed)
 	$(MAKE) --no-print-directory REVISION=base enc_lane-final enc_top-final || echo flow-base >> $(signoff_failed)
-	$(MAKE) --no-print-directory REVISION=narrow enc_lane-final enc_top-final || echo flow-narrow >> $(signoff_failed)
+	$(MAKE) --no-print-directory REVISION=narrow enc_top-final || echo flow-narrow >> $(signoff_failed)
 	@for config in $(signoff_configs); do \
 	  echo "signoff run signoff/$$config.toml"; \
 	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_CORES) --out build/signoff/$$config > build/signoff/$$config.log 2>&1; \
@@ -146,7 +146,7 @@ signoff:
 	@echo "signoff: every level and check passed"
 
 # Scan shift simulation through every chain of the lane and of the top
-SCAN_LANE_NETLIST ?= build/enc_lane$(suffix)/6_final.v
+SCAN_LANE_NETLIST ?= build/enc_lane/6_final.v
 SCAN_TOP_NETLIST ?= build/enc_top$(suffix)/6_final.v
 SCAN_SIMULATOR ?= verilator
 SCAN_THREADS ?= 3

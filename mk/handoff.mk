@@ -52,7 +52,7 @@ $(handoff_dir)/$(1).%.sdc: build/$(1)$(2)/views/%.sdc
 	@mkdir -p $$(@D)
 	cp $$< $$@
 endef
-$(eval $(call handoff_block,enc_lane,$(suffix)))
+$(eval $(call handoff_block,enc_lane,))
 $(eval $(call handoff_block,enc_top,$(suffix)))
 
 .PHONY: handoff handoff-all

@@ -24,9 +24,9 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "enc_lane"
-lef = "build/enc_lane-narrow/views/enc_lane.lef"
-gds = "build/enc_lane-narrow/6_final.gds"
-lib = { slow = "build/enc_lane-narrow/views/enc_lane_slow.lib", typical = "build/enc_lane-narrow/views/enc_lane_typical.lib", fast = "build/enc_lane-narrow/views/enc_lane_fast.lib" }
+lef = "build/enc_lane/views/enc_lane.lef"
+gds = "build/enc_lane/6_final.gds"
+lib = { slow = "build/enc_lane/views/enc_lane_slow.lib", typical = "build/enc_lane/views/enc_lane_typical.lib", fast = "build/enc_lane/views/enc_lane_fast.lib" }
 model = ["rtl/lane/enc_lane_pkg.sv", "rtl/lane/enc_lane_schedule_pkg.sv", "rtl/common/clock_gate.sv", "rtl/common/sram_256x128.sv", "rtl/lane/enc_lane.sv", "rtl/lane/enc_lane_butterfly.sv", "rtl/lane/enc_lane_control.sv", "rtl/lane/enc_lane_crossbar.sv", "rtl/lane/enc_lane_intake.sv", "rtl/lane/enc_lane_multiplier.sv", "rtl/lane/enc_lane_staging_port.sv", "rtl/lane/enc_lane_table_port.sv"]
 
 [[inserted]]

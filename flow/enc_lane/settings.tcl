@@ -19,9 +19,8 @@ set clock_gate_min_flops 8
 # The narrow revision keeps this lane. A lane 3 um lower still had overflow
 # after three times the passes that this one needs in global route, so the
 # narrow revision's 3 um come out of the top's south strip.
-set revision [expr {[info exists ::env(FLOW_REVISION)] ? $::env(FLOW_REVISION) : "base"}]
 set core_width 193.752
-set core_height [dict get {base 177.12 narrow 177.12} $revision]
+set core_height 177.12
 set macro_halo 1.0
 set macro_orientations {R0 MY}
 set macro_grid_x 0.054

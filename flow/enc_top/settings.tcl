@@ -5,7 +5,7 @@ set design enc_top
 set sdc_file constraints/enc_top.func.sdc
 set hard_blocks {enc_lane}
 set revision [expr {[info exists ::env(FLOW_REVISION)] ? $::env(FLOW_REVISION) : "base"}]
-set hard_block_dir [dict get {base build/enc_lane/views narrow build/enc_lane-narrow/views} $revision]
+set hard_block_dir build/enc_lane/views
 
 # Synthesis
 # The lane's placed views serve synthesis, which needs only its ports and a
