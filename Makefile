@@ -106,8 +106,12 @@ build/%/5_3_eco.odb: build/%/stamps/eco
 
 build/%/stamps/final: build/%/5_3_eco.odb FORCE
 	@flow/stamp $@ $(final_inputs)
-build/%/6_final.odb build/%/6_final.def build/%/6_final.v build/%/6_final.spef: build/%/stamps/final
+build/%/6_final.odb: build/%/stamps/final
 	$(call run_stage,final,$(OPENROAD) -threads $(THREADS) flow/common/final.tcl)
+
+# The final stage writes these after the database. As targets of its rule,
+# make remade them a second time after the views.
+build/%/6_final.def build/%/6_final.v build/%/6_final.spef: build/%/6_final.odb ;
 
 # GDS: the kit's cell layouts placed as instances, the SRAMs as empty cells
 kit := $(FLOW_HOME)/platforms/asap7
