@@ -119,29 +119,49 @@ targets-bad:
 # Sign-off: both revisions built to GDS, the command on every configuration,
 # and the project's own checks. Every step runs and notes its failure, and the
 # target fails at the end if a step failed or a verdict is not SIGNOFF PASS.
-# Each sub-make stands on a line of its own, so that make -n runs no step.
+# The steps are targets of their own, so that make -j runs the two top levels
+# and the checks side by side once the lane stands (make -j 4 signoff with
+# THREADS=4 and SIGNOFF_CORES=4 keeps 15 cores busy). Each sub-make stands on
+# a line of its own, so that make -n runs no step.
 signoff_configs := $(filter-out %.limits,$(basename $(notdir $(wildcard signoff/*.toml))))
 signoff_failed := build/signoff/failed-steps
+signoff_step = $(MAKE) --no-print-directory $(1) || echo $(2) >> $(signoff_failed)
 
-.PHONY: signoff
-signoff:
+.PHONY: signoff signoff-start signoff-lane signoff-top-synth signoff-base signoff-narrow four-state-step
+.PHONY: $(addprefix signoff-config-,$(signoff_configs)) signoff-checks-base signoff-checks-narrow
+signoff-start:
 	@mkdir -p build/signoff
 	@rm -f $(signoff_failed)
-	$(MAKE) --no-print-directory REVISION=base enc_lane-final enc_top-final || echo flow-base >> $(signoff_failed)
-	$(MAKE) --no-print-directory REVISION=narrow enc_top-final || echo flow-narrow >> $(signoff_failed)
-	@for config in $(signoff_configs); do \
-	  echo "signoff run signoff/$$config.toml"; \
-	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_CORES) --out build/signoff/$$config > build/signoff/$$config.log 2>&1; \
-	  tail -1 build/signoff/$$config.log; \
-	  tail -1 build/signoff/$$config.log | grep -q "^SIGNOFF PASS" || echo $$config >> $(signoff_failed); \
-	done
-	$(MAKE) --no-print-directory REVISION=base flat-timing || echo flat-timing-base >> $(signoff_failed)
-	$(MAKE) --no-print-directory REVISION=narrow flat-timing || echo flat-timing-narrow >> $(signoff_failed)
-	$(MAKE) --no-print-directory REVISION=base targets || echo targets-base >> $(signoff_failed)
-	$(MAKE) --no-print-directory REVISION=narrow targets || echo targets-narrow >> $(signoff_failed)
-	$(MAKE) --no-print-directory four-state || echo four-state >> $(signoff_failed)
-	$(MAKE) --no-print-directory REVISION=base scan-shift || echo scan-shift-base >> $(signoff_failed)
-	$(MAKE) --no-print-directory REVISION=narrow scan-shift || echo scan-shift-narrow >> $(signoff_failed)
+signoff-lane: signoff-start
+	$(call signoff_step,REVISION=base enc_lane-final,flow-lane)
+signoff-top-synth: signoff-lane
+	$(call signoff_step,REVISION=base enc_top-synth,flow-top-synth)
+signoff-base: signoff-top-synth
+	$(call signoff_step,REVISION=base enc_top-final,flow-base)
+signoff-narrow: signoff-top-synth
+	$(call signoff_step,REVISION=narrow enc_top-final,flow-narrow)
+signoff-config-enc_lane: signoff-lane
+signoff-config-enc_top: signoff-base
+signoff-config-enc_top-narrow: signoff-narrow signoff-base
+$(addprefix signoff-config-,$(signoff_configs)):
+	@echo "signoff run signoff/$(@:signoff-config-%=%).toml"
+	@$(SIGNOFF) run signoff/$(@:signoff-config-%=%).toml -j $(SIGNOFF_CORES) --out build/signoff/$(@:signoff-config-%=%) \
+	  > build/signoff/$(@:signoff-config-%=%).log 2>&1; \
+	  tail -1 build/signoff/$(@:signoff-config-%=%).log; \
+	  tail -1 build/signoff/$(@:signoff-config-%=%).log | grep -q "^SIGNOFF PASS" || echo $(@:signoff-config-%=%) >> $(signoff_failed)
+signoff-checks-base: signoff-base
+	$(call signoff_step,REVISION=base flat-timing,flat-timing-base)
+	$(call signoff_step,REVISION=base targets,targets-base)
+	$(call signoff_step,REVISION=base scan-shift,scan-shift-base)
+signoff-checks-narrow: signoff-narrow signoff-base
+	$(call signoff_step,REVISION=narrow flat-timing,flat-timing-narrow)
+	$(call signoff_step,REVISION=narrow targets,targets-narrow)
+	$(call signoff_step,REVISION=narrow scan-shift,scan-shift-narrow)
+	$(call signoff_step,pins,pins)
+four-state-step: signoff-start
+	$(call signoff_step,four-state,four-state)
+
+signoff: $(addprefix signoff-config-,$(signoff_configs)) signoff-checks-base signoff-checks-narrow four-state-step
 	@test ! -s $(signoff_failed) || { echo "signoff: failed in" $$(cat $(signoff_failed)); exit 1; }
 	@echo "signoff: every level and check passed"
 
