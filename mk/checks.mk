@@ -121,8 +121,12 @@ targets-bad:
 # target fails at the end if a step failed or a verdict is not SIGNOFF PASS.
 # The steps are targets of their own, so that make -j runs the two top levels
 # and the checks side by side once the lane stands (make -j 4 signoff with
-# THREADS=4 and SIGNOFF_CORES=4 keeps 15 cores busy). Each sub-make stands on
-# a line of its own, so that make -n runs no step.
+# SIGNOFF_CORES=4 keeps 15 cores busy). The lane is built at eight threads
+# and each top level at four, the counts of the recorded runs, since results
+# repeat only at the same count. Each sub-make stands on a line of its own, so
+# that make -n runs no step.
+LANE_THREADS ?= 8
+TOP_THREADS ?= 4
 signoff_configs := $(filter-out %.limits,$(basename $(notdir $(wildcard signoff/*.toml))))
 signoff_failed := build/signoff/failed-steps
 signoff_step = $(MAKE) --no-print-directory $(1) || echo $(2) >> $(signoff_failed)
@@ -133,13 +137,13 @@ signoff-start:
 	@mkdir -p build/signoff
 	@rm -f $(signoff_failed)
 signoff-lane: signoff-start
-	$(call signoff_step,REVISION=base enc_lane-final,flow-lane)
+	$(call signoff_step,REVISION=base THREADS=$(LANE_THREADS) enc_lane-final,flow-lane)
 signoff-top-synth: signoff-lane
-	$(call signoff_step,REVISION=base enc_top-synth,flow-top-synth)
+	$(call signoff_step,REVISION=base THREADS=$(TOP_THREADS) enc_top-synth,flow-top-synth)
 signoff-base: signoff-top-synth
-	$(call signoff_step,REVISION=base enc_top-final,flow-base)
+	$(call signoff_step,REVISION=base THREADS=$(TOP_THREADS) enc_top-final,flow-base)
 signoff-narrow: signoff-top-synth
-	$(call signoff_step,REVISION=narrow enc_top-final,flow-narrow)
+	$(call signoff_step,REVISION=narrow THREADS=$(TOP_THREADS) enc_top-final,flow-narrow)
 signoff-config-enc_lane: signoff-lane
 signoff-config-enc_top: signoff-base
 signoff-config-enc_top-narrow: signoff-narrow signoff-base
