@@ -69,6 +69,59 @@ foreach {layer adjustment} $route_adjustments {
 }
 global_route -start_incremental
 
+# Clock leaf nets with slow edges
+# The global router keeps only clock nets that clock no register on the clock
+# layers. A leaf net of the lane's tree reached 40 um round an SRAM to its
+# registers and was routed on M2 and M3, 179 um of wire with a slew of 395 ps
+# at its registers, which also clocked them 240 ps late. Each such net gets a
+# buffer beside every group of its loads within eco_leaf_reach of each other,
+# so that the long wire drives buffers alone.
+if {[info exists eco_clock_slew]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set split 0
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set loads {}
+    set slow 0
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential] && ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        set leaf 1
+      }
+      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {[get_property [get_pins $name] slew_max] > $eco_clock_slew} {
+        set slow 1
+      }
+      set box [$inst getBBox]
+      lappend loads [list $name [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+    if {!$leaf || !$slow || [llength $loads] < 2} continue
+    incr split
+    while {[llength $loads]} {
+      lassign [lindex $loads 0] seed x0 y0
+      set group {}
+      set rest {}
+      foreach load $loads {
+        if {abs([lindex $load 1] - $x0) + abs([lindex $load 2] - $y0) <= $eco_leaf_reach} {
+          lappend group $load
+        } else {
+          lappend rest $load
+        }
+      }
+      set loads $rest
+      set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+      insert_buffer -buffer_cell $clock_feed_buffer -load_pins [lmap load $group {get_pins [lindex $load 0]}] \
+        -location [list $x $y] -buffer_name clock_leaf -net_name clock_leaf
+      incr added
+    }
+  }
+  utl::info FLW 99 "$split clock leaf nets over $eco_clock_slew ps at their loads split by $added buffers."
+}
+
 # Repair
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set hold_start [clock seconds]

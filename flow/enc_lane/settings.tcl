@@ -148,10 +148,11 @@ set route_congestion_iterations 50
 set route_end_iteration 64
 
 # ECO
-# The ECO's incremental route of the first pass's lane had not ended after 43
-# minutes (28,486 violations 30% into its first pass), so the lane's routed
-# database passes through until that route is made to converge.
-set eco_repair 0
+# Clock leaf nets whose registers see more than 75 ps at the worst corner
+# (60 ps at TT is the limit) are split into groups of loads 15 um across.
+set eco_repair 1
+set eco_clock_slew 75
+set eco_leaf_reach 15
 
 # Fill
 # The placer fills beside each Vt with fillers of that Vt.
