@@ -43,7 +43,9 @@ synth_inputs = $(rtl_$*) flow/common/kit.tcl flow/common/synth.tcl $(settings) $
 floorplan_inputs = build/$(call block_of,$*)/1_synth.v $(setup_scripts) flow/common/floorplan.tcl $(settings) \
   $(addprefix flow/$(call block_of,$*)/,macros.tcl pins.tcl pdn.tcl) $(constraints) $(call views_of,$*)
 place_inputs = build/$*/2_floorplan.odb $(setup_scripts) flow/common/place.tcl flow/common/timing_report.tcl \
-  $(settings) $(constraints) $(call views_of,$*)
+  $(settings) $(constraints) $(call views_of,$*) $(call scan_order_of,$*)
+# The narrow revision stitches its scan chains in the base placement's order.
+scan_order_of = $(if $(filter narrow,$(call revision_of,$(1))),build/$(call block_of,$(1))/3_place.odb)
 cts_inputs = build/$*/3_place.odb $(setup_scripts) flow/common/cts.tcl flow/common/clock_tree.tcl \
   flow/common/timing_report.tcl $(settings) $(constraints) $(call views_of,$*)
 grt_inputs = build/$*/4_cts.odb $(setup_scripts) flow/common/global_route.tcl flow/common/timing_report.tcl \
@@ -77,7 +79,7 @@ build/%/stamps/floorplan: build/$$(call block_of,$$*)/1_synth.v $$(call views_of
 build/%/2_floorplan.odb: build/%/stamps/floorplan
 	$(call run_stage,floorplan,$(OPENROAD) -threads $(THREADS) flow/common/floorplan.tcl)
 
-build/%/stamps/place: build/%/2_floorplan.odb FORCE
+build/%/stamps/place: build/%/2_floorplan.odb $$(call scan_order_of,$$*) FORCE
 	@flow/stamp $@ $(place_inputs)
 build/%/3_place.odb: build/%/stamps/place
 	$(call run_stage,place,$(OPENROAD) -threads $(THREADS) flow/common/place.tcl)

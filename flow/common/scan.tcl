@@ -152,9 +152,6 @@ proc output_net {block inst pin} {
   return $net
 }
 
-# Chains by location: the flops of a clock are cut into as many strips west
-# to east as the clock has chains, and each strip is walked in columns, up one
-# and down the next, so that a chain starts and ends at the south edge.
 # Synthesis drives an unstitched scan output from a tie cell, often through a
 # buffer. Once the port moves to its chain, those cells drive nothing.
 proc remove_dead_drivers {net} {
@@ -180,9 +177,60 @@ proc remove_dead_drivers {net} {
   }
 }
 
+# The flops of each chain in order, traced from scan_in to scan_out of another
+# database through buffers and inverters
+proc chain_order {path chains} {
+  set source [odb::dbDatabase_create]
+  odb::read_db $source $path
+  set block [[$source getChip] getBlock]
+  set limit [llength [$block getInsts]]
+  set orders [dict create]
+  foreach chain $chains {
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      error "$path: scan_in\[$chain\] is not connected"
+    }
+    set nets [list [$bterm getNet]]
+    set order {}
+    while {1} {
+      set inputs {}
+      set outputs {}
+      while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach bterm [$net getBTerms] {
+          lappend outputs [$bterm getName]
+        }
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            continue
+          }
+          set inst [$iterm getInst]
+          if {[[$iterm getMTerm] getName] eq "SI"} {
+            lappend inputs $inst
+          } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            lappend nets [[$inst findITerm Y] getNet]
+          }
+        }
+      }
+      if {![llength $inputs] && "scan_out\[$chain\]" in $outputs} {
+        break
+      }
+      if {[llength $inputs] != 1 || [llength $order] > $limit} {
+        error "$path: chain $chain breaks after [llength $order] flops"
+      }
+      set flop [lindex $inputs 0]
+      lappend order [$flop getName]
+      set nets [list [[$flop findITerm QN] getNet]]
+    }
+    dict set orders $chain $order
+  }
+  odb::dbDatabase_destroy $source
+  return $orders
+}
+
 proc stitch_scan_chains {block} {
-  global scan_chains scan_chain_limit scan_column_width
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  global scan_chains scan_chain_limit scan_order_db
   set domains [dict create]
   foreach inst [scan_flops $block] {
     dict lappend domains [clock_root [$inst findITerm CLK]] $inst
@@ -192,9 +240,28 @@ proc stitch_scan_chains {block} {
       error "[llength [dict get $domains $clock]] scan flops on clock '$clock', which has no chain"
     }
   }
+
+  # A revision that must keep another database's logic takes that database's
+  # chains flop by flop, since sign-off compares every scan input.
+  set given [expr {[info exists scan_order_db] && $scan_order_db ne ""}]
+  if {$given} {
+    set orders [chain_order $scan_order_db [concat {*}[dict values $scan_chains]]]
+    utl::info FLW 4 "Scan: chain order taken from $scan_order_db."
+  }
+
   set report {}
   dict for {clock chains} $scan_chains {
     set flops [dict get $domains $clock]
+    if {$given} {
+      set named {}
+      foreach chain $chains {
+        lappend named {*}[dict get $orders $chain]
+      }
+      set own [lsort [lmap inst $flops {$inst getName}]]
+      if {[lsort $named] ne $own} {
+        error "$clock: the chains of $scan_order_db hold [llength $named] flops, this block [llength $own], and the two sets differ"
+      }
+    }
     set by_x [lsort -real -index 1 [lmap inst $flops {
       list $inst [lindex [$inst getLocation] 0] [lindex [$inst getLocation] 1]
     }]]
@@ -204,29 +271,12 @@ proc stitch_scan_chains {block} {
       utl::warn FLW 2 "$clock needs $size flops a chain, over the limit of $scan_chain_limit."
     }
     foreach chain $chains {
-      set strip [lrange $by_x 0 [expr {$size - 1}]]
-      set by_x [lrange $by_x $size end]
-      set west [lindex $strip 0 1]
-      set columns [dict create]
-      foreach entry $strip {
-        dict lappend columns [expr {int(([lindex $entry 1] - $west) / ($scan_column_width * $dbu))}] $entry
+      if {$given} {
+        set order [lmap name [dict get $orders $chain] {$block findInst $name}]
+      } else {
+        set order [chain_by_location $by_x $size $clock]
+        set by_x [lrange $by_x $size end]
       }
-      set order {}
-      set upward 1
-      foreach column [lsort -integer [dict keys $columns]] {
-        set sorted [lsort -real -index 2 [dict get $columns $column]]
-        if {!$upward} {
-          set sorted [lreverse $sorted]
-        }
-        lappend order {*}[lmap entry $sorted {lindex $entry 0}]
-        set upward [expr {!$upward}]
-      }
-      # Move a flop that samples a port or another clock away from the end.
-      set k [expr {[llength $order] - 1}]
-      while {$k > 0 && [samples_outside [lindex $order $k] $clock]} {
-        incr k -1
-      }
-      set order [concat [lreplace $order $k $k] [list [lindex $order $k]]]
       set previous [port_net $block "scan_in\[$chain\]"]
       foreach inst $order {
         [$inst findITerm SI] connect $previous
@@ -243,4 +293,34 @@ proc stitch_scan_chains {block} {
   foreach line $report {
     utl::info FLW 3 $line
   }
+}
+
+# Chains by location: the flops of a clock are cut into as many strips west
+# to east as the clock has chains, and each strip is walked in columns, up one
+# and down the next, so that a chain starts and ends at the south edge.
+proc chain_by_location {by_x size clock} {
+  global scan_column_width
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set strip [lrange $by_x 0 [expr {$size - 1}]]
+  set west [lindex $strip 0 1]
+  set columns [dict create]
+  foreach entry $strip {
+    dict lappend columns [expr {int(([lindex $entry 1] - $west) / ($scan_column_width * $dbu))}] $entry
+  }
+  set order {}
+  set upward 1
+  foreach column [lsort -integer [dict keys $columns]] {
+    set sorted [lsort -real -index 2 [dict get $columns $column]]
+    if {!$upward} {
+      set sorted [lreverse $sorted]
+    }
+    lappend order {*}[lmap entry $sorted {lindex $entry 0}]
+    set upward [expr {!$upward}]
+  }
+  # Move a flop that samples a port or another clock away from the end.
+  set k [expr {[llength $order] - 1}]
+  while {$k > 0 && [samples_outside [lindex $order $k] $clock]} {
+    incr k -1
+  }
+  return [concat [lreplace $order $k $k] [list [lindex $order $k]]]
 }

@@ -67,6 +67,10 @@ set scan_chains {
 }
 set scan_chain_limit 1500
 set scan_column_width 4.0
+# Sign-off holds the narrow revision to the base revision's logic, scan
+# inputs included, so its chains copy those of the base placement flop by
+# flop instead of following its own placement.
+set scan_order_db [dict get {base {} narrow build/enc_top/3_place.odb} $revision]
 
 # Placement
 set held_ports {scan_en scan_mode}
