@@ -116,6 +116,17 @@ targets-bad:
 	  || failed="$$failed latency"; \
 	test -z "$$failed" || { echo "targets-bad: failed in$$failed"; exit 1; }
 
+# Expected to fail: the placed narrow top with lane 3 two rows lower than
+# its strip allows
+.PHONY: floorplan-bad
+floorplan-bad: build/enc_top-narrow/3_place.odb
+	@mkdir -p build/targets/bad
+	FLOORPLAN_BAD_SOURCE=$< FLOORPLAN_BAD_DB=build/targets/bad/enc_top-narrow.odb \
+	  $(OPENROAD) scripts/check_floorplan.bad.tcl > build/targets/bad/spoil-top.log 2>&1
+	@FLOW_REVISION=narrow FLOW_CHECK_BLOCK=enc_top FLOW_CHECK_DB=build/targets/bad/enc_top-narrow.odb FLOW_CHECK_START=build/enc_top-narrow/2_floorplan.odb \
+	  FLOW_CHECK_SETTINGS=flow/enc_top/settings.tcl $(OPENROAD) scripts/check_floorplan.tcl > build/targets/bad/floorplan-top.log 2>&1; \
+	  status=$$?; grep -h "^FAIL\|^check_floorplan" build/targets/bad/floorplan-top.log; exit $$status
+
 # Sign-off: both revisions built to GDS, the command on every configuration,
 # and the project's own checks. Every step runs and notes its failure, and the
 # target fails at the end if a step failed or a verdict is not SIGNOFF PASS.

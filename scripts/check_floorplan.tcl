@@ -32,7 +32,7 @@ set targets {
     orientations {R0}
     macros 6
     max_channel 12.0
-    strip 12.0
+    strip {base 12.0 narrow 9.72}
     west_region 30.0
     pin_edges {
       west {core_clk core_rst_n slot_* ent_* scan_*}
@@ -47,6 +47,10 @@ set targets {
 
 set name $::env(FLOW_CHECK_BLOCK)
 set target [dict get $targets $name]
+set revision [expr {[info exists ::env(FLOW_REVISION)] ? $::env(FLOW_REVISION) : "base"}]
+if {$revision ni {base narrow}} {
+  error "unknown revision '$revision'"
+}
 source flow/common/kit.tcl
 source $::env(FLOW_CHECK_SETTINGS)
 source flow/common/area.tcl
@@ -211,8 +215,10 @@ if {$name eq "enc_lane"} {
     set space [um [expr {[[[lindex $lanes $i] getBBox] xMin] - [[[lindex $lanes [expr {$i - 1}]] getBBox] xMax]}]]
     result [expr {$space <= [dict get $target max_channel]}] lane_channel [format "%s: %.2f um, at most %.0f" [lindex $names $i] $space [dict get $target max_channel]]
   }
+  # The narrow revision's lanes stand 3.24 um lower, over a 9.72 um strip.
+  set least [dict get $target strip $revision]
   set strip [um [expr {[tcl::mathfunc::min {*}[lmap inst $lanes {[$inst getBBox] yMin}]] - [$core yMin]}]]
-  result [expr {$strip >= [dict get $target strip]}] south_strip [format "%.2f um" $strip]
+  result [expr {$strip >= $least - 0.5 / $dbu}] south_strip [format "%.3f um in the %s revision, at least %.2f" $strip $revision $least]
 }
 
 # Pin sides
