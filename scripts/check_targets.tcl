@@ -1,4 +1,5 @@
 # Targets of a routed block that the floorplan check leaves out
+set revision [expr {[info exists ::env(FLOW_REVISION)] ? $::env(FLOW_REVISION) : "base"}]
 source flow/common/kit.tcl
 source $::env(FLOW_SETTINGS)
 source flow/common/area.tcl
