@@ -30,8 +30,9 @@ gives the north 3 um to the decrypt engine:
 Neither revision is signed off. The open items stand in the sign-off pending
 list, and the figures below come from the base revision's first full pass
 (``top-route-1`` and ``lane-route-1`` in the run records) unless another run
-is named. The narrow revision has been taken through placement and global
-route only (``narrow-floorplan-1``).
+is named. The narrow revision has been routed once, on the lane of
+``lane-route-2`` (``narrow-route-1``): its routing and LVS pass, and its
+timing misses are those of the base revision.
 
 Pins
 ----
@@ -75,7 +76,8 @@ those of the base database of ``top-route-1``, made by
 ``flow/enc_top/pins.tcl`` from the pin groups in the top's settings. In the
 narrow revision the north pins end at y = 187.08 um instead of 190.08 um, and
 ``make pins`` compares every pin of the two revisions' databases (the
-project's checks document, section Pins).
+project's checks document, section Pins). It passed on the two floorplans
+of ``narrow-route-1``.
 
 The base layout still has 27 shorts between west M4 pins and the first VSS
 strap's via landings at the die edge (``top-route-1``). Their fix moves the
@@ -201,8 +203,9 @@ The chip's bumps must deliver the supply to the block's M9 straps without
 taking from the block's 2%. Sign-off feeds each net at points on the M9 straps
 under 16 um bump pads on a 50 um pitch, ``VDD`` and ``VSS`` alternating, as
 the specification plans; ``flow/enc_top/bumps.py`` prints those points for
-the sign-off configuration from the M9 strap settings. A chip whose bumps lie
-elsewhere must check the drop again.
+the sign-off configuration from the M9 strap settings. The bump rows end at
+y = 178.04 um, so the narrow revision is fed at the same points. A chip whose
+bumps lie elsewhere must check the drop again.
 
 The block draws 176.2 mW in the testbench's sustained workload at TT, with
 each lane at 28.1 mW and each SRAM counted with the required 0.5 mW
@@ -239,9 +242,11 @@ the reset pipelines straight from the reset ports.
 
 The chain lengths are those of the base revision's placement
 (``top-route-1``, ``lane-route-1``), 24,936 flops in all, and ``make
-scan-shift`` flushed every chain on the final netlists. The chains are
-stitched by placement, so the narrow revision's order of flops within a chain
-differs from the base revision's, while the chains and their lengths stay.
+scan-shift`` flushed every chain on the final netlists. The base revision
+stitches the top's own chains by placement. The narrow revision copies them
+from the base placement flop by flop, and the lanes are the same in both, so
+both revisions have the same chains in the same order and one set of test
+patterns serves both.
 
 Views
 -----

@@ -182,3 +182,12 @@ is a figure that the stage does not give.
      - 0
      - 0
      - 2,074
+   * - ``narrow-route-1``
+     - enc_top, narrow
+     - final stage and sign-off run, base scan order, on the lane of ``lane-route-2``
+     - -112.1
+     - -2,909
+     - -48.3
+     - 0
+     - 0
+     - 2,173

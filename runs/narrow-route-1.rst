@@ -1,0 +1,168 @@
+narrow-route-1: the narrow top routed, with the base revision's scan order
+=============================================================================
+
+The narrow top (1,232.712 by 187.08 um, lanes 3.24 um south over a 9.72 um
+strip, as decided in ``narrow-floorplan-1``) went from floorplan to GDS with
+``make REVISION=narrow THREADS=3 enc_top-grt`` and then ``enc_top-final``. It
+stands on the lane of ``lane-route-2`` (``build/enc_lane``, its final views
+and GDS) and on the top netlist synthesized from this commit's RTL, which is
+newer than the netlist of ``top-route-2``. The ECO stage passed the routed
+database through. Slack is at SS with 5% OCV and the clock uncertainty.
+
+Scan order
+----------
+
+The narrow sign-off configuration holds the narrow top to the base revision's
+logic (its ``[frozen]`` table, with ``logic``, ``ports`` and ``pin_order``).
+The flow stitched each revision's chains by its own placement, so the narrow
+top came out with the same chains in another order, and the frozen check of
+``narrow-floorplan-1`` counted 2,291 of 2,382 flops whose scan input differed.
+The narrow revision now reads the chains of the base placement
+(``build/enc_top/3_place.odb``), traces each from ``scan_in`` to ``scan_out``
+through buffers and inverters, and stitches its own flops in that order. It
+stops if the two blocks' flop sets differ. The base revision still stitches by
+location, and make places the base top before the narrow one::
+
+    [INFO FLW-0004] Scan: chain order taken from build/enc_top/3_place.odb.
+    [INFO FLW-0003] core_clk chain 24: 776 flops
+    [INFO FLW-0003] core_clk chain 25: 776 flops
+    [INFO FLW-0003] core_clk chain 26: 774 flops
+    [INFO FLW-0003] reg_clk chain 27: 56 flops
+
+The price is wire. The sum of the distances between neighbours in a chain,
+taken between cell origins after placement, is 6,467 um in the base top
+(longest link 84.7 um) and 24,887 um in the narrow top with the base order
+(longest 149.6 um), because the two placements differ in detail. The links
+route in the strip without overflow (below), and in function they only see
+hold checks.
+
+``signoff run --only frozen`` on a copy of the narrow configuration whose
+``start`` names the base placement of the same netlist
+(``build/enc_top/3_place.odb``) passes: logic, ports and pin order with
+0 changes, 6,206 cells added (the tree and repair buffers), 1,064 removed and
+526 resized. The configuration's own start, the base final database, had to
+be rebuilt from the same netlist for the check (see the end of this record).
+
+Floorplan check
+---------------
+
+The floorplan check held the top's strip to the plan's 12 um in both
+revisions, so the narrow top failed it by design. The target is now given per
+revision, 12.0 um for the base and 9.72 um for the narrow revision, and the
+check reads the revision from ``FLOW_REVISION`` (the lane's settings have no
+revision, and the target check stopped on that too). On the placed narrow top
+the strip passes at 9.720 um. ``make floorplan-bad`` moves lane 3 of the
+placed narrow top two rows south and fails as it must::
+
+    FAIL macro_keepout          276 cells inside a macro halo place3154 place3153 place3159
+    FAIL south_strip            9.180 um in the narrow revision, at least 9.72
+
+Both runs also fail ``power_layers``, because the top's grid has had M6 and
+M7 straps since ``top-grid-1`` and the check allows M1, M2, M5, M8 and M9.
+That is the base revision's open item and was left as it is.
+
+Placement to global route
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS / TNS (ps)
+     - hold WNS (ps)
+     - notes
+   * - placement
+     - -80.9 / -211
+     - -0.9
+     - worst ``u_slot_intake.word_q[12]``; the base top of the same netlist placed at +10.7
+   * - clock tree
+     - -19.9 / -50
+     - +5.1
+     - 3,908 hold buffers; 246 port registers at 854.5 ps against a mean of 853.7 ps
+   * - global route, after repair
+     - -50.9 / -252
+     - -40.5
+     - no overflow; the worst setup is into ``u_lane0/bc_*``, the worst hold at the host ports
+
+The global route needed a few extra passes and ended without overflow, with
+the strip's layers lightly used::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              793301        186058           23.45%             0 /  0 /  0
+    M4              734054        147431           20.08%             0 /  0 /  0
+    M6              513271         69798           13.60%             0 /  0 /  0
+    Total          4140873        474421           11.46%             0 /  0 /  0
+
+In ``narrow-floorplan-1`` the same floorplan reached -258.6 ps at global
+route, on ``bc_data[199]`` to ``u_lane5`` behind an unbuffered 400 um M2
+route. With this round's trunk and repair that net no longer shows, and the
+narrow top's worst paths are those of the base top (``top-route-2``). In the
+placement picture the strip's cells are densest at its west end and around
+the output buffer under the centre, as in the base revision, and the channels
+between the lanes stay almost empty. ``narrow-route-1.png`` is the routed
+layout.
+
+Detailed route and final stage
+------------------------------
+
+The router started at 5,547 violations and reached 0 after 18 passes in
+21 minutes at three threads (``FLW-0070 No routing violations``). The final
+stage read setup -112.1 ps (TNS -2,909 ps) and hold -48.3 ps at FF.
+
+Sign-off
+--------
+
+``signoff run signoff/enc_top-narrow.toml --only timing,clocks,electrical,routing,lvs,ir -j 3``
+on this database::
+
+    fail setup/func/SS: -0.11215 ns (at least 0), bc_noise[1]$_DFFE_PP_/QN to u_lane0/bc_noise[1]; 67 of 5220 endpoints miss, by 2.934 ns in all
+    fail hold/func/SS: -0.025531 ns (at least 0), u_lane5/res_data[2] to u_merge.data_q[92]$_DFF_P_/D; 33 of 5199 endpoints miss
+    fail hold/func/FF: -0.024447 ns (at least 0), u_merge.data_q[120]$_DFF_P_/QN to u_merge.entry_q[660]$_DFF_P_/D; 197 of 5199 endpoints miss
+    fail output_hold/func/FF: -0.018924 ns (at least 0), u_lane0/scan_out[2] to scan_out[2]; 4 of 183 endpoints miss
+    fail slew/func/TT: 101.88 ps (at most 60), u_slot_intake.reduced_low_q[17]$_SDFF_PP0_/CLK; 16 of 2382 pins over
+    fail port_skew/func/FF/core_clk: 0.056375 ns (at most 0.05), entropy_word[24]$_DFF_P_/CLK at 0.4792, mean 0.5355; 64 of 245 port registers over
+    fail slew/func/SS: 8 pins over; worst place3158/Y 0.3936 ns (at most 0.32), place3220/Y 0.3531 ns (at most 0.32)
+
+Routing, LVS, parasitics, corners, exceptions, constraints and SDC pass.
+The LVS short that the base top had at two lane pins (``top-grid-1``) is not
+there on the lane of ``lane-route-2``. The static drop passes at 1.108% on
+VSS and 0.350% on VDD (at most 1.4%), but the power run counted the six lanes
+at 0 mW, since no sign-off run of the lane lies in this build folder, so
+the drop leaves out the lanes' current and is not a sign-off figure.
+
+The misses are those of the base top and have the same causes. The setup
+paths start at broadcast registers of the centre regions, clocked at 964 ps,
+and end at lane 0, whose pin sees the clock at 104 ps; the trunk assigns a
+register to the nearest lane, not to the lanes it drives. Hold fails in the
+merge and on 23 of the 33 SS endpoints at scan inputs, on routed wires that
+get no hold repair after the global route. Clock slew and port skew are the
+base top's. The setup miss is 103 ps smaller than the base top's in
+``top-route-2`` (-215.1 ps, 22 endpoints, on an older netlist and lane).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``narrow-floorplan-1`` (global route)
+     - this run, final
+   * - setup WNS / endpoints
+     - -258.6 ps
+     - -112.1 ps, 67 of 5,220
+   * - hold WNS at FF / endpoints
+     - -
+     - -24.4 ps, 197 of 5,199
+   * - frozen logic
+     - 2,291 flops changed
+     - 0 changes (against the base placement)
+   * - router violations, LVS
+     - not routed
+     - 0, pass
+
+Not run or left open
+--------------------
+
+* DRC, gate-level simulation, equivalence, crossings, power and the level
+  checks were not run. The static drop was read without the lanes' power.
+* Flat timing (``make flat-timing``) and ``make scan-shift`` were not run on
+  the narrow netlists.
+* The views and ``make handoff`` of the narrow revision were not built.
