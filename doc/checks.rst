@@ -100,6 +100,11 @@ wires.
    * - channels between lanes at most 12 um
      - floorplan check
      - Space between the bounding boxes of neighbouring lanes, west to east.
+   * - south strip: 12 um, 9.72 um in the narrow revision
+     - floorplan check
+     - Height from the core's south edge to the lowest lane. The base
+       revision's strip must be at least 12 um and the narrow revision's at
+       least 9.72 um, since its lanes stand 3.24 um lower.
    * - outline about 6 to 1
      - ``check_targets.tcl``
      - Die width over die height of the top, within 10% of 6 (5.4 to 6.6).
@@ -217,6 +222,12 @@ targets, which are expected to fail.
        ... moved: ['ct_tvalid']``, ``FAIL north_shapes ... moved:
        ['csr_ack', 'csr_req']``, ``FAIL north_order ... first difference at
        2: csr_req against csr_ack``
+   * - floorplan check, narrow strip
+     - ``make floorplan-bad``: a copy of the placed narrow top with
+       ``u_lane3`` two rows (0.54 um) further south
+       (``scripts/check_floorplan.bad.tcl``)
+     - ``FAIL south_strip 9.180 um in the narrow revision, at least 9.72``,
+       and ``FAIL macro_keepout`` for the 276 cells now inside the lane's halo
    * - targets (latency)
      - in the same target, schedule tables generated with
        ``tools/lane_schedule.py --late-write CROSS``
@@ -228,8 +239,8 @@ What was run
 
 The scripts were first run on what the flow had built while they were
 written, and then on the final databases of the base revision
-(``lane-route-1`` and ``top-route-1``). The narrow revision has not been laid
-out, so none of them has run on it.
+(``lane-route-1`` and ``top-route-1``). The runs on the routed narrow top
+(``narrow-route-1``) are listed last.
 
 .. list-table::
    :header-rows: 1

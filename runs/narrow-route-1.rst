@@ -64,28 +64,37 @@ That is the base revision's open item and was left as it is.
 Placement to global route
 -------------------------
 
+The base top was built from the same netlist on the same lane at the same
+thread count (placement for the chain order, then on to the final stage for
+the frozen check), so the two floorplans can be compared stage by stage:
+
 .. list-table::
    :header-rows: 1
 
    * - stage
-     - setup WNS / TNS (ps)
-     - hold WNS (ps)
-     - notes
-   * - placement
-     - -80.9 / -211
-     - -0.9
-     - worst ``u_slot_intake.word_q[12]``; the base top of the same netlist placed at +10.7
-   * - clock tree
-     - -19.9 / -50
-     - +5.1
-     - 3,908 hold buffers; 246 port registers at 854.5 ps against a mean of 853.7 ps
-   * - global route, after repair
-     - -50.9 / -252
-     - -40.5
-     - no overflow; the worst setup is into ``u_lane0/bc_*``, the worst hold at the host ports
+     - base, 12.96 um strip
+     - narrow, 9.72 um strip
+   * - placement, setup WNS / TNS (ps), hold (ps)
+     - +10.7 / 0, -0.8
+     - -80.9 / -211, -0.9 (``u_slot_intake.word_q[12]``)
+   * - clock tree, setup, hold, hold buffers
+     - -1.6 / -2, -107.4, 3,429
+     - -19.9 / -50, +5.1, 3,908
+   * - global route after repair, setup, hold
+     - -287.5 / -1,292, -101.8
+     - -50.9 / -252, -40.5
+   * - global route overflow, usage of M2 / M4 / M6
+     - 0, 19.8% / 17.3% / 10.3%
+     - 0, 23.5% / 20.1% / 13.6%
 
-The global route needed a few extra passes and ended without overflow, with
-the strip's layers lightly used::
+In both tops the worst setup at global route is into ``u_lane0/bc_*`` and the
+worst hold is at the host ports (``slot_data`` into ``u_slot_intake``), which
+meet hold once extracted in the narrow top's sign-off run. After global route
+the cells take 10.2% of the narrow top's free area (2,173 um2 in 21,294 um2)
+and 8.5% of the base top's (2,160 um2 in 25,288 um2).
+
+The narrow top's global route ended without overflow, at these usages over
+the whole block::
 
     Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
     M2              793301        186058           23.45%             0 /  0 /  0
