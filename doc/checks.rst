@@ -317,6 +317,20 @@ written, and then on the final databases of the base revision
      - Narrow outline met on the narrow top and the base lane, and failed, as
        it must, on the base top (190.08 um) and on the 174.12 um lane. The
        narrow top is 6.59 to 1.
+   * - ``make REVISION=narrow targets``
+     - final databases of ``narrow-route-1`` and of the base lane
+     - Every target met but the top's ``power_layers``, since the top's grid
+       has M6 and M7 straps (``top-grid-1``) that the floorplan check does not
+       allow. Narrow outline 1,232.712 by 187.08 um, strip 9.720 um, routed
+       layers up to M7, 1.7% SLVT at the top, lane 49.1% at the floorplan,
+       staging latency 13 cycles. 42 s.
+   * - ``make REVISION=narrow pins``
+     - final databases of ``narrow-route-1`` and of the base top of the same
+       netlist
+     - Every pin kept.
+   * - ``make floorplan-bad``
+     - the spoiled copy of the placed narrow top of ``narrow-route-1``
+     - Failed on the strip as listed above, and on ``power_layers``.
 
 A check of the merge of the top's and the lane's SPEF across a lane port, on
 ``res_valid`` of ``u_lane0`` with the first inputs, found 7.77 fF of wire on

@@ -76,8 +76,8 @@ those of the base database of ``top-route-1``, made by
 ``flow/enc_top/pins.tcl`` from the pin groups in the top's settings. In the
 narrow revision the north pins end at y = 187.08 um instead of 190.08 um, and
 ``make pins`` compares every pin of the two revisions' databases (the
-project's checks document, section Pins). It passed on the two floorplans
-of ``narrow-route-1``.
+project's checks document, section Pins). It passed on the final databases
+of ``narrow-route-1`` and of the base top built with it.
 
 The base layout still has 27 shorts between west M4 pins and the first VSS
 strap's via landings at the die edge (``top-route-1``). Their fix moves the

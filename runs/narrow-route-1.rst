@@ -36,12 +36,17 @@ taken between cell origins after placement, is 6,467 um in the base top
 route in the strip without overflow (below), and in function they only see
 hold checks.
 
-``signoff run --only frozen`` on a copy of the narrow configuration whose
-``start`` names the base placement of the same netlist
-(``build/enc_top/3_place.odb``) passes: logic, ports and pin order with
-0 changes, 6,206 cells added (the tree and repair buffers), 1,064 removed and
-526 resized. The configuration's own start, the base final database, had to
-be rebuilt from the same netlist for the check (see the end of this record).
+The base final database in this build folder was older than the netlist, so
+the base top was built again from the same netlist to its final stage (below).
+``signoff run signoff/enc_top-narrow.toml --only frozen`` against it then
+passes::
+
+    PASS  frozen       3 of 3 items passed, 80 s
+
+Logic, ports and pin order show 0 changes; 2,655 cells were added, 2,123
+removed and 573 resized, which are the two tops' own tree, hold and repair
+buffers. Before that, the same check on a copy of the configuration whose
+``start`` named the base placement also passed with 0 changes.
 
 Floorplan check
 ---------------
@@ -86,6 +91,12 @@ the frozen check), so the two floorplans can be compared stage by stage:
    * - global route overflow, usage of M2 / M4 / M6
      - 0, 19.8% / 17.3% / 10.3%
      - 0, 23.5% / 20.1% / 13.6%
+   * - detailed route: violations at the first and last pass, passes
+     - 4,346 and 0, 19
+     - 5,547 and 0, 18
+   * - final stage, extracted: setup, hold
+     - -281.2 / -1,655, -102.0
+     - -112.1 / -2,909, -48.3
 
 In both tops the worst setup at global route is into ``u_lane0/bc_*`` and the
 worst hold is at the host ports (``slot_data`` into ``u_slot_intake``), which
@@ -167,10 +178,21 @@ base top's. The setup miss is 103 ps smaller than the base top's in
      - not routed
      - 0, pass
 
+Project checks
+--------------
+
+``make REVISION=narrow pins`` on the two final databases passes: 193 west and
+131 south pins with their base shapes, none east, and 82 north pins 3 um lower
+at their base x and in their order. ``make REVISION=narrow targets`` meets
+every target but the top's ``power_layers`` (see Floorplan check): narrow outline
+1,232.712 by 187.080 um (6.59 to 1), strip 9.720 um, channels 7.99 um, routed
+layers up to M7, 221 SLVT of 13,276 cells (1.7%), and in the lane 49.1% at
+the floorplan (at most 56%) and staging latency 13 cycles.
+
 Not run or left open
 --------------------
 
-* DRC, gate-level simulation, equivalence, crossings, power and the level
+* Gate-level simulation, equivalence, crossings, power, goals and the level
   checks were not run. The static drop was read without the lanes' power.
 * Flat timing (``make flat-timing``) and ``make scan-shift`` were not run on
   the narrow netlists.
