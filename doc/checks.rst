@@ -331,6 +331,16 @@ written, and then on the final databases of the base revision
    * - ``make floorplan-bad``
      - the spoiled copy of the placed narrow top of ``narrow-route-1``
      - Failed on the strip as listed above, and on ``power_layers``.
+   * - ``make REVISION=narrow scan-shift``
+     - final netlists of ``narrow-route-1`` and of the base lane
+     - Passed: 28 chains, 24,984 flops, the longest 942. 95 s.
+   * - ``make REVISION=narrow flat-timing``
+     - final netlists and SPEF of ``narrow-route-1`` and of the base lane
+     - Failed in all four sessions. ``func`` at SS: setup -227.1 ps and hold
+       -141.4 ps, both inside ``u_lane0`` as in the lane's own run; at FF,
+       hold -159.5 ps at the same lane register. ``shift``: setup +3.6 ps,
+       hold -131.8 ps at SS and -81.7 ps at FF at ``u_merge.valid_q[0]``.
+       About 2 minutes a session.
 
 A check of the merge of the top's and the lane's SPEF across a lane port, on
 ``res_valid`` of ``u_lane0`` with the first inputs, found 7.77 fF of wire on

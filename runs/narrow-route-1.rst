@@ -189,11 +189,21 @@ every target but the top's ``power_layers`` (see Floorplan check): narrow outlin
 layers up to M7, 221 SLVT of 13,276 cells (1.7%), and in the lane 49.1% at
 the floorplan (at most 56%) and staging latency 13 cycles.
 
+``make REVISION=narrow scan-shift`` flushed all 28 chains of the narrow top
+with the lane (24,984 flops, the longest 942) and passed in 95 s, so the
+copied chains are whole. ``make REVISION=narrow flat-timing`` fails in all
+four sessions, on the lane's own paths first: setup -227.1 ps at SS inside
+``u_lane0`` (the butterfly's operand register, the lane's own figure in
+``lane-route-2``) and hold -141.4 ps at SS and -159.5 ps at FF at
+``u_lane0/gen_staging[2].u_x_port.write_data[72]``. In shift, hold is
+-131.8 ps at SS and -81.7 ps at FF at ``u_merge.valid_q[0]``. Shift setup
+passes (+3.6 ps at ``ct_tvalid``).
+
 Not run or left open
 --------------------
 
+* DRC was started (``signoff run ... --only drc -j 3``) and stopped after 22
+  of its 472 windows, at about 2.3 windows a minute, so there is no verdict.
 * Gate-level simulation, equivalence, crossings, power, goals and the level
   checks were not run. The static drop was read without the lanes' power.
-* Flat timing (``make flat-timing``) and ``make scan-shift`` were not run on
-  the narrow netlists.
 * The views and ``make handoff`` of the narrow revision were not built.
