@@ -156,7 +156,11 @@ and end at lane 0, whose pin sees the clock at 104 ps; the trunk assigns a
 register to the nearest lane, not to the lanes it drives. Hold fails in the
 merge and on 23 of the 33 SS endpoints at scan inputs, on routed wires that
 get no hold repair after the global route. Clock slew and port skew are the
-base top's. The setup miss is 103 ps smaller than the base top's in
+base top's. The eight pins over the slew limit are ``BUFx3`` outputs of the
+east branch that drive the same ``bc_*`` pin of both ``u_lane4`` and
+``u_lane5`` (``place3158`` drives their ``bc_hold``), where the base top of
+the same netlist has two such pins in its final report. Repair's 30% slew
+margin at global route did not cover the extracted wires of these nets. The setup miss is 103 ps smaller than the base top's in
 ``top-route-2`` (-215.1 ps, 22 endpoints, on an older netlist and lane).
 
 .. list-table::
