@@ -43,8 +43,8 @@ passes::
 
     PASS  frozen       3 of 3 items passed, 80 s
 
-Logic, ports and pin order show 0 changes; 2,655 cells were added, 2,123
-removed and 573 resized, which are the two tops' own tree, hold and repair
+Logic, ports and pin order show 0 changes. The 2,655 cells added, 2,123
+removed and 573 resized are the two tops' own tree, hold and repair
 buffers. Before that, the same check on a copy of the configuration whose
 ``start`` named the base placement also passed with 0 changes.
 
@@ -152,7 +152,7 @@ the drop leaves out the lanes' current and is not a sign-off figure.
 
 The misses are those of the base top and have the same causes. The setup
 paths start at broadcast registers of the centre regions, clocked at 964 ps,
-and end at lane 0, whose pin sees the clock at 104 ps; the trunk assigns a
+and end at lane 0, whose pin sees the clock at 104 ps. The trunk assigns a
 register to the nearest lane, not to the lanes it drives. Hold fails in the
 merge and on 23 of the 33 SS endpoints at scan inputs, on routed wires that
 get no hold repair after the global route. Clock slew and port skew are the
@@ -160,8 +160,9 @@ base top's. The eight pins over the slew limit are ``BUFx3`` outputs of the
 east branch that drive the same ``bc_*`` pin of both ``u_lane4`` and
 ``u_lane5`` (``place3158`` drives their ``bc_hold``), where the base top of
 the same netlist has two such pins in its final report. Repair's 30% slew
-margin at global route did not cover the extracted wires of these nets. The setup miss is 103 ps smaller than the base top's in
-``top-route-2`` (-215.1 ps, 22 endpoints, on an older netlist and lane).
+margin at global route did not cover the extracted wires of these nets. The
+setup miss is 103 ps smaller than the base top's in ``top-route-2``
+(-215.1 ps, 22 endpoints, on an older netlist and lane).
 
 .. list-table::
    :header-rows: 1
@@ -177,7 +178,7 @@ margin at global route did not cover the extracted wires of these nets. The setu
      - -24.4 ps, 197 of 5,199
    * - frozen logic
      - 2,291 flops changed
-     - 0 changes (against the base placement)
+     - 0 changes
    * - router violations, LVS
      - not routed
      - 0, pass
@@ -188,10 +189,11 @@ Project checks
 ``make REVISION=narrow pins`` on the two final databases passes: 193 west and
 131 south pins with their base shapes, none east, and 82 north pins 3 um lower
 at their base x and in their order. ``make REVISION=narrow targets`` meets
-every target but the top's ``power_layers`` (see Floorplan check): narrow outline
-1,232.712 by 187.080 um (6.59 to 1), strip 9.720 um, channels 7.99 um, routed
-layers up to M7, 221 SLVT of 13,276 cells (1.7%), and in the lane 49.1% at
-the floorplan (at most 56%) and staging latency 13 cycles.
+every target but the top's ``power_layers`` (see Floorplan check). The
+narrow outline is 1,232.712 by 187.080 um (6.59 to 1), the strip 9.720 um and
+the channels 7.99 um, the routes reach M7 at most, and 221 of 13,276 cells
+(1.7%) are SLVT. The lane starts at 49.1% (at most 56%), and its staging
+latency is 13 cycles.
 
 ``make REVISION=narrow scan-shift`` flushed all 28 chains of the narrow top
 with the lane (24,984 flops, the longest 942) and passed in 95 s, so the
