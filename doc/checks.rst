@@ -100,6 +100,11 @@ wires.
    * - channels between lanes at most 12 um
      - floorplan check
      - Space between the bounding boxes of neighbouring lanes, west to east.
+   * - south strip: 12 um, 9.72 um in the narrow revision
+     - floorplan check
+     - Height from the core's south edge to the lowest lane. The base
+       revision's strip must be at least 12 um and the narrow revision's at
+       least 9.72 um, since its lanes stand 3.24 um lower.
    * - outline about 6 to 1
      - ``check_targets.tcl``
      - Die width over die height of the top, within 10% of 6 (5.4 to 6.6).
@@ -217,6 +222,12 @@ targets, which are expected to fail.
        ... moved: ['ct_tvalid']``, ``FAIL north_shapes ... moved:
        ['csr_ack', 'csr_req']``, ``FAIL north_order ... first difference at
        2: csr_req against csr_ack``
+   * - floorplan check, narrow strip
+     - ``make floorplan-bad``: a copy of the placed narrow top with
+       ``u_lane3`` two rows (0.54 um) further south
+       (``scripts/check_floorplan.bad.tcl``)
+     - ``FAIL south_strip 9.180 um in the narrow revision, at least 9.72``,
+       and ``FAIL macro_keepout`` for the 276 cells now inside the lane's halo
    * - targets (latency)
      - in the same target, schedule tables generated with
        ``tools/lane_schedule.py --late-write CROSS``
@@ -228,8 +239,8 @@ What was run
 
 The scripts were first run on what the flow had built while they were
 written, and then on the final databases of the base revision
-(``lane-route-1`` and ``top-route-1``). The narrow revision has not been laid
-out, so none of them has run on it.
+(``lane-route-1`` and ``top-route-1``). The runs on the routed narrow top
+(``narrow-route-1``) are listed last.
 
 .. list-table::
    :header-rows: 1
@@ -306,6 +317,30 @@ out, so none of them has run on it.
      - Narrow outline met on the narrow top and the base lane, and failed, as
        it must, on the base top (190.08 um) and on the 174.12 um lane. The
        narrow top is 6.59 to 1.
+   * - ``make REVISION=narrow targets``
+     - final databases of ``narrow-route-1`` and of the base lane
+     - Every target met but the top's ``power_layers``, since the top's grid
+       has M6 and M7 straps (``top-grid-1``) that the floorplan check does not
+       allow. Narrow outline 1,232.712 by 187.08 um, strip 9.720 um, routed
+       layers up to M7, 1.7% SLVT at the top, lane 49.1% at the floorplan,
+       staging latency 13 cycles. 42 s.
+   * - ``make REVISION=narrow pins``
+     - final databases of ``narrow-route-1`` and of the base top of the same
+       netlist
+     - Every pin kept.
+   * - ``make floorplan-bad``
+     - the spoiled copy of the placed narrow top of ``narrow-route-1``
+     - Failed on the strip as listed above, and on ``power_layers``.
+   * - ``make REVISION=narrow scan-shift``
+     - final netlists of ``narrow-route-1`` and of the base lane
+     - Passed: 28 chains, 24,984 flops, the longest 942. 95 s.
+   * - ``make REVISION=narrow flat-timing``
+     - final netlists and SPEF of ``narrow-route-1`` and of the base lane
+     - Failed in all four sessions. ``func`` at SS: setup -227.1 ps and hold
+       -141.4 ps, both inside ``u_lane0`` as in the lane's own run; at FF,
+       hold -159.5 ps at the same lane register. ``shift``: setup +3.6 ps,
+       hold -131.8 ps at SS and -81.7 ps at FF at ``u_merge.valid_q[0]``.
+       About 2 minutes a session.
 
 A check of the merge of the top's and the lane's SPEF across a lane port, on
 ``res_valid`` of ``u_lane0`` with the first inputs, found 7.77 fF of wire on
