@@ -134,8 +134,9 @@ floorplan-bad: build/enc_top-narrow/3_place.odb
 # and the checks side by side once the lane stands (make -j 4 signoff with
 # SIGNOFF_CORES=4 keeps 15 cores busy). The lane is built at eight threads
 # and each top level at four, the counts of the recorded runs, since results
-# repeat only at the same count. Each sub-make stands on a line of its own, so
-# that make -n runs no step.
+# repeat only at the same count. The narrow top takes its scan order from the
+# base top's placement, so both wait for it. Each sub-make stands on a line of
+# its own, so that make -n runs no step.
 LANE_THREADS ?= 8
 TOP_THREADS ?= 4
 signoff_configs := $(filter-out %.limits,$(basename $(notdir $(wildcard signoff/*.toml))))
@@ -150,7 +151,7 @@ signoff-start:
 signoff-lane: signoff-start
 	$(call signoff_step,REVISION=base THREADS=$(LANE_THREADS) enc_lane-final,flow-lane)
 signoff-top-synth: signoff-lane
-	$(call signoff_step,REVISION=base THREADS=$(TOP_THREADS) enc_top-synth,flow-top-synth)
+	$(call signoff_step,REVISION=base THREADS=$(TOP_THREADS) enc_top-place,flow-top-place)
 signoff-base: signoff-top-synth
 	$(call signoff_step,REVISION=base THREADS=$(TOP_THREADS) enc_top-final,flow-base)
 signoff-narrow: signoff-top-synth
