@@ -105,8 +105,6 @@ build/%/stamps/eco: build/%/5_2_route.odb FORCE
 build/%/5_3_eco.odb: build/%/stamps/eco
 	$(call run_stage,eco_extract,env FLOW_ECO_STEP=extract $(OPENROAD) -threads $(THREADS) flow/common/eco.tcl)
 	$(call run_stage,eco,$(OPENROAD) -threads $(THREADS) flow/common/eco.tcl)
-	$(call run_stage,eco_2_extract,env FLOW_ECO_ROUND=2 FLOW_ECO_STEP=extract $(OPENROAD) -threads $(THREADS) flow/common/eco.tcl)
-	$(call run_stage,eco_2,env FLOW_ECO_ROUND=2 $(OPENROAD) -threads $(THREADS) flow/common/eco.tcl)
 
 build/%/stamps/final: build/%/5_3_eco.odb FORCE
 	@flow/stamp $@ $(final_inputs)

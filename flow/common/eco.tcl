@@ -5,19 +5,7 @@ source flow/common/area.tcl
 source flow/common/checks.tcl
 source flow/common/timing_report.tcl
 
-# Rounds
-# Make runs two rounds. A block with eco_rounds at 2 repairs once more on the
-# wires of the first round, whose new clock buffers and long nets the
-# placement estimates misjudged. Other blocks skip the second round.
-set round [expr {[info exists ::env(FLOW_ECO_ROUND)] ? $::env(FLOW_ECO_ROUND) : 1}]
-set rounds [expr {[info exists eco_rounds] && $eco_repair ? $eco_rounds : 1}]
-if {$round > $rounds} {
-  exit
-}
-set input [expr {$round == 1 ? "5_2_route" : "5_3_eco.[expr {$round - 1}]"}]
-set output [expr {$round == $rounds ? "5_3_eco" : "5_3_eco.$round"}]
-
-read_db $out/$input.odb
+read_db $out/5_2_route.odb
 set block [ord::get_db_block]
 set start [clock seconds]
 
@@ -43,7 +31,7 @@ foreach net [$block getNets] {
 # Extraction drops the router's patches from the database, after which the
 # ECO route counted 349,000 violations in its first pass, so the wires are
 # extracted in a session of their own ahead of the repair.
-set spef $out/$output.routed.spef
+set spef $out/5_3_eco.routed.spef
 if {[info exists ::env(FLOW_ECO_STEP)] && $::env(FLOW_ECO_STEP) eq "extract"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -67,7 +55,7 @@ foreach corner $corners {
   read_spef -corner $corner $spef
 }
 file delete $spef
-timing_report $out/reports/$output.before
+timing_report $out/reports/5_3_eco.before
 
 # Cells before the repair
 set masters {}
@@ -88,7 +76,7 @@ global_route -start_incremental
 # at its registers, which also clocked them 240 ps late. Each such net gets a
 # buffer beside every group of its loads within eco_leaf_reach of each other,
 # so that the long wire drives buffers alone.
-if {[info exists eco_clock_slew] && $round == 1} {
+if {[info exists eco_clock_slew]} {
   set dbu [$block getDbUnitsPerMicron]
   set split 0
   set added 0
@@ -131,7 +119,7 @@ if {[info exists eco_clock_slew] && $round == 1} {
       incr added
     }
   }
-  utl::info FLW 86 "$split clock leaf nets over $eco_clock_slew ps at their loads split by $added buffers."
+  utl::info FLW 99 "$split clock leaf nets over $eco_clock_slew ps at their loads split by $added buffers."
 }
 
 # Repair
@@ -178,7 +166,7 @@ for {set round 1} {$round <= 20} {incr round} {
   }
 }
 utl::info FLW 91 "Hold repair took [expr {[clock seconds] - $hold_start}] s, [llength $ends] endpoints left short."
-timing_report $out/reports/$output.repaired
+timing_report $out/reports/5_3_eco.repaired
 
 # Changed cells
 set changed {}
@@ -236,13 +224,13 @@ proc unroute {nets} {
 }
 unroute [dict values $touched]
 utl::info FLW 93 "[dict size $touched] nets to route again."
-global_route -end_incremental -congestion_report_file $out/reports/$output.congestion.rpt
+global_route -end_incremental -congestion_report_file $out/reports/5_3_eco.congestion.rpt
 
 # Detailed route
 # The router can stop on a pin without access points (DRT-1231) near the new
 # cells, whether or not its net was touched. The wires of every net within
 # 2 um of that pin's cell go as well, and the router runs again.
-set drc_report $out/reports/$output.drc.rpt
+set drc_report $out/reports/5_3_eco.drc.rpt
 set dbu [$block getDbUnitsPerMicron]
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
@@ -252,7 +240,7 @@ for {set attempt 1} {1} {incr attempt} {
     break
   }
   if {$attempt == 4 || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
-    write_db $out/$output.failed.odb
+    write_db $out/5_3_eco.failed.odb
     error $message
   }
   set slash [string last / $pin_name]
@@ -277,9 +265,9 @@ for {set attempt 1} {1} {incr attempt} {
 }
 
 # Checks
-check_antennas -report_file $out/reports/$output.antennas.txt
+check_antennas -report_file $out/reports/5_3_eco.antennas.txt
 if {![design_is_routed -verbose]} {
-  write_db $out/$output.failed.odb
+  write_db $out/5_3_eco.failed.odb
   error "the design has unrouted nets"
 }
 proc violations {file} {
@@ -288,13 +276,13 @@ proc violations {file} {
   close $report
   return $count
 }
-set before [violations $out/reports/$input.drc.rpt]
+set before [violations $out/reports/5_2_route.drc.rpt]
 set after [violations $drc_report]
 utl::info FLW 95 "Routing violations: $before before the ECO, $after after it."
 if {$after > $before} {
-  utl::warn FLW 96 "The ECO added [expr {$after - $before}] routing violations, listed in $output.drc.rpt."
+  utl::warn FLW 96 "The ECO added [expr {$after - $before}] routing violations, listed in 5_3_eco.drc.rpt."
 }
 lassign [utilization $block $macro_halo] percent cells free
 utl::info FLW 97 [format "Utilization %.1f%%: %.0f um2 of cells in %.0f um2. ECO took %d s." \
   $percent $cells $free [expr {[clock seconds] - $start}]]
-finish_stage $block $out/$output.odb
+finish_stage $block $out/5_3_eco.odb

@@ -150,11 +150,9 @@ set route_end_iteration 64
 # ECO
 # Clock leaf nets whose registers see more than 75 ps at the worst corner
 # (60 ps at TT is the limit) are split into groups of loads 15 um across.
-# A second round repairs hold on the first round's wires.
 set eco_repair 1
 set eco_clock_slew 75
 set eco_leaf_reach 15
-set eco_rounds 2
 
 # Fill
 # The placer fills beside each Vt with fillers of that Vt.
