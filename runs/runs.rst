@@ -191,3 +191,21 @@ is a figure that the stage does not give.
      - 0
      - 0
      - 2,173
+   * - ``lane-clock-3`` (trial B, not adopted)
+     - enc_lane
+     - global route, bounded leaf nets
+     - -417.9
+     - -21,954
+     - -163.2
+     - 0
+     - -
+     - 4,799
+   * - ``lane-eco-1``
+     - enc_lane
+     - ECO stage and final stage on ``lane-route-2``
+     - -210.7
+     - -11,626
+     - -153.7
+     - 0
+     - 0
+     - 4,823
