@@ -47,10 +47,17 @@ the second and 0 after its nineteenth, in 43 minutes.
      - -153.7 / -2,630
      - 23 hold endpoints at SS, 30 at FF
 
-Sign-off (``signoff run --only slack,clocks,electrical``, then the whole
-run below) reads setup -210.7 ps on 295 endpoints, hold -153.7 ps at SS and
--139.8 ps at FF, clock slew 67.3 ps at TT on 5 pins (395.1 ps on 42 before),
-and 125 slew pins at SS (179 before).
+The whole sign-off run on the final database (``signoff run
+signoff/enc_lane.toml``, 17 minutes at eight jobs) ends::
+
+    SIGNOFF OPEN enc_lane (not signed off): 25 passed; open: ir, slack, clocks, electrical
+
+Routing, DRC (72 of 360 windows), LVS, the gate-level runs from every start,
+equivalence, bench, coverage and mutants pass. It reads setup -210.7 ps on
+295 endpoints, hold -153.7 ps at SS and -139.8 ps at FF, clock slew 67.3 ps
+at TT on 5 pins (395.1 ps on 42 before), 125 slew pins at SS (179 before),
+and a drop of 0.655% on VDD and 0.654% on VSS (0.654% and 0.660% before),
+still at the clock buffers by the spine's west edge.
 
 What it did not mend
 --------------------
