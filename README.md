@@ -102,13 +102,19 @@ It runs the model's self-test, `signoff run --only lock,design,bench,coverage,mu
 on the top (the lanes are tested where they stand) and `lock,design,bench` on
 the lane, the lane's flow through global placement with the floorplan and scan
 target check, and `signoff run --early` on both levels. Outside CI,
-`make signoff` builds both revisions to GDS, runs `signoff run` on every
-configuration, and then the project's own checks, which `doc/checks.rst`
-describes: `make flat-timing` (the top with its six lane netlists in OpenSTA),
-`make targets`, `make scan-shift` (every scan chain flushed in simulation) and
-`make four-state` (no control output of the top unknown after reset in
-Icarus). `make lane-unit` runs the lane's own unit bench. The flow runs at
-eight threads (`THREADS=8`), at which its results repeat.
+
+    make -j 4 signoff SIGNOFF_CORES=4
+
+builds both revisions to GDS, runs `signoff run` on every configuration, and
+then the project's own checks, which `doc/checks.rst` describes: `make
+flat-timing` (the top with its six lane netlists in OpenSTA), `make targets`,
+`make pins` (the narrow top's pins against the base top's), `make scan-shift`
+(every scan chain flushed in simulation) and `make four-state` (no control
+output of the top unknown after reset in Icarus). Once the lane stands, the
+two top levels and their checks run side by side. `make lane-unit` runs the
+lane's own unit bench. The lane is built at eight threads and each top level
+at four, the counts at which the recorded runs were made and at which results
+repeat.
 
 ## Layout
 
@@ -127,5 +133,6 @@ eight threads (`THREADS=8`), at which its results repeat.
 | `runs/` | table of runs, run records, layout pictures |
 
 `build/` holds every result and is not committed; `make` rebuilds it from the
-committed files (`make enc_lane-final`, `make enc_top-final`, with
-`REVISION=narrow` for the narrow revision).
+committed files (`make THREADS=8 enc_lane-final`, `make THREADS=4
+enc_top-final`, with `REVISION=narrow` for the narrow top; both revisions
+share the one lane).
