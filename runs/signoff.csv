@@ -5,10 +5,10 @@ enc_lane,core_area_um2,34317.4
 enc_lane,die_area_um2,34317.4
 enc_lane,excepted_endpoints,0
 enc_lane,exceptions,2
-enc_lane,hold_slack_ns,-0.159487
+enc_lane,hold_slack_ns,-0.153671
 enc_lane,period_ns,1
-enc_lane,power_mw,27.7335
-enc_lane,setup_slack_ns,-0.227124
+enc_lane,power_mw,27.7723
+enc_lane,setup_slack_ns,-0.210691
 enc_lane,synth_cells,27736
 enc_lane,timed_endpoints,19450
 enc_lane,wire_length_um,460538
