@@ -420,19 +420,44 @@ proc build_trunk {block driver buffer y} {
   }
   set lanes [lsort -integer -index 1 $lanes]
 
-  # Registers and clock gates to the region of the nearest lane pin
+  # Registers and clock gates to regions
+  # The trunk clocks each lane later than the one to its west. A register
+  # that drives lanes' inputs therefore joins the region of the westmost of
+  # them, so that it launches no later than any of its lanes capture, and
+  # one that takes lanes' outputs joins the region of the eastmost. Any
+  # other register goes to the region of the nearest lane pin, and a clock
+  # gate goes where the earliest of its registers would.
+  set links [lane_links $block [lmap lane $lanes {file dirname [lindex $lane 0]}]]
   set members [dict create]
+  set moved 0
   foreach iterm [$root_net getITerms] {
     if {[$iterm isOutputSignal]} continue
-    lassign [[$iterm getInst] getLocation] x
-    set best 0
+    set inst [$iterm getInst]
+    set registers [list [$inst getName]]
+    if {[is_clock_gate $inst]} {
+      set registers [lmap pin [clock_sinks [[$inst findITerm GCLK] getNet]] {file dirname $pin}]
+    }
+    set linked [lmap register $registers {
+      if {![dict exists $links $register]} continue
+      dict get $links $register
+    }]
+    lassign [$inst getLocation] x
+    set nearest 0
     foreach lane $lanes index [lsearch -all $lanes *] {
-      if {abs([lindex $lane 1] - $x) < abs([lindex $lanes $best 1] - $x)} {
-        set best $index
+      if {abs([lindex $lane 1] - $x) < abs([lindex $lanes $nearest 1] - $x)} {
+        set nearest $index
       }
+    }
+    set best $nearest
+    if {[llength $linked]} {
+      set best [tcl::mathfunc::min {*}$linked]
+    }
+    if {$best != $nearest} {
+      incr moved
     }
     dict lappend members $best $iterm
   }
+  utl::info FLW 61 "[dict size $links] registers drive or capture from lanes; $moved clock pins join another region than the nearest lane's."
 
   set net $root_net
   set trunk {}
@@ -458,6 +483,48 @@ proc build_trunk {block driver buffer y} {
     lappend regions [$region getName]
   }
   return [dict create trunk $trunk lanes [lmap lane $lanes {lindex $lane 0}] regions $regions]
+}
+
+# Region index of each register that drives lanes' inputs (the westmost of
+# those lanes) or, failing that, takes lanes' outputs (the eastmost), by the
+# lanes' instance names west to east. Scan and clock pins are left out.
+proc lane_links {block lane_names} {
+  set driven {}
+  set captured {}
+  foreach lane $lane_names index [lsearch -all $lane_names *] {
+    set inputs {}
+    set outputs {}
+    foreach iterm [[$block findInst $lane] getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$iterm getNet] eq "NULL" || [$mterm getSigType] in {CLOCK POWER GROUND}
+          || [string match scan_* [$mterm getName]]} continue
+      set pin [sta::find_pin [iterm_name $iterm]]
+      if {[$iterm isInputSignal]} {
+        lappend inputs $pin
+      } elseif {[$iterm isOutputSignal]} {
+        lappend outputs $pin
+      }
+    }
+    set starts [expr {[llength $inputs] ? [get_fanin -to $inputs -startpoints_only -flat] : {}}]
+    set ends [expr {[llength $outputs] ? [get_fanout -from $outputs -endpoints_only -flat] : {}}]
+    foreach {pins kind} [list $starts driven $ends captured] {
+      foreach pin $pins {
+        if {[get_property $pin is_port]} continue
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        set master [$inst getMaster]
+        if {![$master isSequential] || [$master isBlock] || [is_clock_gate $inst]} continue
+        dict set $kind [$inst getName] $index 1
+      }
+    }
+  }
+  set links {}
+  dict for {name indices} $captured {
+    dict set links $name [tcl::mathfunc::max {*}[dict keys $indices]]
+  }
+  dict for {name indices} $driven {
+    dict set links $name [tcl::mathfunc::min {*}[dict keys $indices]]
+  }
+  return $links
 }
 
 proc make_buffer {block master name input location} {

@@ -104,6 +104,46 @@ dict for {clock_port pin_buffer} $roots {
 repair_clock_nets
 detailed_placement
 
+# Leaf buffers beside their registers
+# At the top the tree builder's leaf buffers for registers in the west region
+# and the channels were legalized into the strip, up to 90 um from their
+# registers, and those leaf wires gave clock slews of up to 98 ps once
+# routed. Such a buffer goes back to the middle of its registers.
+if {$clock_tree_balance eq "trunk"} {
+  set far {}
+  foreach tree_root [concat $tree_roots $gated_nets] {
+    foreach net [tree_nets [$block findNet $tree_root]] {
+      set driver ""
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        } elseif {[[[$iterm getInst] getMaster] isSequential] && ![is_clock_gate [$iterm getInst]]} {
+          lappend loads [iterm_name $iterm]
+        } else {
+          set loads {}
+          break
+        }
+      }
+      if {$driver eq "" || ![llength $loads] || ![is_repeater $driver]} continue
+      lassign [centre_of $block $loads] x y
+      lassign [$driver getLocation] driver_x driver_y
+      if {abs($driver_x / double($dbu) - $x) + abs($driver_y / double($dbu) - $y) <= $clock_leaf_reach} continue
+      $driver setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      lappend far [list $driver $x $y]
+    }
+  }
+  detailed_placement
+  set worst 0.0
+  foreach entry $far {
+    lassign $entry driver x y
+    lassign [$driver getLocation] driver_x driver_y
+    set worst [expr {max($worst, abs($driver_x / double($dbu) - $x) + abs($driver_y / double($dbu) - $y))}]
+  }
+  utl::info FLW 62 [format "%d leaf buffers moved back to their registers, the farthest now %.1f um from them." \
+    [llength $far] $worst]
+}
+
 # Clock cells near the power straps
 # A clock buffer draws the most current of any cell, and at the far end of a
 # channel row its rails dropped 5 mV. Cells past the last strap of their row

@@ -4,6 +4,7 @@ source flow/common/setup.tcl
 source flow/common/area.tcl
 source flow/common/checks.tcl
 source flow/common/timing_report.tcl
+source flow/common/clock_tree.tcl
 
 read_db $out/5_2_route.odb
 set block [ord::get_db_block]
@@ -71,6 +72,75 @@ global_route -start_incremental
 
 # Repair
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+# Port registers about the mean clock arrival
+# The tree is balanced on placement estimates, and once routed the west
+# region's port registers came out up to 55 ps ahead of the mean at FF,
+# where sign-off allows 50. Where a group of port registers on one clock net
+# lies farther than eco_port_window from the mean at either corner, delay
+# buffers go ahead of its clock pins, as many as bring the worse corner
+# nearest the mean. One buffer adds the median delay of the tree's own delay
+# buffers.
+if {[info exists eco_port_window]} {
+  est::set_parasitics_src placement
+  set clock_port [lindex $clock_ports 0]
+  set registers [lmap pin [all_registers -clock $clock_port -clock_pins] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[[$inst getMaster] isBlock] || [is_clock_gate $inst]} continue
+    get_full_name $pin
+  }]
+  set groups {}
+  foreach pin [port_registers [get_ports $port_clocked_ports]] {
+    dict lappend groups [[[iterm_of $block $pin] getNet] getName] $pin
+  }
+  foreach corner {slow fast} {
+    set mean($corner) [mean_arrival $registers $corner]
+    set steps {}
+    foreach inst [$block getInsts] {
+      if {![string match clock_delay* [$inst getName]]} continue
+      lappend steps [expr {[clock_arrival [$inst getName]/Y $corner] - [clock_arrival [$inst getName]/A $corner]}]
+    }
+    set step($corner) [lindex [lsort -real $steps] [expr {[llength $steps] / 2}]]
+    foreach pins [dict values $groups] {
+      foreach pin $pins {
+        set offset($pin,$corner) [expr {[clock_arrival $pin $corner] - $mean($corner)}]
+      }
+    }
+  }
+  utl::info FLW 88 [format "Mean clock arrival %.1f / %.1f ps at SS / FF over %d registers; a delay buffer adds %.1f / %.1f ps." \
+    $mean(slow) $mean(fast) [llength $registers] $step(slow) $step(fast)]
+  set trimmed 0
+  set added 0
+  set worst 0.0
+  dict for {net pins} $groups {
+    set errors {}
+    for {set count 0} {$count <= 8} {incr count} {
+      set error 0.0
+      foreach pin $pins {
+        foreach corner {slow fast} {
+          set error [expr {max($error, abs($offset($pin,$corner) + $count * $step($corner)))}]
+        }
+      }
+      lappend errors $error
+    }
+    set count 0
+    if {[lindex $errors 0] > $eco_port_window} {
+      set count [lsearch -exact -real $errors [tcl::mathfunc::min {*}$errors]]
+    }
+    set worst [expr {max($worst, [lindex $errors $count])}]
+    if {!$count} continue
+    lassign [centre_of $block $pins] x y
+    for {set index 1} {$index <= $count} {incr index} {
+      insert_buffer -buffer_cell $clock_delay_buffer -load_pins [lmap pin $pins {sta::find_pin $pin}] \
+        -location [list [expr {$x + 2.0 * $index}] $y] -buffer_name clock_trim -net_name clock_trim
+    }
+    incr trimmed [llength $pins]
+    incr added $count
+  }
+  utl::info FLW 89 [format "%d port registers behind %d more delay buffers; the worst now %.1f ps from the mean, as estimated." \
+    $trimmed $added $worst]
+}
+
 set hold_start [clock seconds]
 # repair_timing takes a routed design's parasitics from an incremental global
 # route after every endpoint that it repairs, and the router clears its arrays
@@ -172,6 +242,20 @@ proc unroute {nets} {
 unroute [dict values $touched]
 utl::info FLW 93 "[dict size $touched] nets to route again."
 global_route -end_incremental -congestion_report_file $out/reports/5_3_eco.congestion.rpt
+
+# Every wire to route again
+# At the top the new buffers go into the crowded south strip, where an
+# incremental detailed route around the old wires kept 655 violations to
+# its last pass. A block that sets eco_reroute_all keeps only the guides and
+# routes every net again from them, which costs a full detailed route.
+if {[info exists eco_reroute_all] && $eco_reroute_all} {
+  set signal_nets [lmap net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set net
+  }]
+  unroute $signal_nets
+  utl::info FLW 99 "Wires of all [llength $signal_nets] nets removed; the router starts from the guides."
+}
 
 # Detailed route
 # The router can stop on a pin without access points (DRT-1231) near the new

@@ -102,6 +102,7 @@ set clock_delay_buffer BUFx4_ASAP7_75t_L
 set register_gate_cell ICGx4_ASAP7_75t_L
 set clock_delay_step 18
 set clock_tap_reach 30
+set clock_leaf_reach 10
 
 # Timing repair
 set setup_margin 0
@@ -121,10 +122,12 @@ set route_congestion_iterations 100
 set route_end_iteration 64
 
 # ECO
-# At the top the ECO's 2,897 hold buffers crowded the south strip, and the
-# incremental route left 655 violations where there were none, so the top's
-# routed database passes through until the repair keeps out of the strip.
-set eco_repair 0
+# The ECO's hold buffers go into the crowded south strip, where an
+# incremental route left 655 violations, so the top routes every net again
+# from the guides after the repair.
+set eco_repair 1
+set eco_reroute_all 1
+set eco_port_window 30
 
 # Fill
 # The placer fills beside each Vt with fillers of that Vt.
