@@ -404,7 +404,8 @@ proc hold_near_straps {block insts straps reach} {
 
 # Builds the trunk below a root buffer at a height of y um. Returns a dict of
 # the trunk buffers, the lanes' clock pins and the regions' root buffers, west
-# to east, with an empty name for a lane that has no register nearest to it.
+# to east, with an empty name for a lane that has no register nearest to it,
+# and the reaches' root buffers, each with the index of its lane.
 proc build_trunk {block driver buffer y} {
   set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $buffer]
@@ -422,13 +423,16 @@ proc build_trunk {block driver buffer y} {
 
   # Registers and clock gates to regions
   # The trunk clocks each lane later than the one to its west. A register
-  # that drives lanes' inputs therefore joins the region of the westmost of
-  # them, so that it launches no later than any of its lanes capture, and
-  # one that takes lanes' outputs joins the region of the eastmost. Any
-  # other register goes to the region of the nearest lane pin, and a clock
-  # gate goes where the earliest of its registers would.
+  # that drives lanes' inputs is therefore clocked with the westmost of them,
+  # so that it launches no later than any of its lanes capture, and one that
+  # takes lanes' outputs with the eastmost. Any other register goes to the
+  # region of the nearest lane pin, and a clock gate goes where the earliest
+  # of its registers would.
   set links [lane_links $block [lmap lane $lanes {file dirname [lindex $lane 0]}]]
   set members [dict create]
+  set reaching [dict create]
+  set west {}
+  set west_edge [[[$block findInst [file dirname [lindex $lanes 0 0]]] getBBox] xMin]
   set moved 0
   foreach iterm [$root_net getITerms] {
     if {[$iterm isOutputSignal]} continue
@@ -448,20 +452,27 @@ proc build_trunk {block driver buffer y} {
         set nearest $index
       }
     }
-    set best $nearest
-    if {[llength $linked]} {
-      set best [tcl::mathfunc::min {*}$linked]
-    }
-    if {$best != $nearest} {
+    if {[llength $linked] && [tcl::mathfunc::min {*}$linked] != $nearest} {
+      dict lappend reaching [tcl::mathfunc::min {*}$linked] $iterm
       incr moved
+    } elseif {$x < $west_edge} {
+      lappend west $iterm
+    } else {
+      dict lappend members $nearest $iterm
     }
-    dict lappend members $best $iterm
   }
-  utl::info FLW 61 "[dict size $links] registers drive or capture from lanes; $moved clock pins join another region than the nearest lane's."
+  utl::info FLW 61 "[dict size $links] registers drive or capture from lanes; $moved clock pins are clocked with another lane than the nearest."
 
+  # A register clocked with a lane other than its nearest hangs on a tree of
+  # its own, a reach, off that lane's trunk buffer, and so do the registers
+  # west of the first lane, off the first trunk buffer. In one region the
+  # tree builder had spread its tree from the west region over the first
+  # lane to registers 300 um east, and its long wires set registers of that
+  # region 400 ps apart at FF.
   set net $root_net
   set trunk {}
   set regions {}
+  set reaches {}
   foreach lane $lanes index [lsearch -all $lanes *] {
     lassign $lane pin x
     set location [list [expr {$x - [$master getWidth] / 2}] [expr {round($y * $dbu)}]]
@@ -470,6 +481,24 @@ proc build_trunk {block driver buffer y} {
     [iterm_of $block $pin] connect $tap_net
     lappend trunk $tap
     set net $tap_net
+    if {$index == 0 && [llength $west]} {
+      set reach [make_buffer $block $master clock_west $tap_net $location]
+      set reach_net [[$reach findITerm Y] getNet]
+      foreach iterm $west {
+        $iterm disconnect
+        $iterm connect $reach_net
+      }
+      lappend reaches [list [$reach getName] $index]
+    }
+    if {[dict exists $reaching $index]} {
+      set reach [make_buffer $block $master clock_reach_$index $tap_net $location]
+      set reach_net [[$reach findITerm Y] getNet]
+      foreach iterm [dict get $reaching $index] {
+        $iterm disconnect
+        $iterm connect $reach_net
+      }
+      lappend reaches [list [$reach getName] $index]
+    }
     if {![dict exists $members $index]} {
       lappend regions ""
       continue
@@ -482,7 +511,7 @@ proc build_trunk {block driver buffer y} {
     }
     lappend regions [$region getName]
   }
-  return [dict create trunk $trunk lanes [lmap lane $lanes {lindex $lane 0}] regions $regions]
+  return [dict create trunk $trunk lanes [lmap lane $lanes {lindex $lane 0}] regions $regions reaches $reaches]
 }
 
 # Region index of each register that drives lanes' inputs (the westmost of

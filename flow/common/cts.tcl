@@ -81,7 +81,10 @@ if {$clock_tree_balance in {branches trunk}} {
       if {$region eq ""} continue
       [[[$block findInst $region] findITerm Y] getNet] getName
     }]
-    set tree_roots [concat $region_nets [lrange $tree_roots 1 end]]
+    set reach_nets [lmap entry [dict get $trunk reaches] {
+      [[[$block findInst [lindex $entry 0]] findITerm Y] getNet] getName
+    }]
+    set tree_roots [concat $region_nets $reach_nets [lrange $tree_roots 1 end]]
   }
   set gated_nets [lmap gate $register_gates {[[$gate findITerm GCLK] getNet] getName}]
   clock_tree_synthesis -clk_nets [concat $tree_roots $gated_nets] \
@@ -200,7 +203,7 @@ if {$clock_tree_balance eq "trunk"} {
   set insertion [block_insertion $hard_block_dir/[lindex $hard_blocks 0]_slow.lib $clock_port]
   set region_branches {}
   set regions [lmap region [dict get $trunk regions] {if {$region eq ""} continue; set region}]
-  foreach region $regions {
+  foreach region [concat $regions [lmap entry [dict get $trunk reaches] {lindex $entry 0}]] {
     set branches [tree_branches [[[$block findInst $region] findITerm Y] getNet]]
     set sinks [concat {*}[lmap branch $branches {lindex $branch 1}]]
     set target [mean_arrival $sinks slow]
@@ -244,6 +247,20 @@ if {$clock_tree_balance eq "trunk"} {
     utl::info FLW 57 [format "%s: %d delay buffers; registers at %.1f ps, lanes' pins %s at %s ps." $region $delays \
       [mean_arrival $sinks slow] [join $lanes ", "] [join [lmap lane $lanes {format %.1f [clock_arrival $lane slow]}] ", "]]
   }
+
+  # Each reach's head is delayed until its registers meet its lane's.
+  foreach entry [dict get $trunk reaches] {
+    lassign $entry reach index
+    set lane [lindex [dict get $trunk lanes] $index]
+    set sinks [concat {*}[lmap branch [dict get $region_branches $reach] {lindex $branch 1}]]
+    lassign [[$block findInst $reach] getLocation] x y
+    set point [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set target [expr {[clock_arrival $lane slow] + $insertion}]
+    set delays [delay_loads [list $reach/A] $point [expr {[clock_arrival $reach/A slow] + $target - [mean_arrival $sinks slow]}] \
+      slow $clock_delay_buffer $clock_delay_step]
+    utl::info FLW 63 [format "%s: %d delay buffers; %d clock pins at %.1f ps, %s's registers at %.1f ps." $reach $delays \
+      [llength $sinks] [mean_arrival $sinks slow] $lane $target]
+  }
   detailed_placement
   estimate_parasitics -placement
 
@@ -253,7 +270,16 @@ if {$clock_tree_balance eq "trunk"} {
   set port_pins [port_registers [get_ports $port_clocked_ports]]
   set moved_total 0
   set padded_total 0
-  foreach region $regions {
+  set heads {}
+  foreach region [dict get $trunk regions] tap [dict get $trunk trunk] {
+    if {$region ne ""} {
+      lappend heads $region $tap
+    }
+  }
+  foreach entry [dict get $trunk reaches] {
+    lappend heads [lindex $entry 0] [lindex [dict get $trunk trunk] [lindex $entry 1]]
+  }
+  foreach region [dict keys $heads] {
     set port_branches [lmap branch [tree_branches [[[$block findInst $region] findITerm Y] getNet]] {
       if {![llength [lmap pin [lindex $branch 1] {if {$pin ni $port_pins} continue; set pin}]]} continue
       list {*}$branch $mean
@@ -272,8 +298,7 @@ if {$clock_tree_balance eq "trunk"} {
   # A port branch that the region's tree cannot bring early enough hangs on
   # the region's trunk buffer instead, ahead of the region's own delay,
   # behind a feed buffer and delay buffers of its own.
-  foreach region [dict get $trunk regions] tap [dict get $trunk trunk] {
-    if {$region eq ""} continue
+  dict for {region tap} $heads {
     foreach branch [tree_branches [[[$block findInst $region] findITerm Y] getNet]] {
       lassign $branch loads sinks
       if {![llength [lmap pin $sinks {if {$pin ni $port_pins} continue; set pin}]]} continue

@@ -91,7 +91,9 @@ if {[info exists eco_port_window]} {
   }]
   set groups {}
   foreach pin [port_registers [get_ports $port_clocked_ports]] {
-    dict lappend groups [[[iterm_of $block $pin] getNet] getName] $pin
+    set iterm [iterm_of $block $pin]
+    if {[is_clock_gate [$iterm getInst]]} continue
+    dict lappend groups [[$iterm getNet] getName] $pin
   }
   foreach corner {slow fast} {
     set mean($corner) [mean_arrival $registers $corner]
