@@ -111,16 +111,20 @@ detailed_placement
 # At the top the tree builder's leaf buffers for registers in the west region
 # and the channels were legalized into the strip, up to 90 um from their
 # registers, and those leaf wires gave clock slews of up to 98 ps once
-# routed. Such a buffer goes back to the middle of its registers.
+# routed. Such a buffer goes back to the middle of its registers, with the
+# dummy loads that the tree builder hung on its net.
 if {$clock_tree_balance eq "trunk"} {
   set far {}
   foreach tree_root [concat $tree_roots $gated_nets] {
     foreach net [tree_nets [$block findNet $tree_root]] {
       set driver ""
       set loads {}
+      set dummies {}
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
           set driver [$iterm getInst]
+        } elseif {[string match clkload* [[$iterm getInst] getName]]} {
+          lappend dummies [$iterm getInst]
         } elseif {[[[$iterm getInst] getMaster] isSequential] && ![is_clock_gate [$iterm getInst]]} {
           lappend loads [iterm_name $iterm]
         } else {
@@ -132,7 +136,9 @@ if {$clock_tree_balance eq "trunk"} {
       lassign [centre_of $block $loads] x y
       lassign [$driver getLocation] driver_x driver_y
       if {abs($driver_x / double($dbu) - $x) + abs($driver_y / double($dbu) - $y) <= $clock_leaf_reach} continue
-      $driver setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      foreach inst [concat [list $driver] $dummies] {
+        $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      }
       lappend far [list $driver $x $y]
     }
   }
