@@ -71,7 +71,15 @@ foreach {layer adjustment} $route_adjustments {
 global_route -start_incremental
 
 # Repair
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+# The lanes' input pins carry no slew limit, so repair_design left a 350 um
+# net from one BUFx4 to two lanes' pins at 1.1 ns of slew and 360 ps of wire
+# delay once routed. A block that sets eco_max_wire_length has every longer
+# net buffered.
+set wire_limit {}
+if {[info exists eco_max_wire_length]} {
+  set wire_limit [list -max_wire_length $eco_max_wire_length]
+}
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}$wire_limit
 
 # Port registers about the mean clock arrival
 # The tree is balanced on placement estimates, and once routed the west
@@ -79,8 +87,9 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 # where sign-off allows 50. Where a group of port registers on one clock net
 # lies farther than eco_port_window from the mean at either corner, delay
 # buffers go ahead of its clock pins, as many as bring the worse corner
-# nearest the mean. One buffer adds the median delay of the tree's own delay
-# buffers.
+# nearest the mean, but no more than the setup slack of the paths that the
+# group starts can pay for. One buffer adds the median delay of the tree's
+# own delay buffers.
 if {[info exists eco_port_window]} {
   est::set_parasitics_src placement
   set clock_port [lindex $clock_ports 0]
@@ -114,9 +123,19 @@ if {[info exists eco_port_window]} {
   set trimmed 0
   set added 0
   set worst 0.0
+  set held 0
   dict for {net pins} $groups {
+    set limit 8
+    foreach pin $pins {
+      foreach iterm [[[iterm_of $block $pin] getInst] getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set slack [get_property [sta::find_pin [iterm_name $iterm]] slack_max]
+        if {$slack eq "INF"} continue
+        set limit [expr {min($limit, int(floor(($slack - $setup_margin - 10.0) / $step(slow))))}]
+      }
+    }
     set errors {}
-    for {set count 0} {$count <= 8} {incr count} {
+    for {set count 0} {$count <= max($limit, 0)} {incr count} {
       set error 0.0
       foreach pin $pins {
         foreach corner {slow fast} {
@@ -130,6 +149,9 @@ if {[info exists eco_port_window]} {
       set count [lsearch -exact -real $errors [tcl::mathfunc::min {*}$errors]]
     }
     set worst [expr {max($worst, [lindex $errors $count])}]
+    if {$limit < 8 && [lindex $errors $count] > $eco_port_window} {
+      incr held [llength $pins]
+    }
     if {!$count} continue
     lassign [centre_of $block $pins] x y
     for {set index 1} {$index <= $count} {incr index} {
@@ -141,6 +163,9 @@ if {[info exists eco_port_window]} {
   }
   utl::info FLW 89 [format "%d port registers behind %d more delay buffers; the worst now %.1f ps from the mean, as estimated." \
     $trimmed $added $worst]
+  if {$held} {
+    utl::warn FLW 87 "$held port registers stay farther than $eco_port_window ps from the mean, since a later clock would cost setup on the paths that they start."
+  }
 }
 
 set hold_start [clock seconds]

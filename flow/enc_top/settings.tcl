@@ -128,6 +128,7 @@ set route_end_iteration 64
 set eco_repair 1
 set eco_reroute_all 1
 set eco_port_window 30
+set eco_max_wire_length 150
 
 # Fill
 # The placer fills beside each Vt with fillers of that Vt.
