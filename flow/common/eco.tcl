@@ -81,6 +81,15 @@ if {[info exists eco_max_wire_length]} {
 }
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}$wire_limit
 
+# Setup repair, where a block asks for it
+# As with hold below, the nets that the repair changes take placement
+# estimates, since a routed design's own source reroutes globally after
+# every endpoint.
+if {[info exists eco_setup_repair] && $eco_setup_repair} {
+  est::set_parasitics_src placement
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+}
+
 # Port registers about the mean clock arrival
 # The tree is balanced on placement estimates, and once routed the west
 # region's port registers came out up to 55 ps ahead of the mean at FF,

@@ -129,6 +129,7 @@ set eco_repair 1
 set eco_reroute_all 1
 set eco_port_window 30
 set eco_max_wire_length 150
+set eco_setup_repair 1
 
 # Fill
 # The placer fills beside each Vt with fillers of that Vt.
