@@ -182,3 +182,12 @@ is a figure that the stage does not give.
      - 0
      - 0
      - 2,074
+   * - ``top-route-3``
+     - enc_top
+     - final stage and sign-off run, ECO on, on the lane of ``lane-route-2``
+     - -10.8
+     - -15
+     - -46.5
+     - 0
+     - 0
+     - 2,459
