@@ -15,8 +15,8 @@ Clock regions
 In ``top-route-2`` every register belonged to the region of the nearest lane
 pin. The trunk clocks each lane 110 to 200 ps after the one to its west, and
 the registers at the end of the west broadcast branch, which drive lanes 0 to
-2 from near lane 1, were clocked with lane 2 and launched about 220 ps after
-lane 0 captured (-215.1 ps at ``u_lane0``).
+2 from the middle of the strip, were clocked with the centre region and
+launched about 220 ps after lane 0 captured (-215.1 ps at ``u_lane0``).
 
 The trunk now finds in the timing graph every register that drives a lane's
 inputs or takes a lane's outputs, 268 at the top. One that drives lanes is
@@ -27,8 +27,9 @@ and a few merge registers) to another lane than their nearest.
 
 Our first try put those registers into their lane's region. Region 0 then
 held registers from the west edge to 300 um east, and the tree builder spread
-its tree over lane 0 and up the channel beside it. Global routing read one of
-its nets at 341 ps at FF, and registers of that region 400 ps apart. Such
+its tree over lane 0 and up the channel beside it. On global routing
+parasitics one of its wires took 350 ps, and two registers of that region
+were clocked 420 ps apart at FF. Such
 registers now hang on a tree of their own, a reach, off their lane's trunk
 buffer, and so do the 466 registers west of lane 0. Each reach is balanced
 like a region, and its head is delayed to meet its lane's registers::
@@ -66,9 +67,10 @@ changes make it serve the top:
   before it had (4,248 to none in 19 passes).
 * The lanes' input pins carry no slew limit, so ``repair_design`` had left a
   350 um net from one BUFx4 into the reset pins of lanes 0 and 1 at 1.1 ns
-  of slew and 366 ps of wire delay (-84.1 ps of setup on the extracted
-  wires). Nets longer than 150 um are now buffered at the top: 527 buffers
-  on 198 nets, after which the repair found no setup miss.
+  of slew and 366 ps of wire delay in the first try (-78.3 ps of setup, and
+  -84.1 ps in this pass before the repair). Nets longer than 150 um are now
+  buffered at the top: 527 buffers on 198 nets, after which the repair found
+  no setup miss.
 * Setup is repaired, with placement estimates for the nets that change, as
   hold already was.
 * Port registers farther than 30 ps from the mean clock arrival at SS or FF
@@ -156,27 +158,62 @@ Sign-off
      - 8.2%
      - 9.7%
 
-Electrical and LVS now pass, and their pending rows should go. DRC ran on its
-own (``--only drc --out build/signoff/top-route-3-drc``) and had not finished when this record was written.
+Electrical and LVS now pass, and their pending rows should go.
+
+DRC ran on its own (``--only drc -j 4 --out build/signoff/top-route-3-drc``),
+the first time on the grid of ``top-grid-1``. The deck cut the layout into
+496 windows and finished 3 to 13 a minute, so the run was stopped after 331
+of them, 40 minutes in. The table counts those 331 alone, 636,333 findings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - findings
+     - where
+   * - ``V7.M8.AUX.2``, ``V6.M7.AUX.2``, ``V5.M6.AUX.2``, ``V4.M5.AUX.2``
+     - 596,285
+     - the grid's via arrays: the deck wants a via exactly as wide as the
+       metal above it across that metal, and the top's straps of 0.12 to
+       1.6 um stand on arrays of single cuts at the pitches of
+       ``top-grid-1``
+   * - ``M8.S.8``, ``M9.S.8``
+     - 1,345
+     - the 1.6 um M8 and M9 straps stand 0.4 um apart in each pair, where a
+       metal edge of 1 um or more wants 1 um
+   * - ``V2.M3.AUX.2``, ``M4.S.5``, ``V1.S.4``, ``M4.W.5``, ``M5.S.5``
+     - 25,296
+     - signal routing and the M2 to M5 stacks of the grid, not sorted further
+   * - ``M1.S.2``, ``LIG.S.4-5``, ``LIG.LISD.S.7``, ``V0.S.1``, ``GCUT.AUX.1``, ``GATE.S.1`` and others
+     - 13,407
+     - in the cell rows of the strip and the west region, not traced
+
+The grid's findings need a grid drawn to these rules (vias as wide as their
+straps, or straps as narrow as one via, and 1 um between wide M8 and M9
+straps). None of it was tried here.
 
 What stays open
 ---------------
 
 * Hold at the host inputs (``ent_data`` into ``entropy_word``, ``slot_data``
   into the slot intake, up to 7.6 ps at TT) and two lane results into the
-  merge. The flow's sessions read the SDC before the parasitics, so the port
-  budgets that ``at_mean_arrival`` gives them come from unannotated wires.
-  The final stage's own report read the host inputs' hold 40 ps worse than
-  sign-off for that reason, and the ECO repaired hold against the same
-  budgets and before its new route. Reading the SDC again after
-  ``read_spef`` in the ECO, and a hold pass on the new route, are the next
-  steps. One scan input in the merge misses by 21.6 ps at FF.
+  merge. The ECO repaired hold before its new route, on estimates for the
+  nets it changed. Its sessions, like the final stage's, also read the SDC
+  before the parasitics, so the port budgets that ``at_mean_arrival`` gives
+  them come from unannotated wires. We think that is why the final stage's
+  own report read the host inputs' hold 40 ps worse than sign-off, and the
+  ECO may have repaired them against the same budgets. This was not tested.
+  Reading the SDC again after ``read_spef``, and a hold pass on the new
+  route, are the next steps. One scan input in the merge misses by 21.6 ps
+  at FF.
 * ``u_slot_intake.valid_q`` sits 53.4 ps before the mean at SS. A later clock
   would cost the slot intake's setup, which already misses by 10.8 ps on a
   path of eight OR gates from the neighbouring ``offered_slot_q``. The west
   region's port registers are brought to the mean, about 200 ps after the
   region's other registers, so paths between them pay that skew.
 * One clock pin at 61.6 ps of slew at TT, ``bc_hold[0]``.
+* DRC, above: the grid breaks the via width and wide-metal spacing rules
+  throughout, and the DRC run did not cover the whole die.
 * The pass ran on the lane of ``lane-route-2``. The lane's ``lane-route-3``
   was not ready, so the top has not been built on it.
 * Not run: gatesim, mutants, the level checks and every function and logic
@@ -190,4 +227,7 @@ database stopped after 20 minutes on ``invalid command name "s_routed"``,
 because ``flow/common/eco.tcl`` had been edited during the run. Its results
 were lost, and the pass was run again from the clock tree. The pass was then
 run again from the clock tree with the dummy loads and the ECO changes above.
-Nothing in ``flow/`` may change while a stage runs.
+Nothing in ``flow/`` may change while a stage runs. A change to a script that
+the lane's stages share (``cts.tcl``, ``clock_tree.tcl``, ``eco.tcl``) also
+makes make rebuild the lane's clock tree and ECO stages before the top's.
+Here they came out identical, so the lane's later stages were not rerun.
