@@ -8,50 +8,59 @@ port. The block is a top level, `enc_top`, and six identical residue lanes,
 `enc_lane`, each with two Montgomery butterflies and 17 SRAMs (102 in all).
 The lane is hardened once and placed six times.
 
-![Routed block](runs/enc_top_route.png)
+![Routed block](runs/top-route-3.png)
 
-The routed block of run `top-route-2`, 1,232.712 by 190.08 um: the west region
+The routed block of run `top-route-3`, 1,232.712 by 190.08 um: the west region
 with the intake, samplers and register port, the six lanes side by side with
-their 17 SRAMs each, and the south strip under them. The lanes in this
-picture are those of the first pass (`lane-route-1`); `runs/enc_lane_route.png`
-shows the lane of `lane-route-2`, with its SRAMs by write group.
+their 17 SRAMs each, and the south strip under them. `runs/narrow-route-1.png`
+shows the narrow revision (187.08 um), and `runs/enc_lane_route.png` the lane
+of `lane-eco-1`.
 
 ## Status
 
-The design is **not signed off**. Both levels of the base revision went
-through a first full pass to GDS and a whole `signoff run` (`lane-route-1`,
-`top-route-1`); this round worked on the misses at their causes, and every
-miss that stands is in `signoff/pending` with its figure. `make signoff` has
-not been run whole. The narrow revision is decided and scripted
-(`narrow-floorplan-1`) but not laid out past global route.
+The design is **not signed off** at any level, and release 1.0 has not been
+made: `make signoff` has not been run whole from a clean checkout. Every miss
+stands in `signoff/pending` with its figure. The open items, with their best
+figures:
+
+* Lane (`lane-eco-1`, whole sign-off run OPEN, 25 checks passed): setup
+  -210.7 ps at SS (295 endpoints, butterfly results and the control's stride
+  into the operands and staging ports); hold -153.7 ps at SS and -139.8 ps at
+  FF on 23 to 30 endpoints whose capture clocks come 150 to 250 ps late
+  through long clock nets across an SRAM; clock slew 67.3 ps on 5 of 3,767
+  pins; 125 data pins over the slew limit; static drop 0.655% against 0.6%
+  at clock buffers by the spine's west edge.
+* Top, base (`top-route-3`, built on the lane of `lane-route-2`): setup
+  -10.8 ps on 2 endpoints in the slot intake; hold -21.6 ps at FF on 32
+  endpoints at the host inputs and the merge; one port register 53.4 ps from
+  the mean; one clock pin at 61.6 ps; DRC on the grid's via arrays and its M8
+  and M9 strap spacing (a run stopped at 331 of 496 windows); gate-level runs
+  of its final netlist and the level check not run.
+* Top, narrow (`narrow-route-1`, built before the top's third pass): setup
+  -112.1 ps into lane 0, hold -25.5 ps, clock slew and port skew, 8 slew
+  pins, DRC without a verdict.
+* The project's checks: flat timing fails with the lanes' own misses, and the
+  floorplan check's `power_layers` fails at the top in both revisions, whose
+  grid has straps on M6 and M7 as well as M5, M8 and M9.
 
 What changed in this round:
 
-* The lane's routing demand (`lane-congestion-1`). The SRAMs are placed by
-  write group, and key and plaintext twiddle values are picked beside their
-  SRAMs from register copies of the position, proven equal to the previous
-  RTL cycle for cycle (`make lane-equiv`). Global route of the placed lane at
-  the kit's 0.25 adjustment went from 4,283 overflow to 3.
-* Ports in reset: every handshake output is held idle from the first edge of
-  its reset (design review, case C5). The bench, coverage and mutants pass,
-  and sign-off's gate-level runs of the lane's final netlist pass from
-  random, all-ones and zero starts (`lane-route-2`).
-* SLVT is used: the flow reads both Vt libraries in every stage, so repair
-  swaps Vt on critical paths (`lane-clock-vt-1`).
-* The top's grid reaches M5 to M9 without wide via stacks, fed at the
-  specification's bumps, with the lanes counted at their own power
-  (`top-grid-1`); the top's clock runs on a trunk along the south strip, with
-  its port registers at the mean arrival.
-* Flat timing takes its port reference from the top's own registers, as the
-  top's sign-off does (`make flat-timing`).
-* An ECO stage on the routed database is in the flow (`eco-1`) but switched
-  off for both blocks, because its incremental route did not converge.
-
-The lane's sign-off run (`lane-route-2`) passes every check but four: slack
-(setup -227.1 ps, hold -159.5 ps), clocks (slew), electrical (slew) and the
-static drop (0.654% against 0.6%). The top's run (`top-route-2`) was built
-against the first pass's lane, and its routing, LVS, DRC and drop were not
-judged again in this round.
+* The lane's ECO stage is on (`lane-eco-1`): clock leaf nets with slow edges
+  are split beside their registers, then slew and hold are repaired and the
+  1,341 changed nets routed again to zero violations. Clock slew went from
+  395 ps on 42 pins to 67.3 ps on 5, and the lane's whole sign-off run now
+  passes routing, DRC, LVS and the gate-level runs. Two trials of a lane tree
+  with bounded leaf nets were worse at global route and were not adopted
+  (`lane-clock-3`), nor was a second ECO round, whose route did not converge.
+* The top's clock regions follow the lanes that each register drives, and
+  its ECO stage routes every net again from the guides (`top-route-3`):
+  setup went from -215.1 ps to -10.8 ps, and electrical, routing, LVS and the
+  drop (0.42% VDD, 0.86% VSS) pass. The LVS short of `top-route-2` came from
+  the first pass's lane GDS.
+* The narrow revision is laid out (`narrow-route-1`). Both revisions share
+  the one lane, the narrow top keeps the base top's scan order (its frozen
+  check passes), and its pins pass `make pins`.
+* `make signoff` runs its steps side by side under `make -j`.
 
 RTL freeze: the RTL and the lane's schedule were frozen at commit cf0068e.
 Since then two changes went in, each with its design review rows and the
@@ -69,17 +78,17 @@ lane and narrows the strip to 9.72 um.
 | bench | every run passes | 14 of 14 at the top, 13 of 13 in the lane's view | signoff `bench` |
 | coverage | 90% of lines and branches | passed | signoff `coverage`, in CI |
 | mutants | 85% of 30, 70% of 20 control | passed | signoff `mutants` |
-| core_clk setup | 1.0 ns at SS 0.63 V 100 C, 5% OCV, 30 ps | lane -227.1 ps (235 endpoints); top -215.1 ps (22 endpoints, into lane 0) | `lane-route-2`, `top-route-2` |
-| hold | at SS and FF, 8 ps | lane -159.5 ps at FF (no hold repair after routing); top -21.8 ps at FF | `lane-route-2`, `top-route-2` |
-| lane utilization | 50% at start, at most 56% narrow | 48.6% at the floorplan, 59.2% routed; the narrow revision keeps the base lane | `make targets`, `lane-route-2` |
+| core_clk setup | 1.0 ns at SS 0.63 V 100 C, 5% OCV, 30 ps | lane -210.7 ps (295 endpoints); top -10.8 ps (2 endpoints); narrow top -112.1 ps (67 endpoints, into lane 0) | `lane-eco-1`, `top-route-3`, `narrow-route-1` |
+| hold | at SS and FF, 8 ps | lane -153.7 ps at SS, -139.8 ps at FF; top -21.6 ps at FF; narrow top -25.5 ps at SS | `lane-eco-1`, `top-route-3`, `narrow-route-1` |
+| lane utilization | 50% at start, at most 56% narrow | 48.6% at the floorplan, 60.0% after the ECO; the narrow revision keeps the base lane | `make targets`, `lane-eco-1` |
 | channels between lanes | at most 12 um | 7.99 um | `make targets` |
 | outline | about 6 to 1 | 6.49 to 1 | `make targets` |
-| layers | lanes M1-M6, top M1-M7, power M8-M9 | lane up to M6, top up to M7, grid on M8 and M9 | `make targets` |
-| Vt mix | SLVT at most 25% of cells | lane 452 of 32,693 cells (1.4%) at the clock tree, and 504 swaps at global route | `lane-route-2` |
-| IR drop | 0.6% lane, 1.4% top | lane 0.654% VDD, 0.660% VSS; top 0.40% VDD, 1.16% VSS with the lanes at 28.1 mW each | `lane-route-2`, `top-grid-1` |
-| routing, DRC, LVS | clean | lane: routing, DRC (72 of 360 windows) and LVS pass; top: 0 router violations, 1 LVS short at two lane pins, DRC not yet run on the rebuilt grid | `lane-route-2`, `top-grid-1` |
-| scan | every flop in a chain of at most 1,500 | 28 chains at the top (24 through the lanes), longest 940 flops, all flushed | `make scan-shift` (`lane-route-1`) |
-| lane size | about 22,000 cells | 27,736 cells after synthesis, 3,767 clock pins | signoff `size`, `lane-route-2` |
+| layers | lanes M1-M6, top M1-M7, power M8-M9 | lane up to M6, top up to M7; the top's grid is on M8 and M9 but also has straps on M5, M6 and M7, which the floorplan check fails | `make targets`, `narrow-route-1` |
+| Vt mix | SLVT at most 25% of cells | lane 452 of 32,693 cells (1.4%) at the clock tree, and 504 swaps at global route | `lane-route-2` (the lane of `lane-eco-1`) |
+| IR drop | 0.6% lane, 1.4% top | lane 0.655% VDD, 0.654% VSS; top 0.42% VDD, 0.86% VSS with the lanes at their own power | `lane-eco-1`, `top-route-3` |
+| routing, DRC, LVS | clean | lane: routing, DRC (72 of 360 windows) and LVS pass; top: routing and LVS pass, DRC fails on the grid's vias and strap spacing; narrow top: routing and LVS pass, DRC not judged | `lane-eco-1`, `top-route-3`, `narrow-route-1` |
+| scan | every flop in a chain of at most 1,500 | 28 chains at the top (24 through the lanes), longest 940 flops, all flushed; narrow top the same chains in the same order, 24,984 flops flushed | `make scan-shift` (`lane-route-1`, `narrow-route-1`) |
+| lane size | about 22,000 cells | 27,736 cells after synthesis, 3,767 clock pins | signoff `size`, `lane-eco-1` |
 
 Figures come from the runs named in the last column; `runs/runs.rst` lists
 them all. The SRAM has a typical view only, so every figure on an SRAM path is
