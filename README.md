@@ -82,7 +82,8 @@ lane and narrows the strip to 9.72 um.
 | hold | at SS and FF, 8 ps | lane -153.7 ps at SS, -139.8 ps at FF; top -21.6 ps at FF; narrow top -25.5 ps at SS | `lane-eco-1`, `top-route-3`, `narrow-route-1` |
 | lane utilization | 50% at start, at most 56% narrow | 48.6% at the floorplan, 60.0% after the ECO; the narrow revision keeps the base lane | `make targets`, `lane-eco-1` |
 | channels between lanes | at most 12 um | 7.99 um | `make targets` |
-| outline | about 6 to 1 | 6.49 to 1 | `make targets` |
+| outline | about 6 to 1 | 6.49 to 1; narrow 6.59 to 1 | `make targets` |
+| narrow pins | west, south and east pins unchanged, north pins in order at their x | passed at the floorplan and the final stage | `make pins` (`narrow-route-1`) |
 | layers | lanes M1-M6, top M1-M7, power M8-M9 | lane up to M6, top up to M7; the top's grid is on M8 and M9 but also has straps on M5, M6 and M7, which the floorplan check fails | `make targets`, `narrow-route-1` |
 | Vt mix | SLVT at most 25% of cells | lane 452 of 32,693 cells (1.4%) at the clock tree, and 504 swaps at global route | `lane-route-2` (the lane of `lane-eco-1`) |
 | IR drop | 0.6% lane, 1.4% top | lane 0.655% VDD, 0.654% VSS; top 0.42% VDD, 0.86% VSS with the lanes at their own power | `lane-eco-1`, `top-route-3` |
