@@ -169,15 +169,18 @@ compares their shapes.
 Sign-off run
 ------------
 
-``make signoff`` builds both revisions to GDS with the flow's targets
-(``enc_lane-final`` and ``enc_top-final``, with ``REVISION=base`` and then
-``REVISION=narrow``), runs ``signoff run`` on every configuration in
-``signoff/`` with its own output folder (``build/signoff/NAME``), and then
-runs flat timing, the targets and ``make scan-shift`` for both revisions, and
-``make four-state``. Every step runs even when an earlier one failed. The
-target fails at the end, naming each failed step, if a step failed or a
-verdict of the command is anything but ``SIGNOFF PASS``. The whole run takes
-hours.
+``make signoff`` builds the lane (``enc_lane-final`` at eight threads), the
+base top's placement, and then both top levels to GDS (``enc_top-final`` with
+``REVISION=base`` and ``REVISION=narrow``, four threads each). It runs
+``signoff run`` on every configuration in ``signoff/`` with its own output
+folder (``build/signoff/NAME``), and flat timing, the targets and
+``make scan-shift`` for both revisions, ``make pins`` and ``make
+four-state``. Each of these is a target of its own, so that ``make -j 4
+signoff`` runs the two top levels, their sign-off runs and their checks side
+by side. Every step runs even when an earlier one failed. The target fails at
+the end, naming each failed step, if a step failed or a verdict of the
+command is anything but ``SIGNOFF PASS``. The whole run takes hours and has
+not yet been made.
 
 Seen to fail
 ------------

@@ -30,9 +30,10 @@ gives the north 3 um to the decrypt engine:
 Neither revision is signed off. The open items stand in the sign-off pending
 list, and the figures below come from the base revision's first full pass
 (``top-route-1`` and ``lane-route-1`` in the run records) unless another run
-is named. The narrow revision has been routed once, on the lane of
-``lane-route-2`` (``narrow-route-1``): its routing and LVS pass, and its
-timing misses are those of the base revision.
+is named. The latest runs are ``lane-eco-1`` for the lane, ``top-route-3``
+for the base top (built on the lane of ``lane-route-2``) and
+``narrow-route-1`` for the narrow top, whose routing and LVS pass and whose
+timing misses are of the kinds that the base top had before its third pass.
 
 Pins
 ----
