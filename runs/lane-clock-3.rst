@@ -27,7 +27,7 @@ Trials
 ------
 
 Both trials started from the lane's synthesis and ran to global route
-(``exp/lane-clock-3`` in the repository's history holds their flow). Both
+(their flow is on the branch ``exp/lane-clock-3``, outside main). Both
 split every leaf net whose loads lie farther than 15 um from its driver,
 after the tree builder and ahead of the balance, with a buffer beside each
 group of loads within 15 um of each other (93 buffers), and added an M5
