@@ -179,6 +179,34 @@ proc centre_of {block pins} {
   return [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
 }
 
+# Clock pins in groups, west to east: each group takes the pins within reach
+# (um, Manhattan, by cell origin) of its westmost pin that no group before it
+# took.
+proc leaf_groups {block pins reach} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set placed [lsort -real -index 1 [lmap pin $pins {
+    lassign [[[iterm_of $block $pin] getInst] getLocation] x y
+    list $pin [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+  }]]
+  set groups {}
+  while {[llength $placed]} {
+    lassign [lindex $placed 0] seed x0 y0
+    set group {}
+    set rest {}
+    foreach entry $placed {
+      lassign $entry pin x y
+      if {abs($x - $x0) + abs($y - $y0) <= $reach} {
+        lappend group $pin
+      } else {
+        lappend rest $entry
+      }
+    }
+    lappend groups $group
+    set placed $rest
+  }
+  return $groups
+}
+
 proc distance {tap point} {
   return [expr {abs([lindex $tap 2] - [lindex $point 0]) + abs([lindex $tap 3] - [lindex $point 1])}]
 }

@@ -113,8 +113,19 @@ detailed_placement
 # registers, and those leaf wires gave clock slews of up to 98 ps once
 # routed. Such a buffer goes back to the middle of its registers, with the
 # dummy loads that the tree builder hung on its net.
-if {$clock_tree_balance eq "trunk"} {
+# In the lane the tree builder's branch points of a gated net often fall on an
+# SRAM, and legalization moved 19 leaf buffers more than 20 um from their
+# registers, most from the channels to the spine's edge, up to 50 um away
+# (release-1.0-run-1), and once routed the registers behind one of them were
+# clocked at 698 ps against a median of 310 ps (lane-eco-3). A block that
+# sets clock_leaf_group splits the registers of such a net into groups, each
+# within that distance of its westmost register; the group nearest the driver
+# stays on it and each other group gets a feed buffer at its middle, or the
+# driver moves if there is one group only.
+if {[info exists clock_leaf_reach]} {
   set far {}
+  set split_nets 0
+  set split_buffers 0
   foreach tree_root [concat $tree_roots $gated_nets] {
     foreach net [tree_nets [$block findNet $tree_root]] {
       set driver ""
@@ -135,7 +146,28 @@ if {$clock_tree_balance eq "trunk"} {
       if {$driver eq "" || ![llength $loads] || ![is_repeater $driver]} continue
       lassign [centre_of $block $loads] x y
       lassign [$driver getLocation] driver_x driver_y
-      if {abs($driver_x / double($dbu) - $x) + abs($driver_y / double($dbu) - $y) <= $clock_leaf_reach} continue
+      set driver_x [expr {$driver_x / double($dbu)}]
+      set driver_y [expr {$driver_y / double($dbu)}]
+      if {abs($driver_x - $x) + abs($driver_y - $y) <= $clock_leaf_reach} continue
+      if {[info exists clock_leaf_group]} {
+        set groups [leaf_groups $block $loads $clock_leaf_group]
+        if {[llength $groups] > 1} {
+          # The group nearest the driver stays on it.
+          set nearest [lindex [lsort -real -index 1 [lmap group $groups {
+            lassign [centre_of $block $group] group_x group_y
+            list $group [expr {abs($driver_x - $group_x) + abs($driver_y - $group_y)}]
+          }]] 0 0]
+          foreach group $groups {
+            if {$group eq $nearest} continue
+            lassign [centre_of $block $group] group_x group_y
+            insert_buffer -buffer_cell $clock_feed_buffer -load_pins [lmap pin $group {sta::find_pin $pin}] \
+              -location [list $group_x $group_y] -buffer_name clock_leaf -net_name clock_leaf
+            incr split_buffers
+          }
+          incr split_nets
+          continue
+        }
+      }
       foreach inst [concat [list $driver] $dummies] {
         $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
       }
@@ -151,6 +183,9 @@ if {$clock_tree_balance eq "trunk"} {
   }
   utl::info FLW 62 [format "%d leaf buffers moved back to their registers, the farthest now %.1f um from them." \
     [llength $far] $worst]
+  if {[info exists clock_leaf_group]} {
+    utl::info FLW 64 "$split_nets leaf nets split by $split_buffers feed buffers, their registers in groups within $clock_leaf_group um."
+  }
 }
 
 # Clock cells near the power straps

@@ -123,6 +123,12 @@ set sram_clock_buffer BUFx8_ASAP7_75t_L
 set clock_delay_step 18
 set clock_tap_reach 30
 set sram_clock_lead 50
+# A leaf buffer more than 10 um from the middle of its registers goes to them,
+# or, where its registers lie in more than one place, each place farther from
+# it gets a feed buffer of its own, the registers in groups 15 um apart at
+# most from the westmost of each.
+set clock_leaf_reach 10
+set clock_leaf_group 15
 
 # Timing repair
 set setup_margin 0
