@@ -170,10 +170,12 @@ if {$eco_round == 1} {
 # Setup repair, where a block asks for it
 # As with hold below, the nets that the repair changes take placement
 # estimates, since a routed design's own source reroutes globally after
-# every endpoint.
+# every endpoint. The repair removes no buffers: in top-route-4 its first
+# pass, which starts with buffer removal, stopped with GRT-0703 (no routing
+# segment at a pin) in the incremental global route.
 if {$eco_round == 1 && [info exists eco_setup_repair] && $eco_setup_repair} {
   est::set_parasitics_src placement
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 }
 
 # Port registers about the mean clock arrival
