@@ -56,10 +56,11 @@ foreach entry $sram_gates {
 # Small register gates, built by hand
 # The tree builder's branch points for a gate whose registers lie on both
 # sides of an SRAM fall on the SRAM and are legalized to its edge. In
-# lane-route-3 the clock of 18 staging registers crossed the 34 um SRAM pair
-# east of the spine three times (to the gate, back to its tree's buffers at
-# the spine's edge, out to the registers) and arrived 230 ps after the median
-# on global routing parasitics. A block that sets clock_gate_hand_sinks has
+# lane-route-3 the clock of one gate's registers in the channel east of the
+# spine (u_crossbar.middle[54] among them) crossed the 34 um SRAM pair between
+# three times (to the gate, back to its tree's buffers at the spine's edge,
+# out to the registers) and arrived 229 ps after that of the register that
+# drives it on global routing parasitics. A block that sets clock_gate_hand_sinks has
 # each gate with no more sinks than that drive one feed buffer for each
 # group of its registers (each group within clock_leaf_group of its westmost
 # register), placed at the group's middle, and the tree builder leaves those
