@@ -420,7 +420,29 @@ proc unroute {nets} {
 }
 unroute [dict values $touched]
 utl::info FLW 93 "[dict size $touched] nets to route again."
-global_route -end_incremental -congestion_report_file $out/reports/$eco_output.congestion.rpt
+
+# The incremental global route has no congestion passes of its own. In
+# lane-route-3 the second round's 473 nets left one gcell one track over
+# (GRT-0116), which stopped the round. The round now goes on to the
+# detailed route with up to eco_grt_overflow tracks over (10 unless a block
+# sets it), which the router clears or leaves as markers that sign-off
+# counts; more stops the round, as does no overflow figure in the router's
+# report.
+set overflow_limit [expr {[info exists eco_grt_overflow] ? $eco_grt_overflow : 10}]
+utl::teeStringBegin
+set failed [catch {global_route -end_incremental -allow_congestion -verbose \
+  -congestion_report_file $out/reports/$eco_output.congestion.rpt} message]
+set text [utl::teeStringEnd]
+if {$failed} {
+  error $message
+}
+if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $text -> overflow]} {
+  error "ECO global route: no total overflow in the router's congestion report"
+}
+utl::info FLW 100 "ECO global route: overflow $overflow (at most $overflow_limit)."
+if {$overflow > $overflow_limit} {
+  error "ECO global route: overflow $overflow over the block's limit of $overflow_limit"
+}
 
 # Every wire to route again
 # At the top the new buffers go into the crowded south strip, where an
