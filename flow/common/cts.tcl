@@ -53,35 +53,6 @@ foreach entry $sram_gates {
     -buffer_name sram_clock -net_name sram_clock
 }
 
-# Small register gates, built by hand
-# The tree builder's branch points for a gate whose registers lie on both
-# sides of an SRAM fall on the SRAM and are legalized to its edge. In
-# lane-route-3 the clock of one gate's registers in the channel east of the
-# spine (u_crossbar.middle[54] among them) crossed the 34 um SRAM pair between
-# three times (to the gate, back to its tree's buffers at the spine's edge,
-# out to the registers) and arrived 229 ps after that of the register that
-# drives it on global routing parasitics. A block that sets clock_gate_hand_sinks has
-# each gate with no more sinks than that drive one feed buffer for each
-# group of its registers (each group within clock_leaf_group of its westmost
-# register), placed at the group's middle, and the tree builder leaves those
-# gates alone.
-set hand_gates {}
-if {[info exists clock_gate_hand_sinks]} {
-  set hand_buffers 0
-  foreach gate $register_gates {
-    set sinks [clock_sinks [[$gate findITerm GCLK] getNet]]
-    if {[llength $sinks] > $clock_gate_hand_sinks} continue
-    lappend hand_gates $gate
-    foreach group [leaf_groups $block $sinks $clock_leaf_group] {
-      lassign [centre_of $block $group] x y
-      insert_buffer -buffer_cell $clock_feed_buffer -load_pins [lmap pin $group {sta::find_pin $pin}] \
-        -location [list $x $y] -buffer_name clock_gate_leaf -net_name clock_gate_leaf
-      incr hand_buffers
-    }
-  }
-  utl::info FLW 65 "[llength $hand_gates] of [llength $register_gates] register gates with at most $clock_gate_hand_sinks sinks drive $hand_buffers feed buffers, one a group of registers."
-}
-
 # Clock roots
 # The tree builder puts its root at the middle of its sinks, which the port's
 # own weak driver would then have to reach. A strong buffer at the pin drives
@@ -115,10 +86,7 @@ if {$clock_tree_balance in {branches trunk}} {
     }]
     set tree_roots [concat $region_nets $reach_nets [lrange $tree_roots 1 end]]
   }
-  set gated_nets [lmap gate $register_gates {
-    if {$gate in $hand_gates} continue
-    [[$gate findITerm GCLK] getNet] getName
-  }]
+  set gated_nets [lmap gate $register_gates {[[$gate findITerm GCLK] getNet] getName}]
   clock_tree_synthesis -clk_nets [concat $tree_roots $gated_nets] \
     -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -repair_clock_nets -no_insertion_delay -apply_ndr none

@@ -129,9 +129,6 @@ set sram_clock_lead 50
 # most from the westmost of each.
 set clock_leaf_reach 10
 set clock_leaf_group 15
-# Register gates of up to 60 registers get one feed buffer a group of them
-# instead of a tree from the tree builder.
-set clock_gate_hand_sinks 60
 
 # Timing repair
 set setup_margin 0
