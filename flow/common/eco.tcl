@@ -421,16 +421,22 @@ proc unroute {nets} {
 unroute [dict values $touched]
 utl::info FLW 93 "[dict size $touched] nets to route again."
 
-# The incremental global route has no congestion passes of its own. In
-# lane-route-3 the second round's 473 nets left one gcell one track over
-# (GRT-0116), which stopped the round. The round now goes on to the
-# detailed route with up to eco_grt_overflow tracks over (10 unless a block
-# sets it), which the router clears or leaves as markers that sign-off
-# counts; more stops the round, as does no overflow figure in the router's
-# report.
-set overflow_limit [expr {[info exists eco_grt_overflow] ? $eco_grt_overflow : 10}]
+# The incremental global route
+# Without -allow_congestion the router reroutes the nets through any gcell
+# left over its capacity until none is, or stops with GRT-0116. In the first
+# round, which adds hundreds of cells, that loop matters: lane-route-3's
+# first round reached no overflow without the flag, but 9 tracks over with
+# it, after which its detailed route stalled near 1,000 violations. In a
+# later round, which adds only delay cells, the loop could not clear one
+# track over in one gcell, and GRT-0116 stopped lane-route-3's second round.
+# Later rounds therefore pass the flag and go on to the detailed route with
+# up to eco_grt_overflow tracks over (10 unless a block sets it), which the
+# router clears or leaves as markers that sign-off counts; more stops the
+# round, as does no overflow figure in the router's report.
+set overflow_limit [expr {$eco_round == 1 ? 0 : [info exists eco_grt_overflow] ? $eco_grt_overflow : 10}]
+set allow [expr {$eco_round == 1 ? {} : {-allow_congestion}}]
 utl::teeStringBegin
-set failed [catch {global_route -end_incremental -allow_congestion -verbose \
+set failed [catch {global_route -end_incremental {*}$allow -verbose \
   -congestion_report_file $out/reports/$eco_output.congestion.rpt} message]
 set text [utl::teeStringEnd]
 if {$failed} {
