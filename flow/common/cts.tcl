@@ -53,6 +53,77 @@ foreach entry $sram_gates {
     -buffer_name sram_clock -net_name sram_clock
 }
 
+# Small register gates, built by hand
+# The tree builder's branch points for a gate whose registers lie on both
+# sides of an SRAM fall on the SRAM and are legalized to its edge. In
+# lane-route-3 the clock of one gate's registers in the channel east of the
+# spine (u_crossbar.middle[54] among them) crossed the 34 um SRAM pair between
+# three times (to the gate, back to its tree's buffers at the spine's edge,
+# out to the registers) and arrived 229 ps after that of the register that
+# drives it on global routing parasitics. A block that sets clock_gate_hand_sinks has
+# each gate with no more sinks than that drive one feed buffer for each
+# group of its registers (each group within clock_leaf_group of its westmost
+# register), placed at the group's middle, and the tree builder leaves those
+# gates alone.
+set hand_gates {}
+if {[info exists clock_gate_hand_sinks]} {
+  # A block that sets clock_gate_clone also gives each further group of a
+  # small gate's registers a copy of the gate beside them, on the same
+  # enables, so that only the gate's enables cross to them and the tree
+  # reaches each copy from its own side. Without the copies, the registers
+  # behind a gate across an SRAM pair were still clocked up to 517 ps once
+  # routed (lane-gates-1, median 348 ps); with them, hold at the first
+  # global route read -26.9 ps against -106.5 ps.
+  if {[info exists clock_gate_clone] && $clock_gate_clone} {
+    set clones 0
+    foreach gate $register_gates {
+      set sinks [clock_sinks [[$gate findITerm GCLK] getNet]]
+      if {[llength $sinks] > $clock_gate_hand_sinks} continue
+      set groups [leaf_groups $block $sinks $clock_leaf_group]
+      if {[llength $groups] < 2} continue
+      lassign [$gate getLocation] gate_x gate_y
+      set nearest [lindex [lsort -real -index 1 [lmap group $groups {
+        lassign [centre_of $block $group] group_x group_y
+        list $group [expr {abs($gate_x / double($dbu) - $group_x) + abs($gate_y / double($dbu) - $group_y)}]
+      }]] 0 0]
+      foreach group $groups {
+        if {$group eq $nearest} continue
+        lassign [centre_of $block $group] group_x group_y
+        set name clock_gate_clone[incr clones]
+        set clone [odb::dbInst_create $block [$gate getMaster] $name]
+        foreach pin {CLK ENA SE} {
+          set net [[$gate findITerm $pin] getNet]
+          if {$net ne "NULL"} {
+            [$clone findITerm $pin] connect $net
+          }
+        }
+        set gclk [odb::dbNet_create $block ${name}_gclk]
+        $gclk setSigType CLOCK
+        [$clone findITerm GCLK] connect $gclk
+        move_loads $block $group $gclk
+        $clone setLocation [expr {round($group_x * $dbu)}] [expr {round($group_y * $dbu)}]
+        $clone setPlacementStatus PLACED
+        lappend register_gates $clone
+      }
+    }
+    detailed_placement
+    utl::info FLW 66 "$clones register gate copies beside their registers."
+  }
+  set hand_buffers 0
+  foreach gate $register_gates {
+    set sinks [clock_sinks [[$gate findITerm GCLK] getNet]]
+    if {[llength $sinks] > $clock_gate_hand_sinks} continue
+    lappend hand_gates $gate
+    foreach group [leaf_groups $block $sinks $clock_leaf_group] {
+      lassign [centre_of $block $group] x y
+      insert_buffer -buffer_cell $clock_feed_buffer -load_pins [lmap pin $group {sta::find_pin $pin}] \
+        -location [list $x $y] -buffer_name clock_gate_leaf -net_name clock_gate_leaf
+      incr hand_buffers
+    }
+  }
+  utl::info FLW 65 "[llength $hand_gates] of [llength $register_gates] register gates with at most $clock_gate_hand_sinks sinks drive $hand_buffers feed buffers, one a group of registers."
+}
+
 # Clock roots
 # The tree builder puts its root at the middle of its sinks, which the port's
 # own weak driver would then have to reach. A strong buffer at the pin drives
@@ -86,7 +157,10 @@ if {$clock_tree_balance in {branches trunk}} {
     }]
     set tree_roots [concat $region_nets $reach_nets [lrange $tree_roots 1 end]]
   }
-  set gated_nets [lmap gate $register_gates {[[$gate findITerm GCLK] getNet] getName}]
+  set gated_nets [lmap gate $register_gates {
+    if {$gate in $hand_gates} continue
+    [[$gate findITerm GCLK] getNet] getName
+  }]
   clock_tree_synthesis -clk_nets [concat $tree_roots $gated_nets] \
     -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -repair_clock_nets -no_insertion_delay -apply_ndr none

@@ -129,6 +129,11 @@ set sram_clock_lead 50
 # most from the westmost of each.
 set clock_leaf_reach 10
 set clock_leaf_group 15
+# Register gates of up to 60 registers get one feed buffer a group of them
+# instead of a tree from the tree builder.
+set clock_gate_hand_sinks 60
+# Each further group of such a gate's registers gets a copy of the gate.
+set clock_gate_clone 1
 
 # Timing repair
 set setup_margin 0
