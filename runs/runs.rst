@@ -281,3 +281,39 @@ is a figure that the stage does not give.
      - 0
      - 0
      - 2,256
+   * - ``lane-route-3``
+     - enc_lane
+     - leaf buffers back at their registers; figures at the first ECO round before repair; its second round stopped with GRT-0116, run again with the overflow guard, stopped in its route when superseded
+     - -194.4
+     - -17,200
+     - -97.2
+     - 0
+     - 0
+     - 4,793
+   * - ``lane-gates-1``
+     - enc_lane
+     - small register gates' trees by hand; not kept (figures at global route after repair; the first ECO round's global route overflowed by 1,445)
+     - -73.8
+     - -1,628
+     - -136.4
+     - 0
+     - -
+     - 4,586
+   * - ``lane-gates-2``
+     - enc_lane
+     - a copy of each small gate beside its further registers, both ECO rounds, final stage; whole sign-off run OPEN (slack, electrical)
+     - -73.5
+     - -569
+     - +5.5
+     - 0
+     - 0
+     - 4,647
+   * - ``top-gates-1``
+     - enc_top
+     - tree and global route by hand on views of ``lane-gates-2``'s routed lane (figures at global route after repair)
+     - -19.1
+     - -19
+     - -28.4
+     - 0
+     - -
+     - 2,228

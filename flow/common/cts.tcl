@@ -71,9 +71,9 @@ if {[info exists clock_gate_hand_sinks]} {
   # small gate's registers a copy of the gate beside them, on the same
   # enables, so that only the gate's enables cross to them and the tree
   # reaches each copy from its own side. Without the copies, the registers
-  # behind a gate across an SRAM pair were still clocked up to 517 ps once
-  # routed (lane-gates-1, median 348 ps); with them, hold at the first
-  # global route read -26.9 ps against -106.5 ps.
+  # behind a gate across an SRAM pair were still clocked up to 520.8 ps
+  # once routed (lane-gates-1, median 349.4 ps); with them, hold at the
+  # first global route read -26.9 ps against -106.5 ps.
   if {[info exists clock_gate_clone] && $clock_gate_clone} {
     set clones 0
     foreach gate $register_gates {
