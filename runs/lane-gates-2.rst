@@ -88,9 +88,10 @@ against 1,930 s in ``release-1.0-run-1``, and the ECO's two rounds about
 ``lane-eco-3``'s second. The copies keep each gate's registers on its side of the SRAMs, so the
 tree's latest clock comes 59 ps after the median at SS on routed wires
 (199 ps in ``lane-route-3``), hold repair after the tree and in the ECO
-needs fewer cells, and the lane's views give a clock tree path of 255.0 to
-400.6 ps (rising, slow corner, from the routed database before the ECO)
-against 259.6 to 747.7 ps for ``lane-eco-3``.
+needs fewer cells, and the lane's final views give a clock tree path of
+254.3 to 399.9 ps (rising, slow corner; 174.6 to 272.3 ps at the fast
+corner) against 259.6 to 747.7 ps for ``lane-eco-3``; views written from the
+routed database before the ECO gave 255.0 to 400.6 ps.
 
 The worst setup path left, -73.5 ps at SS on the final stage's parasitics,
 runs from ``gen_butterfly[1].u_butterfly.product[1]`` through the modular
@@ -102,3 +103,31 @@ Not yet known: whether sign-off's ``equiv`` check accepts the gate copies as
 the synthesised gates' equals (the whole sign-off run below answers it).
 
 Layout picture: ``runs/lane-gates-2.png`` (the final GDS).
+
+Sign-off
+--------
+
+``signoff run signoff/enc_lane.toml -j 8 --record`` in the work tree, on
+this build. Its first run failed on three pending rows under which nothing
+failed any more (routing, ir and clocks) and was otherwise as below; with
+those rows taken off, the second run gave::
+
+    SIGNOFF OPEN enc_lane (not signed off): 26 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The figures it recorded (``runs/signoff.csv``): setup -73.5 ps at SS (38 of
+9,745 endpoints, -0.569 ns in all), hold +5.5 ps at FF and +18.7 ps at SS,
+clock slew 52.0 ps at most, port skew 20.3 ps, drop 0.454% (3.18 mV), power
+27.4 mW, 4,459 um2 of cells, DRC on 72 of the die's 360 windows without a
+marker of a judged rule, LVS, equivalence with the synthesised netlist (with
+``scan_en`` at 0), the RTL check (105 of 13,825 compare points on random
+cycles), gate-level runs and mutants (86.7% and 85.0%) passing. Electrical:
+117 pins over the 320 ps slew limit at SS, the worst 1.146 ns at
+``_45448_/A1`` on ``net12421``, a BUFx16f net of 21 pins from the channel
+between ``u_stage_x_ram1`` and ``u_stage_x_ram0`` across the
+``u_stage_x_ram0`` and ``u_stage_x_ram2`` pair into the spine, and 2 pins
+over their capacitance limit, ``gen_staging[2].u_x_port.write_data[76]``
+at 60.1 fF and ``_47040_/Y`` at 26.1 fF, both on nets across the same pair.
+What those nets carry, and why the ECO's repair left them, was not read.
+
+The lane was built at seven threads; ``make signoff`` builds it at eight, so
+a release run will not repeat these figures to the picosecond.

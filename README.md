@@ -13,35 +13,31 @@ The lane is hardened once and placed six times.
 The routed block of run `top-route-3`, 1,232.712 by 190.08 um: the west region
 with the intake, samplers and register port, the six lanes side by side with
 their 17 SRAMs each, and the south strip under them. `runs/narrow-route-1.png`
-shows the narrow revision (187.08 um), and `runs/enc_lane_route.png` the lane
-of `lane-eco-1`.
+shows the narrow revision (187.08 um), and `runs/lane-gates-2.png` the lane
+of `lane-gates-2`, the flow as it stands (`runs/enc_lane_route.png` is that of
+`lane-eco-1`).
 
 ## Status
 
 The design is **not signed off** at any level, and release 1.0 has not been
-made. `make signoff` was started whole from a clean checkout at commit
-9ebef41 (`runs/release-1.0-run-1.rst`) and was stopped in the lane's second
-ECO round, whose detailed route held one violation for 21 passes. That
-round, run again on the same first-round database with the route in
-attempts of 20 passes (`runs/lane-eco-3.rst`), now ends, in 4,811 s at eight
-threads, but leaves three M3 spacing markers that fail sign-off's routing
-check, and its lane breaks the top: the lane's views give a clock tree path
-of 259.6 to 747.7 ps, and both tops built on them miss hold by about 280 ps
-from their trees on (`runs/top-route-4.rst`). The lane's whole sign-off
-run on that database is `SIGNOFF OPEN` (23 checks passed; open: routing,
-ir, slack, clocks, electrical); neither top has a sign-off run on it. Every
-miss stands in `signoff/pending` with its figure. The open items, with
-their best figures:
+made. `make signoff` was started whole from a clean checkout once, at commit
+9ebef41 (`runs/release-1.0-run-1.rst`), and was stopped in the lane's second
+ECO round. The lane of the flow as it now stands (`runs/lane-gates-2.rst`,
+built by make at seven threads) goes from synthesis to its views in 92
+minutes, and its whole sign-off run is `SIGNOFF OPEN` on two items only,
+setup slack and data slew with two capacitance pins; its routing, drop, clocks, DRC (72 of 360
+windows), LVS, equivalence, gate-level runs and mutants pass. Neither top
+has been built on that lane's final views through its ECO; a top built by
+hand on its routed views (`runs/top-gates-1.rst`) no longer misses hold by
+280 ps from its tree on. Every miss stands in `signoff/pending` with its
+figure. The open items, with their best figures:
 
-* Lane. Latest whole sign-off run: `lane-eco-3`, the flow as it stands,
-  OPEN: setup -241.3 ps on 55 endpoints, hold met at every corner, clock
-  slew 64.7 ps on 7 pins, 144 data pins over the slew limit and one over its
-  capacitance limit, three routing markers, drop 0.663% against 0.6%; DRC
-  (72 of 360 windows), LVS, gate-level runs and mutants pass. A second ECO
-  round on a copy of `lane-eco-1` (`lane-eco-2`) had read setup -213.2 ps.
-  The worst paths are SRAM read words that cross two SRAMs to reach the
-  spine, long result-bus nets, and registers that the first ECO round's
-  clock leaf buffers clock up to 700 ps late.
+* Lane. Latest whole sign-off run: `lane-gates-2`, the flow as it stands,
+  OPEN: setup -73.5 ps on 38 endpoints (-0.569 ns in all), hold met at
+  every corner, 117 data pins over the slew limit (worst 1.146 ns, on a
+  21-pin net across the SRAM pair west of the spine) and two over their
+  capacitance limit. The worst path is the butterfly's modular reduction,
+  already all SLVT, and a result-bus net into a staging port.
 * Top, base. Best whole run: `top-route-3` (on the lane of `lane-route-2`):
   setup -10.8 ps on 2 endpoints in the slot intake, hold -21.6 ps at FF on
   32 endpoints. A second ECO round on a copy of it (`top-eco-2`) passed
@@ -50,7 +46,9 @@ their best figures:
   pin at 61.6 ps; DRC without a verdict, since no run of the deck covered
   the die's windows (the grid's via and wide-strap markers that it showed
   are in rules that sign-off does not judge); gate-level runs of the final
-  netlist and the level check not run.
+  netlist and the level check not run. On the views of `lane-gates-2`'s
+  routed lane the top's global route read setup -19.1 ps and hold -28.4 ps
+  after its repair (`top-gates-1`, no detailed route).
 * Top, narrow (`narrow-route-1`, built before the top's third pass): setup
   -112.1 ps into lane 0, hold -25.5 ps, clock slew and port skew, 8 slew
   pins, DRC without a verdict.
@@ -60,20 +58,24 @@ their best figures:
 
 What changed in this round:
 
-* The ECO's detailed route runs in attempts of `eco_route_passes` passes
-  (20 in the lane), and after an attempt that leaves markers it routes the
-  signal nets that they name again, up to `eco_route_attempts` times (3).
-  The lane's first round and main route reached zero by passes 14 and 21,
-  so they are unchanged. The log counts distinct markers.
-* Two ideas were tried and not kept: setup repair after the tree at a 120 ps
-  margin (`runs/lane-margin-1.rst`: the total negative slack at global route
-  fell from -16,315 to -1,277 ps, but the ECO's first route did not
-  converge) and a second ECO round that routes only the nets whose pins
-  changed (`runs/lane-eco-4.rst`: more markers left). The global router's
-  critical-nets option changed nothing.
-* The next step is in the lane's first ECO round, whose clock leaf buffers
-  are fed by long nets that are slow at their inputs: those late leaves set
-  the lane view's clock tree path and, through it, the top's tree.
+* The lane's clock tree. The tree builder's branch points for the lane's
+  gated nets fall on SRAMs, and legalization moved their buffers to the
+  spine's edge, so the clock of registers in a channel crossed an SRAM pair
+  up to three times; routed, such registers were clocked up to 591.1 ps
+  against a median of 370.5 ps (`release-1.0-run-1`'s routed lane), which
+  set the lane view's clock tree path and, through it, the top's tree. Each register gate of up to 60 registers now
+  drives each group of its registers through one feed buffer at its middle,
+  with a copy of the gate beside each group but the nearest, and leaf
+  buffers that legalization left far from their registers go back to them.
+  Routed, the lane's clocks now reach 433.3 ps against a median of 374.0 ps
+  (`lane-gates-2`). Two steps on the way were measured and not kept alone:
+  the leaf move (`runs/lane-route-3.rst`) and hand-built trees without the
+  copies (`runs/lane-gates-1.rst`, whose first ECO round overflowed).
+* The ECO. Its setup repair removes no buffers (GRT-0703 had stopped
+  `top-route-4`'s first round). Its later rounds go on to the detailed route
+  with up to 10 tracks of global route overflow (GRT-0116 at one track had
+  stopped `lane-route-3`'s second round); the first round keeps the router's
+  own loop, since the flag made it worse there.
 
 RTL freeze: the RTL and the lane's schedule were frozen at commit cf0068e.
 Since then two changes went in, each with its design review rows and the
@@ -91,16 +93,16 @@ lane and narrows the strip to 9.72 um.
 | bench | every run passes | 14 of 14 at the top, 13 of 13 in the lane's view | signoff `bench` |
 | coverage | 90% of lines and branches | passed | signoff `coverage`, in CI |
 | mutants | 85% of 30, 70% of 20 control | passed | signoff `mutants` |
-| core_clk setup | 1.0 ns at SS 0.63 V 100 C, 5% OCV, 30 ps | lane -213.2 ps (312 endpoints), -210.7 ps in the whole run of `lane-eco-1`, -241.3 ps (55 endpoints) with the flow as it stands; top -10.8 ps (2 endpoints), +6.6 ps after a second ECO round on a copy; narrow top -112.1 ps (67 endpoints, into lane 0) | `lane-eco-2`, `lane-eco-3`, `top-route-3`, `top-eco-2`, `narrow-route-1` |
-| hold | at SS and FF, 8 ps | lane +6.0 ps at every corner after the second ECO round (-153.7 ps at SS in `lane-eco-1`), met at every corner in `lane-eco-3`; top -21.6 ps at FF, +1.4 ps after a second ECO round on a copy; narrow top -25.5 ps at SS | `lane-eco-2`, `top-route-3`, `top-eco-2`, `narrow-route-1` |
-| lane utilization | 50% at start, at most 56% narrow | 48.6% at the floorplan, 60.3% after the ECO; the narrow revision keeps the base lane | `make targets`, `lane-eco-3` |
+| core_clk setup | 1.0 ns at SS 0.63 V 100 C, 5% OCV, 30 ps | lane -73.5 ps (38 endpoints) with the flow as it stands, -241.3 ps (55 endpoints) in `lane-eco-3`; top -10.8 ps (2 endpoints), +6.6 ps after a second ECO round on a copy; narrow top -112.1 ps (67 endpoints, into lane 0) | `lane-gates-2`, `lane-eco-3`, `top-route-3`, `top-eco-2`, `narrow-route-1` |
+| hold | at SS and FF, 8 ps | lane met at every corner (+5.5 ps at FF) in `lane-gates-2` and `lane-eco-3`; top -21.6 ps at FF, +1.4 ps after a second ECO round on a copy; narrow top -25.5 ps at SS | `lane-gates-2`, `top-route-3`, `top-eco-2`, `narrow-route-1` |
+| lane utilization | 50% at start, at most 56% narrow | 48.6% at the floorplan, 57.8% after the ECO (60.3% in `lane-eco-3`); the narrow revision keeps the base lane | `make targets`, `lane-gates-2` |
 | channels between lanes | at most 12 um | 7.99 um | `make targets` |
 | outline | about 6 to 1 | 6.49 to 1; narrow 6.59 to 1 | `make targets` |
 | narrow pins | west, south and east pins unchanged, north pins in order at their x | passed at the floorplan and the final stage | `make pins` (`narrow-route-1`) |
 | layers | lanes M1-M6, top M1-M7, power M8-M9 | lane up to M6, top up to M7; the top's grid is on M8 and M9 but also has straps on M5, M6 and M7, which the floorplan check fails | `make targets`, `narrow-route-1` |
 | Vt mix | SLVT at most 25% of cells | lane 452 of 32,693 cells (1.4%) at the clock tree, and 504 swaps at global route (`lane-route-2`, the lane of `lane-eco-1`); the second ECO round's Vt swaps took an unrouted trial on `lane-eco-2` from 913 to 1,496 SLVT of 35,764 cells (4.2%), counted in that session, not by `make targets` | `lane-route-2`, `lane-eco-2` trial |
-| IR drop | 0.6% lane, 1.4% top | lane 0.662% VDD, 0.663% VSS; top 0.42% VDD, 0.86% VSS with the lanes at their own power | `lane-eco-3`, `top-route-3` |
-| routing, DRC, LVS | clean | lane: routing, DRC (72 of 360 windows) and LVS pass in `lane-eco-1`; routing fails on three M3 spacing markers in `lane-eco-3`; top: routing and LVS pass, DRC fails on the grid's vias and strap spacing; narrow top: routing and LVS pass, DRC not judged | `lane-eco-1`, `lane-eco-3`, `top-route-3`, `narrow-route-1` |
+| IR drop | 0.6% lane, 1.4% top | lane 0.454% (3.18 mV); top 0.42% VDD, 0.86% VSS with the lanes at their own power | `lane-gates-2`, `top-route-3` |
+| routing, DRC, LVS | clean | lane: routing, DRC (72 of 360 windows) and LVS pass in `lane-gates-2`; top: routing and LVS pass, DRC fails on the grid's vias and strap spacing; narrow top: routing and LVS pass, DRC not judged | `lane-gates-2`, `top-route-3`, `narrow-route-1` |
 | scan | every flop in a chain of at most 1,500 | 28 chains at the top (24 through the lanes), longest 940 flops, all flushed; narrow top the same chains in the same order, 24,984 flops flushed | `make scan-shift` (`lane-route-1`, `narrow-route-1`) |
 | lane size | about 22,000 cells | 27,736 cells after synthesis, 3,767 clock pins | signoff `size`, `lane-eco-1` |
 
