@@ -317,3 +317,12 @@ is a figure that the stage does not give.
      - 0
      - -
      - 2,228
+   * - ``top-route-5``
+     - enc_top
+     - base top by make on the lane of ``lane-gates-2``, both ECO rounds, final stage; sign-off timing: slack passes, clocks open
+     - +0.6
+     - 0
+     - +0.6
+     - 0
+     - 0
+     - 2,453

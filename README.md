@@ -26,10 +26,11 @@ ECO round. The lane of the flow as it now stands (`runs/lane-gates-2.rst`,
 built by make at seven threads) goes from synthesis to its views in 92
 minutes, and its whole sign-off run is `SIGNOFF OPEN` on two items only,
 setup slack and data slew with two capacitance pins; its routing, drop, clocks, DRC (72 of 360
-windows), LVS, equivalence, gate-level runs and mutants pass. Neither top
-has been built on that lane's final views through its ECO; a top built by
-hand on its routed views (`runs/top-gates-1.rst`) no longer misses hold by
-280 ps from its tree on. Every miss stands in `signoff/pending` with its
+windows), LVS, equivalence, gate-level runs and mutants pass. The base top
+built by make on that lane through its ECO (`runs/top-route-5.rst`) meets
+setup and hold at sign-off's timing, where `top-route-4`, on the previous
+lane, missed hold by about 280 ps from its tree on; it has no whole
+sign-off run. Every miss stands in `signoff/pending` with its
 figure. The open items, with their best figures:
 
 * Lane. Latest whole sign-off run: `lane-gates-2`, the flow as it stands,
@@ -46,9 +47,12 @@ figure. The open items, with their best figures:
   pin at 61.6 ps; DRC without a verdict, since no run of the deck covered
   the die's windows (the grid's via and wide-strap markers that it showed
   are in rules that sign-off does not judge); gate-level runs of the final
-  netlist and the level check not run. On the views of `lane-gates-2`'s
-  routed lane the top's global route read setup -19.1 ps and hold -28.4 ps
-  after its repair (`top-gates-1`, no detailed route).
+  netlist and the level check not run. Built by make on `lane-gates-2`'s
+  lane (`runs/top-route-5.rst`), through both ECO rounds, the top passes
+  sign-off's slack at +0.6 ps setup and +0.6 ps hold, and its electrical
+  check; its clocks stay open (one port register 89.9 ps from the mean,
+  8 clock pins up to 152.9 ps of slew). No whole sign-off run was made of
+  it.
 * Top, narrow (`narrow-route-1`, built before the top's third pass): setup
   -112.1 ps into lane 0, hold -25.5 ps, clock slew and port skew, 8 slew
   pins, DRC without a verdict.
@@ -93,8 +97,8 @@ lane and narrows the strip to 9.72 um.
 | bench | every run passes | 14 of 14 at the top, 13 of 13 in the lane's view | signoff `bench` |
 | coverage | 90% of lines and branches | passed | signoff `coverage`, in CI |
 | mutants | 85% of 30, 70% of 20 control | passed | signoff `mutants` |
-| core_clk setup | 1.0 ns at SS 0.63 V 100 C, 5% OCV, 30 ps | lane -73.5 ps (38 endpoints) with the flow as it stands, -241.3 ps (55 endpoints) in `lane-eco-3`; top -10.8 ps (2 endpoints), +6.6 ps after a second ECO round on a copy; narrow top -112.1 ps (67 endpoints, into lane 0) | `lane-gates-2`, `lane-eco-3`, `top-route-3`, `top-eco-2`, `narrow-route-1` |
-| hold | at SS and FF, 8 ps | lane met at every corner (+5.5 ps at FF) in `lane-gates-2` and `lane-eco-3`; top -21.6 ps at FF, +1.4 ps after a second ECO round on a copy; narrow top -25.5 ps at SS | `lane-gates-2`, `top-route-3`, `top-eco-2`, `narrow-route-1` |
+| core_clk setup | 1.0 ns at SS 0.63 V 100 C, 5% OCV, 30 ps | lane -73.5 ps (38 endpoints) with the flow as it stands, -241.3 ps (55 endpoints) in `lane-eco-3`; top +0.6 ps on the lane of `lane-gates-2` (sign-off timing only), -10.8 ps (2 endpoints) in `top-route-3`, +6.6 ps after a second ECO round on a copy of it; narrow top -112.1 ps (67 endpoints, into lane 0) | `lane-gates-2`, `lane-eco-3`, `top-route-3`, `top-eco-2`, `top-route-5`, `narrow-route-1` |
+| hold | at SS and FF, 8 ps | lane met at every corner (+5.5 ps at FF) in `lane-gates-2` and `lane-eco-3`; top +0.6 ps in `top-route-5` (sign-off timing only), -21.6 ps at FF in `top-route-3`, +1.4 ps after a second ECO round on a copy; narrow top -25.5 ps at SS | `lane-gates-2`, `top-route-5`, `top-route-3`, `top-eco-2`, `narrow-route-1` |
 | lane utilization | 50% at start, at most 56% narrow | 48.6% at the floorplan, 57.8% after the ECO (60.3% in `lane-eco-3`); the narrow revision keeps the base lane | `make targets`, `lane-gates-2` |
 | channels between lanes | at most 12 um | 7.99 um | `make targets` |
 | outline | about 6 to 1 | 6.49 to 1; narrow 6.59 to 1 | `make targets` |
