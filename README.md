@@ -142,8 +142,8 @@ flat-timing` (the top with its six lane netlists in OpenSTA), `make targets`,
 output of the top unknown after reset in Icarus). Once the lane stands, the
 two top levels and their checks run side by side. `make lane-unit` runs the
 lane's own unit bench. The lane is built at eight threads and each top level
-at four, the counts at which the recorded runs were made and at which results
-repeat.
+at four, the counts at which results repeat; the recorded runs were made at
+those counts, except `lane-gates-2`, whose lane was built at seven.
 
 ## Layout
 
