@@ -25,8 +25,9 @@ made. `make signoff` was started whole from a clean checkout once, at commit
 ECO round. The lane of the flow as it now stands (`runs/lane-gates-2.rst`,
 built by make at seven threads) goes from synthesis to its views in 92
 minutes, and its whole sign-off run is `SIGNOFF OPEN` on two items only,
-setup slack and data slew with two capacitance pins; its routing, drop, clocks, DRC (72 of 360
-windows), LVS, equivalence, gate-level runs and mutants pass. The base top
+setup slack and data slew with two capacitance pins; its routing, drop,
+clocks, DRC (72 of 360 windows), LVS, equivalence, gate-level runs and
+mutants pass. The base top
 built by make on that lane through its ECO (`runs/top-route-5.rst`) meets
 setup and hold at sign-off's timing, where `top-route-4`, on the previous
 lane, missed hold by about 280 ps from its tree on; it has no whole
@@ -67,8 +68,9 @@ What changed in this round:
   spine's edge, so the clock of registers in a channel crossed an SRAM pair
   up to three times; routed, such registers were clocked up to 591.1 ps
   against a median of 370.5 ps (`release-1.0-run-1`'s routed lane), which
-  set the lane view's clock tree path and, through it, the top's tree. Each register gate of up to 60 registers now
-  drives each group of its registers through one feed buffer at its middle,
+  set the lane view's clock tree path and, through it, the top's tree.
+  Each register gate of up to 60 registers now drives each group of its
+  registers through one feed buffer at its middle,
   with a copy of the gate beside each group but the nearest, and leaf
   buffers that legalization left far from their registers go back to them.
   Routed, the lane's clocks now reach 433.3 ps against a median of 374.0 ps
