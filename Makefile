@@ -1,10 +1,14 @@
 # Damani-ENC implementation flow
 
 THREADS ?= 4
+# The ECO, the final stage and the views may run at a count of their own,
+# since a stage's results repeat only at the count that it ran at.
+ECO_THREADS ?= $(THREADS)
 export FLOW_HOME ?= /opt/orfs/flow
 export FLOW_THREADS := $(THREADS)
 
 OPENROAD := openroad -no_init -exit
+ECO_OPENROAD = env FLOW_THREADS=$(ECO_THREADS) $(OPENROAD) -threads $(ECO_THREADS)
 YOSYS := yosys
 PYTHON := $(or $(PYTHON_EXE),python3)
 
@@ -105,17 +109,17 @@ build/%/5_2_route.odb: build/%/stamps/route
 build/%/stamps/eco: build/%/5_2_route.odb FORCE
 	@flow/stamp $@ $(eco_inputs)
 build/%/5_3_eco.odb: build/%/stamps/eco
-	$(call run_stage,eco_extract,env FLOW_ECO_STEP=extract $(OPENROAD) -threads $(THREADS) flow/common/eco.tcl)
-	$(call run_stage,eco,$(OPENROAD) -threads $(THREADS) flow/common/eco.tcl)
-	$(call run_stage,eco2_extract,env FLOW_ECO_ROUND=2 FLOW_ECO_STEP=extract $(OPENROAD) -threads $(THREADS) flow/common/eco.tcl)
-	$(call run_stage,eco2,env FLOW_ECO_ROUND=2 $(OPENROAD) -threads $(THREADS) flow/common/eco.tcl)
-	$(call run_stage,eco3_extract,env FLOW_ECO_ROUND=3 FLOW_ECO_STEP=extract $(OPENROAD) -threads $(THREADS) flow/common/eco.tcl)
-	$(call run_stage,eco3,env FLOW_ECO_ROUND=3 $(OPENROAD) -threads $(THREADS) flow/common/eco.tcl)
+	$(call run_stage,eco_extract,env FLOW_ECO_STEP=extract $(ECO_OPENROAD) flow/common/eco.tcl)
+	$(call run_stage,eco,$(ECO_OPENROAD) flow/common/eco.tcl)
+	$(call run_stage,eco2_extract,env FLOW_ECO_ROUND=2 FLOW_ECO_STEP=extract $(ECO_OPENROAD) flow/common/eco.tcl)
+	$(call run_stage,eco2,env FLOW_ECO_ROUND=2 $(ECO_OPENROAD) flow/common/eco.tcl)
+	$(call run_stage,eco3_extract,env FLOW_ECO_ROUND=3 FLOW_ECO_STEP=extract $(ECO_OPENROAD) flow/common/eco.tcl)
+	$(call run_stage,eco3,env FLOW_ECO_ROUND=3 $(ECO_OPENROAD) flow/common/eco.tcl)
 
 build/%/stamps/final: build/%/5_3_eco.odb FORCE
 	@flow/stamp $@ $(final_inputs)
 build/%/6_final.odb: build/%/stamps/final
-	$(call run_stage,final,$(OPENROAD) -threads $(THREADS) flow/common/final.tcl)
+	$(call run_stage,final,$(ECO_OPENROAD) flow/common/final.tcl)
 
 # The final stage writes these after the database. As targets of its rule,
 # make remade them a second time after the views.
@@ -132,7 +136,7 @@ build/%/6_final.gds: build/%/6_final.def flow/common/gds.py $$(call lane_gds_of,
 	  "$(gds_lefs) $(filter %.lef,$(call views_of,$*))" "$(gds_cells) $(call lane_gds_of,$*)" "fakeram_256x128")
 
 # Lane views for the top, one Liberty corner a session
-view_stage = env FLOW_VIEW_STAGE=$(1) FLOW_VIEW_DIR=$(2) FLOW_CORNER=$(3) $(OPENROAD) -threads $(THREADS) flow/common/views.tcl
+view_stage = env FLOW_VIEW_STAGE=$(1) FLOW_VIEW_DIR=$(2) FLOW_CORNER=$(3) $(ECO_OPENROAD) flow/common/views.tcl
 build/%/stamps/views_placed: build/%/3_place.odb FORCE
 	@flow/stamp $@ build/$*/3_place.odb $(setup_scripts) flow/common/views.tcl $(settings) $(constraints)
 $(addprefix build/%/views/placed/,$(lane_view_names)): build/%/stamps/views_placed

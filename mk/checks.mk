@@ -132,12 +132,14 @@ floorplan-bad: build/enc_top-narrow/3_place.odb
 # target fails at the end if a step failed or a verdict is not SIGNOFF PASS.
 # The steps are targets of their own, so that make -j runs the two top levels
 # and the checks side by side once the lane stands (make -j 4 signoff with
-# SIGNOFF_CORES=4 keeps 15 cores busy). The lane is built at eight threads
-# and each top level at four, the counts of the recorded runs, since results
-# repeat only at the same count. The narrow top takes its scan order from the
+# SIGNOFF_CORES=4 keeps 15 cores busy). The lane is built at seven threads
+# up to its detailed route and at eight from its ECO on, and each top level
+# at four, the counts of the recorded runs (lane-route-4, top-route-6), since
+# results repeat only at the same count. The narrow top takes its scan order from the
 # base top's placement, so both wait for it. Each sub-make stands on a line of
 # its own, so that make -n runs no step.
-LANE_THREADS ?= 8
+LANE_THREADS ?= 7
+LANE_ECO_THREADS ?= 8
 TOP_THREADS ?= 4
 signoff_configs := $(filter-out %.limits,$(basename $(notdir $(wildcard signoff/*.toml))))
 signoff_failed := build/signoff/failed-steps
@@ -149,7 +151,7 @@ signoff-start:
 	@mkdir -p build/signoff
 	@rm -f $(signoff_failed)
 signoff-lane: signoff-start
-	$(call signoff_step,REVISION=base THREADS=$(LANE_THREADS) enc_lane-final,flow-lane)
+	$(call signoff_step,REVISION=base THREADS=$(LANE_THREADS) ECO_THREADS=$(LANE_ECO_THREADS) enc_lane-final,flow-lane)
 signoff-top-synth: signoff-lane
 	$(call signoff_step,REVISION=base THREADS=$(TOP_THREADS) enc_top-place,flow-top-place)
 signoff-base: signoff-top-synth

@@ -420,6 +420,8 @@ if {$eco_round == 1 && [info exists eco_port_window]} {
 # repair below: counted too, it held back 108 of 109 such registers.
 # Registers on one clock net that need the same count share one chain, at
 # their middle.
+# In a block that holds its port registers about the mean clock arrival
+# (eco_port_window), a port register keeps its clock.
 if {$eco_round > 1 && [info exists eco_capture_buffers]} {
   est::set_parasitics_src placement
   foreach corner {slow fast} {
@@ -436,6 +438,12 @@ if {$eco_round > 1 && [info exists eco_capture_buffers]} {
   set late {}
   set missed 0
   set held 0
+  set port_held {}
+  if {[info exists eco_port_window]} {
+    foreach pin [port_registers [get_ports $port_clocked_ports]] {
+      dict set port_held [[[iterm_of $block $pin] getInst] getName] 1
+    }
+  }
   # The ends and their slack first, since timing a pin below drops the
   # paths that find_timing_paths returned.
   set ends [lmap path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
@@ -449,6 +457,10 @@ if {$eco_round > 1 && [info exists eco_capture_buffers]} {
     set inst [$end getInst]
     set clock_pin [$inst findITerm CLK]
     if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || [is_clock_gate $inst] || $clock_pin eq "NULL"} continue
+    if {[dict exists $port_held [$inst getName]]} {
+      incr held
+      continue
+    }
     set launch INF
     set hold INF
     foreach iterm [$inst getITerms] {
@@ -538,6 +550,11 @@ if {$eco_round == 1} {
 # that few cells enter the routed rows: on lane-eco-1's wires, 129 of them
 # mended 23 endpoints at up to 154 ps, where repair_hold had put in 406
 # buffers whose route did not converge.
+# An endpoint without a setup check in the mode that the ECO times is
+# passed over, unless the block sets eco_mend_unconstrained: at the top the
+# scan inputs' setup is false in function and has 10 ns in shift, and in
+# top-route-6 the first register of chain 24 kept hold -35.8 ps at SS at
+# its scan input, from scan_in[24], behind the port step's delay buffers.
 set mend_buffer [lindex $min_buffer 0]
 if {$eco_round > 1 && [info exists eco_mend_cell]} {
   set mend_buffer $eco_mend_cell
@@ -554,7 +571,9 @@ for {set round 1} {$round <= 20} {incr round} {
     set pin [get_pins -quiet $name]
     if {$pin eq ""} continue
     set setup [get_property $pin slack_max]
-    if {$setup eq "INF" || $setup < $setup_margin + 40} continue
+    if {$setup eq "INF"} {
+      if {!([info exists eco_mend_unconstrained] && $eco_mend_unconstrained)} continue
+    } elseif {$setup < $setup_margin + 40} continue
     set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
     incr mended
     insert_buffer -buffer_cell $mend_buffer -load_pins $pin -buffer_name hold_mend_$mended -net_name hold_mend_net_$mended \

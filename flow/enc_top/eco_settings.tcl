@@ -12,3 +12,21 @@ set eco_leaf_reach 15
 # which the second round wins back with Vt swaps, larger cells and pin swaps.
 set eco_port_allowance 60
 set eco_setup_moves "vt_swap,sizeup,swap"
+
+# A third round, on the second round's wires. In top-route-6 the second
+# round estimated setup +0.8 ps on its own repairs and sign-off read
+# -45.8 ps on its wires, and the hold misses that its route left (FF -8.2 ps
+# at u_merge.entry_q[449], from u_merge.data_q[125]) had no round after it.
+set eco_rounds 3
+
+# In the later rounds, registers that end failing setup paths get later
+# clocks, as in the lane. In top-route-6 the failing ends were the intake's
+# word counter and reduced_high_q, which the west region clocks at 430 ps
+# against a mean of 724 ps; u_slot_intake.word_q[12], at -45.8 ps, had
+# 68.2 ps to spare on the paths that it starts and 141.7 ps of hold at its
+# data input.
+set eco_capture_buffers 4
+
+# Hold mend buffers at endpoints without a setup check in function: the
+# scan inputs from the scan_in ports.
+set eco_mend_unconstrained 1

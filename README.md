@@ -139,11 +139,11 @@ flat-timing` (the top with its six lane netlists in OpenSTA), `make targets`,
 (every scan chain flushed in simulation) and `make four-state` (no control
 output of the top unknown after reset in Icarus). Once the lane stands, the
 two top levels and their checks run side by side. `make lane-unit` runs the
-lane's own unit bench. The lane is built at eight threads and each top level
-at four, the counts at which results repeat; the recorded runs were made at
-those counts, except `lane-gates-2`, whose lane was built at seven, and
-`lane-route-4`, whose lane was built at seven threads up to its detailed
-route and at eight from its ECO on.
+lane's own unit bench. The lane is built at seven threads up to its
+detailed route and at eight from its ECO on (`ECO_THREADS`), and each top
+level at four, the counts of `lane-route-4` and `top-route-6`, since results
+repeat only at the count that a stage ran at. Earlier lane runs were made at
+eight threads throughout, except `lane-gates-2`, built at seven.
 
 ## Layout
 
@@ -162,6 +162,6 @@ route and at eight from its ECO on.
 | `runs/` | table of runs, run records, layout pictures |
 
 `build/` holds every result and is not committed; `make` rebuilds it from the
-committed files (`make THREADS=8 enc_lane-final`, `make THREADS=4
-enc_top-final`, with `REVISION=narrow` for the narrow top; both revisions
-share the one lane).
+committed files (`make THREADS=7 ECO_THREADS=8 enc_lane-final`, `make
+THREADS=4 enc_top-final`, with `REVISION=narrow` for the narrow top; both
+revisions share the one lane).
