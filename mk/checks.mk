@@ -246,3 +246,16 @@ pins-bad:
 	$(OPENROAD) -python scripts/check_pins.bad.py $(PINS_NARROW) build/pins/bad/enc_top.odb > build/pins/bad/spoil.log 2>&1
 	@$(OPENROAD) -python scripts/check_pins.py $(PINS_BASE) build/pins/bad/enc_top.odb > build/pins/bad/pins.log 2>&1; status=$$?; \
 	  $(call pins_summary,build/pins/bad/pins.log); exit $$status
+
+# SRAM clock lead on the routed lane after its ECO, at SS and at FF: a
+# report of figures, which judges nothing (the tree stage's table is on
+# placement estimates)
+.PHONY: sram-lead
+sram_lead_session = FLOW_SETTINGS=flow/enc_lane/settings.tcl FLOW_REVISION=base FLOW_OUT=build/enc_lane FLOW_CORNER=$(1) \
+  SRAM_LEAD_REPORT=build/enc_lane/reports/6_final.sram_lead.$(1).txt $(OPENROAD) -threads $(THREADS) scripts/sram_lead.tcl \
+  > build/enc_lane/logs/sram_lead.$(1).log 2>&1 || { tail -5 build/enc_lane/logs/sram_lead.$(1).log; exit 1; }
+sram-lead: build/enc_lane/6_final.odb
+	@mkdir -p build/enc_lane/logs
+	@$(call sram_lead_session,slow)
+	@$(call sram_lead_session,fast)
+	@cat build/enc_lane/reports/6_final.sram_lead.slow.txt build/enc_lane/reports/6_final.sram_lead.fast.txt
