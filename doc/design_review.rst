@@ -76,19 +76,19 @@ Plan review
      - serious
      - SRAM clock pins are fed 40 to 60 ps ahead of the flops that drive them.
      - lane sign-off run, hold at FF, and the hold-buffer count in its run record
-     - open: the SRAM clocks lead their driving flops by 34 to 65 ps on average at SS, and repair added 1,318 hold buffers; hold at FF misses by 125.5 ps between gated register branches, not at the SRAMs (``lane-route-1``)
+     - hold passes in the lane's whole sign-off run (``lane-route-4``, +6.0 ps at FF), with 2,406 hold buffers and 25 mend delay cells in its final netlist (the tree stage left 1,702 hold buffers, global route added 624 and the ECO's repair 81). Open in part: on that lane the SRAM clocks lead their driving registers by 23.8 to 66.3 ps on average at SS at the tree stage, and on the extracted wires after the ECO (``make sram-lead``) by 40.5 to 91.0 ps at SS, over 60 ps at 8 of the 17 SRAMs, and by 17.5 to 59.2 ps at FF
    * - 10
      - A cross-row stage reads two rows through one port, so one word register per SRAM loses row r; two read and two write words per staging SRAM fill about 74% of a 6 um channel.
      - serious
      - Staging channels widen to about 10 um and table channels narrow to 5 um; the registers are counted in the lane's flop budget and the outline follows the first placement.
      - first placement of the lane, utilization and congestion in its run record
-     - open: lane at 48.6% at the floorplan and 59.1% routed; global route clears its overflow only after 21 to 45 extra passes, and the detailed router's 5,094 violations lie around the spine (``lane-route-1``)
+     - passes: the lane of ``lane-route-4`` routes clean after 25 detailed-route passes at 57.6% utilization (4,631 um2 of cells), and DRC passes in its whole sign-off run; ``lane-route-1`` had been at 59.1% with 5,094 violations left around the spine
    * - 11
      - Sign-off adds 0.5 mW to each SRAM's Liberty power; ungated, an SRAM counts 3.3 mW, about 2 W/mm2 in a lane, which breaks the top's 1.4% share of the drop.
      - serious
      - Each SRAM's clock is gated by its chip enable; the grid is fed at points under the bump pads; the split is checked on the measured power.
      - sign-off power and ir at both levels
-     - open: lane power 28.1 mW, drop 0.71% on VDD against its 0.6% share (``lane-route-1``); the top's run is recorded in ``top-route-1``
+     - lane: passes, 27.26 mW and a drop of 0.437% against its 0.6% share in the whole sign-off run of ``lane-route-4`` (``lane-route-1``: 28.1 mW, 0.71%); top: the top's runs are recorded in ``top-route-1`` to ``top-route-6``
    * - 12
      - The six NTT-friendly primes below 2^18 include t, so floor(q/t) is zero in five lanes and a broken lift passes there.
      - serious
