@@ -555,6 +555,10 @@ if {$eco_round == 1} {
 # scan inputs' setup is false in function and has 10 ns in shift, and in
 # top-route-6 the first register of chain 24 kept hold -35.8 ps at SS at
 # its scan input, from scan_in[24], behind the port step's delay buffers.
+# An endpoint whose setup slack pays for less than 40 ps but at least the
+# block's eco_mend_small_setup takes the kit's smallest buffer instead of
+# the delay cell: in the top of top-eco-4, ct_tlast had 32.7 ps of setup
+# and kept hold -1.5 ps at FF, which the ECO's estimate had put at +2.8 ps.
 set mend_buffer [lindex $min_buffer 0]
 if {$eco_round > 1 && [info exists eco_mend_cell]} {
   set mend_buffer $eco_mend_cell
@@ -571,12 +575,16 @@ for {set round 1} {$round <= 20} {incr round} {
     set pin [get_pins -quiet $name]
     if {$pin eq ""} continue
     set setup [get_property $pin slack_max]
+    set cell $mend_buffer
     if {$setup eq "INF"} {
       if {!([info exists eco_mend_unconstrained] && $eco_mend_unconstrained)} continue
-    } elseif {$setup < $setup_margin + 40} continue
+    } elseif {$setup < $setup_margin + 40} {
+      if {!([info exists eco_mend_small_setup] && $setup >= $setup_margin + $eco_mend_small_setup)} continue
+      set cell [lindex $min_buffer 0]
+    }
     set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
     incr mended
-    insert_buffer -buffer_cell $mend_buffer -load_pins $pin -buffer_name hold_mend_$mended -net_name hold_mend_net_$mended \
+    insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name hold_mend_$mended -net_name hold_mend_net_$mended \
       -location [list [expr {[$box xMin] / double([$block getDbUnitsPerMicron])}] [expr {[$box yMin] / double([$block getDbUnitsPerMicron])}]]
     incr count
   }

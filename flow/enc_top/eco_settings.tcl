@@ -30,3 +30,7 @@ set eco_capture_buffers 4
 # Hold mend buffers at endpoints without a setup check in function: the
 # scan inputs from the scan_in ports.
 set eco_mend_unconstrained 1
+
+# Hold mend at endpoints with 20 to 40 ps of setup slack, by the smallest
+# buffer, which adds about 18 ps at SS.
+set eco_mend_small_setup 20
