@@ -389,3 +389,30 @@ is a figure that the stage does not give.
      - 0
      - 0
      - 2,413
+   * - ``top-eco-4``
+     - enc_top
+     - three ECO rounds on ``top-route-6``'s routed database, later clocks for failing registers, mend at scan inputs; sign-off timing: clocks, electrical pass, slack open
+     - +1.3
+     - 0
+     - -1.5
+     - 0
+     - 0
+     - 2,451
+   * - ``narrow-eco-1``
+     - enc_top (narrow)
+     - the same ECO on ``narrow-route-2``'s routed database, at three threads; sign-off timing: clocks, electrical pass, slack open
+     - -9.2
+     - -10
+     - +1.0
+     - 0
+     - 0
+     - 2,415
+   * - ``top-eco-5``
+     - enc_top
+     - ``top-eco-4``'s second and third rounds again, with hold mend by the smallest buffer; sign-off timing: every check met
+     - +1.4
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 2,451
