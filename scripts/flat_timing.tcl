@@ -192,9 +192,31 @@ proc top_at_mean_arrival {clock} {
   return [list -clock $name -reference_pin $pin]
 }
 
+# Scan enable in shift
+# The kit's ICG passes no clock edge in OpenSTA once its SE is held at 1
+# (report_disabled_edges: "CLK GCLK constant SE=1"), so with the shift SDC's
+# scan_en held at 1 the registers behind clock gates had no clock: the flat
+# run on top-eco-5's top counted 350 of the top's 2,326 registers into the
+# port reference and read hold -88.7 ps at ent_valid, where sign-off reads
+# +6.0 ps. The session holds the scan flops' SE pins at 1 instead of the
+# port, and leaves the clock gates' SE pins free. Other logic that scan_en
+# reaches is then timed at both values, which can only add paths.
+proc hold_scan_enables {value} {
+  set pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
+  if {![llength $pins]} {
+    error "no scan flop SE pin to hold"
+  }
+  set_case_analysis $value $pins
+  puts "Scan enable: $value at [llength $pins] scan flop SE pins, the clock gates' SE pins free"
+}
+
 set channel [open $sdc]
 set text [read $channel]
 close $channel
+set held [regsub -all {set_case_analysis 1 \[get_ports scan_en\]} $text {hold_scan_enables 1} text]
+if {$mode eq "shift" && $held != 1} {
+  problem "$sdc: $held settings of scan_en to 1 found, 1 expected in shift"
+}
 set references [regsub -all {\mat_mean_arrival\M} $text top_at_mean_arrival text]
 if {[regexp {\mmean_clock_arrival\M} $text]} {
   problem "$sdc uses mean_clock_arrival, whose figure would count the lanes' registers"
