@@ -139,16 +139,24 @@ build/%/6_final.gds: build/%/6_final.def flow/common/gds.py $$(call lane_gds_of,
 view_stage = env FLOW_VIEW_STAGE=$(1) FLOW_VIEW_DIR=$(2) FLOW_CORNER=$(3) $(ECO_OPENROAD) flow/common/views.tcl
 build/%/stamps/views_placed: build/%/3_place.odb FORCE
 	@flow/stamp $@ build/$*/3_place.odb $(setup_scripts) flow/common/views.tcl $(settings) $(constraints)
-$(addprefix build/%/views/placed/,$(lane_view_names)): build/%/stamps/views_placed
+# The typical Liberty, written last, stands for a block's four views, and the
+# other three follow it by rules without a recipe. As the targets of one
+# pattern rule, the four were written again by every make that reached them
+# from the top, which GNU make 4.4 remade for its second target although the
+# stamp was older: in make signoff the two top levels' makes wrote them at
+# once.
+build/%/views/placed/enc_lane_typical.lib: build/%/stamps/views_placed
 	$(call run_stage,views_placed_slow,$(call view_stage,3_place,build/$*/views/placed,slow))
 	$(call run_stage,views_placed_fast,$(call view_stage,3_place,build/$*/views/placed,fast))
 	$(call run_stage,views_placed_typical,$(call view_stage,3_place,build/$*/views/placed,typical))
+$(foreach name,$(filter-out %_typical.lib,$(lane_view_names)),$(eval build/%/views/placed/$(name): build/%/views/placed/enc_lane_typical.lib ;))
 build/%/stamps/views: build/%/6_final.odb FORCE
 	@flow/stamp $@ build/$*/6_final.odb build/$*/6_final.spef $(setup_scripts) flow/common/views.tcl $(settings) $(constraints)
-$(addprefix build/%/views/,$(lane_view_names)): build/%/stamps/views
+build/%/views/enc_lane_typical.lib: build/%/stamps/views
 	$(call run_stage,views_slow,$(call view_stage,6_final,build/$*/views,slow))
 	$(call run_stage,views_fast,$(call view_stage,6_final,build/$*/views,fast))
 	$(call run_stage,views_typical,$(call view_stage,6_final,build/$*/views,typical))
+$(foreach name,$(filter-out %_typical.lib,$(lane_view_names)),$(eval build/%/views/$(name): build/%/views/enc_lane_typical.lib ;))
 
 build/enc_top/stamps/synth: $(placed_lane_views)
 

@@ -11,10 +11,11 @@ handoff_files := $(foreach block,enc_lane enc_top,$(addprefix $(handoff_dir)/,$(
 
 # Top views, one Liberty corner a session, as for the lane
 top_view_names := enc_top.lef enc_top_slow.lib enc_top_fast.lib enc_top_typical.lib
-$(addprefix build/%/views/,$(top_view_names)): build/%/stamps/views
+build/%/views/enc_top_typical.lib: build/%/stamps/views
 	$(call run_stage,views_slow,$(call view_stage,6_final,build/$*/views,slow))
 	$(call run_stage,views_fast,$(call view_stage,6_final,build/$*/views,fast))
 	$(call run_stage,views_typical,$(call view_stage,6_final,build/$*/views,typical))
+$(foreach name,$(filter-out %_typical.lib,$(top_view_names)),$(eval build/%/views/$(name): build/%/views/enc_top_typical.lib ;))
 build/enc_top/stamps/views: $(call views_of,enc_top)
 build/enc_top-narrow/stamps/views: $(call views_of,enc_top-narrow)
 
