@@ -53,3 +53,16 @@ launch register, for the lane input's hold. The last two wire buffers add
 and the scan inputs' hold misses are gone. The later-clock step moves only
 the registers that end a failing path, not a launch register, so it cannot
 help an end at a lane pin.
+
+At four threads
+---------------
+
+The same ECO ran again at four threads, the count of ``make signoff``, with
+commit 55fe107 (the small-buffer mend of ``top-eco-5``). It started from
+the same routed database in a build folder of its own, by ``make
+REVISION=narrow THREADS=4 enc_top-final``. Each round's log gave the same
+figures to the last digit. The final stage and sign-off's timing also read
+setup -9.2 ps into ``u_lane0/bc_noise[2]`` and hold +1.0 ps. The ECO rounds
+took 1,418, 657 and 477 s. The mend left the same single endpoint short in
+the second and third rounds, since its setup slack was below the 20 ps that
+the small buffer needs.
