@@ -63,6 +63,6 @@ the same routed database in a build folder of its own, by ``make
 REVISION=narrow THREADS=4 enc_top-final``. Each round's log gave the same
 figures to the last digit. The final stage and sign-off's timing also read
 setup -9.2 ps into ``u_lane0/bc_noise[2]`` and hold +1.0 ps. The ECO rounds
-took 1,418, 657 and 477 s. The mend left the same single endpoint short in
-the second and third rounds, since its setup slack was below the 20 ps that
-the small buffer needs.
+took 1,418, 657 and 477 s. The mend left one endpoint short in each of the
+second and third rounds, as at three threads. Which endpoint that was, and
+its setup slack, was not read.
