@@ -204,7 +204,7 @@ the block. The block shares it between its levels, because their drops add:
      - 0.40% on ``VDD`` and 1.16% on ``VSS``, with each lane at its own run's 28.1 mW (``top-grid-1``)
    * - lane, from its M6 pins to its cells
      - 0.6%
-     - 0.71% on ``VDD`` and 0.78% on ``VSS`` (``lane-route-1``); over its share
+     - 0.421% on ``VDD`` and 0.437% on ``VSS`` (``lane-route-4``'s whole sign-off run; ``lane-route-1`` had 0.71% and 0.78%)
 
 The chip's bumps must deliver the supply to the block's M9 straps without
 taking from the block's 2%. Sign-off feeds each net at points on the M9 straps

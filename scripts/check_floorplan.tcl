@@ -290,8 +290,10 @@ dict for {clock count} [dict get $target chains] {
 }
 result [expr {$scan_chain_limit <= [dict get $target chain_limit]}] chain_limit_setting "$scan_chain_limit flops"
 
-# What a chain link reaches through buffers and inverters: the scan inputs
-# and scan outputs on it.
+# What a chain link reaches through buffers, inverters and the kit's delay
+# cells (HB*, the ECO's hold mend): the scan inputs and scan outputs on it.
+# Without the delay cells, the lane of the release run read three chains
+# broken and 1,770 flops in none, which the scan shift simulation flushed.
 proc chain_loads {net} {
   set inputs {}
   set outputs {}
@@ -309,7 +311,7 @@ proc chain_loads {net} {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend inputs $inst
-      } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
         lappend nets [[$inst findITerm Y] getNet]
       }
     }
@@ -365,7 +367,7 @@ proc block_pins {net direction} {
         if {$output == ($direction eq "back")} {
           lappend found $iterm
         }
-      } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
         if {$direction eq "forward" && !$output} {
           lappend nets [[$inst findITerm Y] getNet]
         } elseif {$direction eq "back" && $output} {
