@@ -416,3 +416,12 @@ is a figure that the stage does not give.
      - 0
      - 0
      - 2,451
+   * - ``narrow-eco-2``
+     - enc_top (narrow)
+     - a fourth ECO round by hand on ``narrow-eco-1``'s four-thread database; sign-off timing: clocks, electrical pass, slack open
+     - -1.2
+     - -1
+     - +5.1
+     - 0
+     - 0
+     - 2,416
