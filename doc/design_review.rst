@@ -112,7 +112,7 @@ Plan review
      - minor
      - Synchronous assertion (row 8) lets the reset synchronisers be scan flops.
      - scan shift simulation through every chain
-     - passes on the final lane netlist (four chains of 939 to 940 flops) and on the placed top; the final top is in ``top-route-1``
+     - passes on the final netlists of the release run (``release-1.0``), both revisions: 28 chains and 24,984 flops at the top, the longest 942, and the lane's four chains of 941 to 942 flops
 
 Case review
 -----------
@@ -156,7 +156,7 @@ Case review
      - serious
      - ``core_rst_n`` holds ``slot_ready``, ``ent_ready`` and ``ct_tvalid`` low through a gate, ``reg_rst_n`` does the same for ``csr_ack`` and ``done_irq``, and each lane's reset register for ``res_valid``, ``st_busy`` and ``st_done``. The lane's assertions start once its ``rst_n`` has been low for 16 cycles in a row.
      - every bench run, whose reset window check runs from time 0, so gate-level runs test it from random and all-ones starts; ``test=core_reset``, ``test=reg_reset`` and ``test=both_resets`` in mid-traffic; the lane unit bench's reset in an output phase
-     - passes on the RTL, in the lane unit bench and at gate level on the synthesised top and lane netlists, every run from three random starts and from all ones; both checks fail on the previous RTL. Open: the final netlists predate the fix
+     - passes on the RTL, in the lane unit bench and at gate level on the synthesised and final netlists of the lane and of both tops in the release run (``release-1.0``), every run from three random starts and from all ones; both checks fail on the previous RTL
 
 Crossbar and arrangement review
 -------------------------------
@@ -238,4 +238,4 @@ Narrow revision
      - serious
      - The narrow revision keeps the base lane and moves the lanes 3.24 um south, into the strip (9.72 um). The strip's cells rise from 11.9% to 15.7% and its M4 load from 25.7% to 36.4%.
      - ``narrow-floorplan-1``; ``make pins`` (west, south and east pins unchanged, north pins in order and at their x)
-     - decided at global route; the narrow top is not yet routed. Open: the floorplan check still holds the strip to 12 um, and the narrow top's scan order differs from the base's, which the [frozen] logic check fails
+     - decided at global route; in the release run (``release-1.0``) the narrow top is built on the base lane, ``make pins`` passes (193 west and 131 south pins with their base shapes, 82 north pins 3.0 um lower at their x and in order), its chains are the base revision's (scan shift passes), and sign-off's [frozen] check passes on its logic, ports and pin order. The floorplan check holds the narrow strip to 9.72 um. Open: the narrow top's slack (setup -9.2 ps into ``u_lane0``)

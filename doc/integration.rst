@@ -27,19 +27,18 @@ gives the north 3 um to the decrypt engine:
      - 1,232.712 by 187.08
      - north edge 3 um lower; north pins 3 um lower at the same x; every other pin unchanged; the same lanes, 3.24 um further south
 
-Neither revision is signed off at the top level. The lane is: the whole
-sign-off run of ``lane-route-4`` (in the run records) gives SIGNOFF PASS, and
-the lane's views that the tops are built on come from that build. The open
-items stand in the sign-off pending list, and the figures below come from
-the base revision's first full pass (``top-route-1`` and ``lane-route-1`` in
-the run records) unless another run is named. The latest whole sign-off runs
-of the tops are ``top-route-3`` for the base top (built on the lane of
-``lane-route-2``) and ``narrow-route-1`` for the narrow top; tops built by
-make on later lanes were judged by sign-off's timing checks alone
-(``top-route-5`` and the runs after it). ``make signoff`` from a clean
-checkout (``release-1.0-run-1``) was stopped in the lane's second ECO round,
-and has not been run whole since. The views that a chip integration would
-take are therefore those of a signed-off lane inside tops that are not.
+Neither revision is signed off at the top level. The lane is. Release 1.0
+(commit edfad92) was built and judged by one whole ``make signoff`` from a
+clean checkout (``release-1.0`` in the run records). The lane gives SIGNOFF
+PASS. The base top misses hold by 1.5 ps at FF at one endpoint, and the
+narrow top misses setup by 9.2 ps at SS at one lane pin. Every other check of
+either top passes, apart from DRC (8 and 10 markers of one M5 spacing rule on
+the south edge, under the pending list) and the record check, which compares
+with the figures of earlier runs.
+The open items stand in the sign-off pending list. The figures below come
+from the release run unless another run is named. The views that a chip
+integration would take are therefore those of a signed-off lane inside tops
+that are not.
 
 Pins
 ----
@@ -121,9 +120,9 @@ its first synchroniser flop is bounded to 1 ns. The interface document, section
 Resets, gives what each reset does alone.
 
 The clock trees start at the pins. At SS the top's registers see
-``core_clk`` about 1.41 ns after the pin (mean 1,413.9 ps in ``top-route-1``),
-and a lane's own tree adds 482 ps inside the lane's pin (the lane's slow view
-of ``lane-route-1``). The chip's tree must therefore reach ``core_clk`` of
+``core_clk`` about 655 ps after the pin (mean 655.5 ps in ``release-1.0``,
+665.4 ps in its narrow top), and a lane's own tree adds 370 to 392 ps inside
+the lane's pin (the lane's slow view of ``release-1.0``). The chip's tree must therefore reach ``core_clk`` of
 Damani-ENC about that much earlier than the registers that it talks to, or the
 port budgets below must be met with that latency counted. The hand-off
 Liberty carries it.
@@ -201,7 +200,7 @@ the block. The block shares it between its levels, because their drops add:
      - measured
    * - top, from the bumps to the cells and to the lanes' M6 pins
      - 1.4%
-     - 0.40% on ``VDD`` and 1.16% on ``VSS``, with each lane at its own run's 28.1 mW (``top-grid-1``)
+     - 0.43% on ``VDD`` and 0.72% on ``VSS`` in the base revision, 0.42% and 0.97% in the narrow one, with each lane at its own run's 27.26 mW (``release-1.0``)
    * - lane, from its M6 pins to its cells
      - 0.6%
      - 0.421% on ``VDD`` and 0.437% on ``VSS`` (``lane-route-4``'s whole sign-off run; ``lane-route-1`` had 0.71% and 0.78%)
@@ -214,9 +213,9 @@ the sign-off configuration from the M9 strap settings. The bump rows end at
 y = 178.04 um, so the narrow revision is fed at the same points. A chip whose
 bumps lie elsewhere must check the drop again.
 
-The block draws 176.2 mW in the testbench's sustained workload at TT, with
-each lane at 28.1 mW and each SRAM counted with the required 0.5 mW
-(``top-route-1``, sign-off power with the lanes' recorded figures).
+The block draws 168.1 mW in the testbench's sustained workload at TT, with
+each lane at 27.26 mW and each SRAM counted with the required 0.5 mW
+(``release-1.0``, sign-off power with the lanes' recorded figures).
 
 Scan
 ----
@@ -236,7 +235,7 @@ the reset pipelines straight from the reset ports.
      - where
    * - ``4i`` to ``4i + 3``
      - ``core_clk``
-     - 939 to 940
+     - 941 to 942
      - through lane ``u_lane<i>``, i = 0 to 5
    * - 24, 25, 26
      - ``core_clk``
@@ -247,9 +246,9 @@ the reset pipelines straight from the reset ports.
      - 56
      - the register port's ``reg_clk`` side
 
-The chain lengths are those of the base revision's placement
-(``top-route-1``, ``lane-route-1``), 24,936 flops in all, and ``make
-scan-shift`` flushed every chain on the final netlists. The base revision
+The chain lengths are those of the release run's final netlists
+(``release-1.0``), 24,984 flops in all, and ``make scan-shift`` flushed every
+chain on them in both revisions. The base revision
 stitches the top's own chains by placement. The narrow revision copies them
 from the base placement flop by flop, and the lanes are the same in both, so
 both revisions have the same chains in the same order and one set of test
@@ -302,16 +301,17 @@ Estimated and not checked
   derates on the SRAM's delays and checks in place of real corners.
 * The Liberty views are timing models of the final layout. Sign-off does not
   compare them with the layout, and the project's flat timing of the top with
-  its six lanes (``make flat-timing``) is the only check that they agree. Its
-  last run on the base revision failed on setup and hold.
+  its six lanes (``make flat-timing``) is the only check that they agree. In
+  the release run it failed in both revisions: setup -22.1 ps (-43.3 ps
+  narrow) and hold -6.0 ps at FF at the lanes' intake registers behind the
+  lane pins.
 * The current density in the straps and the power of a workload other than
   the testbench's sustained run were not measured.
-* DRC and LVS are those of sign-off. The lane's pass (``lane-eco-1``, DRC on
-  72 of its 360 windows, as sign-off draws them) and the base top's LVS
-  passes (``top-route-3``). The top's DRC has no verdict in either revision,
-  since no run of the deck covered the windows that sign-off draws.
+* DRC and LVS are those of sign-off, in the release run. The lane passes
+  both (DRC on 72 of its 360 windows, as sign-off draws them), and both tops
+  pass LVS. The tops' DRC, on 496 and 472 windows, fails one judged rule,
+  M5.S.2, with 8 and 10 markers on the south edge near x = 617 to 629 um.
 * Antennas are not checked, since the kit has no antenna rules.
 * ``make handoff`` was run on the base revision's final databases of
-  ``lane-route-1`` and ``top-route-1`` and gave all 18 files. It has not been
-  run on the later databases, nor on the narrow revision's
-  (``narrow-route-1``).
+  ``lane-route-1`` and ``top-route-1`` and gave all 18 files. It was not run
+  on the release's databases, nor on any narrow revision's.

@@ -425,3 +425,30 @@ is a figure that the stage does not give.
      - 0
      - 0
      - 2,416
+   * - ``release-1.0``
+     - enc_lane
+     - make signoff, whole, from a clean checkout at edfad92: SIGNOFF PASS, the figures of ``lane-route-4``
+     - +0.044
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 4,443
+   * - ``release-1.0``
+     - enc_top
+     - the same run: SIGNOFF FAIL, slack and DRC open, gatesim (stale pending row) and record failed
+     - +1.3
+     - 0
+     - -1.5
+     - 0
+     - 0
+     - 2,176
+   * - ``release-1.0``
+     - enc_top (narrow)
+     - the same run: SIGNOFF FAIL, slack and DRC open, record failed
+     - -9.2
+     - -10
+     - +1.0
+     - 0
+     - 0
+     - 2,150

@@ -8,76 +8,74 @@ port. The block is a top level, `enc_top`, and six identical residue lanes,
 `enc_lane`, each with two Montgomery butterflies and 17 SRAMs (102 in all).
 The lane is hardened once and placed six times.
 
-![Routed block](runs/top-route-3.png)
+![Routed block](runs/release-1.0.png)
 
-The routed block of run `top-route-3`, 1,232.712 by 190.08 um: the west region
+The routed block of release 1.0, 1,232.712 by 190.08 um: the west region
 with the intake, samplers and register port, the six lanes side by side with
-their 17 SRAMs each, and the south strip under them. `runs/narrow-route-2.png`
-shows the narrow revision (187.08 um), and `runs/lane-route-4.png` the lane
-of `lane-route-4`, the flow as it stands and signed off
-(`runs/enc_lane_route.png` is that of `lane-eco-1`).
+their 17 SRAMs each, and the south strip under them.
+`runs/release-1.0-narrow.png` shows the release's narrow revision
+(187.08 um), and `runs/lane-route-4.png` the lane, signed off, which the
+release repeated.
 
 ## Status
 
-The lane, `enc_lane`, is **signed off**: the whole sign-off run of
-`lane-route-4` (`runs/lane-route-4.rst`), on the lane that make builds from
-the flow as it stands, gives `SIGNOFF PASS` with 28 checks passed (setup
-+0.044 ps, hold +6.0 ps, no slew or capacitance pin over its limit, drop,
-clocks, DRC, LVS, equivalence, gate-level runs and mutants). Neither top
-level is signed off, and release 1.0 has not been made: `make signoff` was
-started whole from a clean checkout once, at commit 9ebef41
-(`runs/release-1.0-run-1.rst`), and was stopped in the lane's second ECO
-round, and no whole run of it has been made since. Every miss stands in
+Release 1.0 is commit edfad92. `make signoff` ran on it once, whole, from a
+clean checkout (`runs/release-1.0.rst`), and took 5 h 14 min. The lane,
+`enc_lane`, is **signed off**: `SIGNOFF PASS` with 28 checks passed (setup
++0.044 ps, hold +6.0 ps, drop 0.437%, DRC, LVS, equivalence, gate-level runs
+and mutants), the figures of `lane-route-4` to the last digit. **Neither top
+level is signed off.** Both give `SIGNOFF FAIL`: the base top with 25 checks
+passed, the narrow top with 27, [frozen] among them. Every miss stands in
 `signoff/pending` with its figure. The open items, with their best figures:
 
-* Top, base. Built by make on the signed-off lane (`runs/top-route-6.rst`),
-  the top passes sign-off's clocks (the ECO's leaf split and its port step
-  closed the clock slew and port skew), electrical and levels checks, and
-  misses slack: setup -45.8 ps on the intake's word counter, the path from
-  the port register `u_slot_intake.valid_q` whose clock the port step moves
-  to the mean (the west region clocks the counter about 300 ps before it),
-  and hold -35.8 ps at one scan input (10 endpoints at FF). On the previous
-  lane, without the allowance, `top-route-5` passed slack at +0.6 ps and
-  left the port register 89.9 ps from the mean. DRC has no verdict (no run
-  of the deck covered the die's windows), the gate-level runs of the final
-  netlist were not made, and no whole sign-off run of a top was made.
-* Top, narrow. Built by make on the signed-off lane
-  (`runs/narrow-route-2.rst`), it passes sign-off's clocks, electrical and
-  levels checks, and misses slack on the same intake path (setup -41.1 ps)
-  and on six scan inputs at FF (hold -4.4 ps). `make pins` was not run on
-  it; DRC has no verdict.
-* The project's checks: flat timing fails with the lanes' own misses of its
-  last run, and the floorplan check's `power_layers` fails at the top in
-  both revisions, whose grid has straps on M6 and M7 as well as M5, M8 and
-  M9.
+* Base top, slack. The release reads setup +1.3 ps and hold -1.5 ps at FF
+  at one endpoint (`ct_tready` to `ct_tlast`). The mend had passed that
+  endpoint over, since its 32.7 ps of setup slack could not pay for a delay
+  cell. Commit 55fe107 mends such endpoints with the kit's smallest buffer.
+  On `top-eco-4`'s first-round database, which the release repeated, its
+  second and third rounds (`runs/top-eco-5.rst`, by hand with the make
+  stages' commands) give +1.4 ps and +5.3 ps, with every timing check of
+  sign-off met, so the pending row is gone. No whole `make signoff` has run
+  since that commit.
+* Base top, DRC: one judged rule fails, M5.S.2 (40 nm vertical spacing of
+  M5), with 8 markers on the south edge near x = 617 to 623 um, in the 496
+  windows that sign-off drew. Their cause was not read.
+* Base top, gate-level runs: they pass. The check failed only on its
+  pending row, which is now gone.
+* Narrow top, slack. The release reads setup -9.2 ps at SS into
+  `u_lane0/bc_noise[2]`, on a path that carries 16 hold buffers for the lane
+  input's hold. A fourth ECO round, by hand, took it to -1.2 ps at one port
+  register (`runs/narrow-eco-2.rst`); make runs three.
+* Narrow top, DRC: the same rule, with 10 markers on the south edge near
+  x = 617 to 629 um.
+* Both tops, record: `runs/signoff.csv` holds the base top's figures of
+  `top-route-1` and no row for the narrow top. A whole run with `--record`
+  renews them; none was made on the release.
+* Flat timing (`make flat-timing`) fails in both revisions. Base: setup
+  -22.1 ps at SS and hold -6.0 ps at FF, at the lanes' intake registers
+  behind the lane pins, where the lane's timing view is 12 to 23 ps more
+  generous than the flat netlist. Narrow: setup -43.3 ps. Its shift figures
+  in the release were wrong, a fault of the script (the clock gates passed
+  no clock with scan_en held); commit ae32eb7 mends it.
+* The floorplan check fails `power_layers` at the top in both revisions,
+  whose grid has straps on M6 and M7 as well as M5, M8 and M9. In the
+  release it also read chains broken at the ECO's delay cells. Commit 1ad6ff5
+  mends that; the scan shift simulation flushed every chain.
 
 What changed in this round:
 
-* The lane's routes. The global router took nets round the SRAM pairs where
-  their direct tracks were taken, and the ECO's incremental route, which
-  counts the wires that stay and takes its adjustments on top, did the same
-  with the nets it changed: in `lane-gates-2` one new BUFx16f net had
-  526.7 um of route for 57.2 um of span and 1.146 ns of slew, and the worst
-  setup path ended in a result-bus net of 167.8 um for 49.1 um
-  (`runs/lane-detour-1.rst`). The ECO now routes with no adjustment on M5
-  and M6 over the SRAMs, and the second global route gives the tenth of the
-  nets with least slack the first claim on tracks, with their wires'
-  resistance weighed: setup after it read -28.0 ps against -157.7 ps
-  (`runs/lane-route-4.rst`).
-* The ECO. Slow nets get larger drivers, timed on the extracted wires, and a
-  buffer where no size is left or the driver is over its capacitance limit
-  (117 slew pins to 1, `runs/lane-slew-1.rst`, `runs/lane-slew-2.rst`). In
-  its later rounds, registers that end failing paths get later clocks where
-  the paths that they start and the hold at their inputs can pay, and the
-  setup repair sizes cells up as well as swapping Vt and pins. The lane has
-  a third round. Each block's ECO-only settings are in
-  `flow/BLOCK/eco_settings.tcl`. A buffer at the driver of every long,
-  critical net was tried and not kept (`lane-detour-1`): the router sent
-  many of the new nets round the SRAMs again.
-* The top's ECO splits its slow clock leaf nets, and lets the port
-  registers' delay buffers spend up to 60 ps of setup for the second round
-  to win back, with larger cells as well as Vt swaps
-  (`runs/top-eco-3.rst`).
+* The top's ECO has a third round. Its later rounds give registers that end
+  failing paths later clocks, as in the lane; port registers keep theirs.
+  Its hold mend also covers scan inputs that have no setup check in
+  function. These closed `top-route-6`'s misses, setup -45.8 ps on the
+  intake's word counter and hold -35.8 ps at a scan input
+  (`runs/top-eco-4.rst`).
+* The lane's stages run at the thread counts of `lane-route-4`. The release
+  repeated its figures at every stage, from placement to sign-off.
+* `make sram-lead` measures the SRAM clocks' lead over their driving
+  registers on the routed lane. On `lane-route-4` the mean lead is 40.5 to
+  91.0 ps at SS, over the 60 ps of the plan's window at 8 of the 17 SRAMs,
+  and 17.5 to 59.2 ps at FF.
 
 RTL freeze: the RTL and the lane's schedule were frozen at commit cf0068e.
 Since then two changes went in, each with its design review rows and the
@@ -90,23 +88,26 @@ lane and narrows the strip to 9.72 um.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| throughput | about 55,000 cycles a ciphertext (goal 57,750) | 55,964 cycles | signoff `bench` |
-| staging read to write-back | at most 13 cycles | 13 at the worst port (stride 8) | `make targets` |
-| bench | every run passes | 14 of 14 at the top, 13 of 13 in the lane's view | signoff `bench` |
-| coverage | 90% of lines and branches | passed | signoff `coverage`, in CI |
-| mutants | 85% of 30, 70% of 20 control | passed | signoff `mutants` |
-| core_clk setup | 1.0 ns at SS 0.63 V 100 C, 5% OCV, 30 ps | lane +0.044 ps (signed off); top -45.8 ps (2 endpoints) on the signed-off lane, +0.6 ps on the lane of `lane-gates-2` with a port register 89.9 ps from the mean (sign-off timing only); narrow top -41.1 ps (2 endpoints) | `lane-route-4`, `top-route-6`, `top-route-5`, `narrow-route-2` |
-| hold | at SS and FF, 8 ps | lane +6.0 ps at FF, +17.6 ps at SS (signed off); top -35.8 ps at SS on the signed-off lane, +0.6 ps in `top-route-5` (sign-off timing only); narrow top -4.4 ps at FF | `lane-route-4`, `top-route-6`, `top-route-5`, `narrow-route-2` |
-| lane utilization | 50% at start, at most 56% narrow | 48.6% at the floorplan, 57.6% after the ECO; the narrow revision keeps the base lane | `make targets`, `lane-route-4` |
-| channels between lanes | at most 12 um | 7.99 um | `make targets` |
-| outline | about 6 to 1 | 6.49 to 1; narrow 6.59 to 1 | `make targets` |
-| narrow pins | west, south and east pins unchanged, north pins in order at their x | passed at the floorplan and the final stage | `make pins` (`narrow-route-1`) |
-| layers | lanes M1-M6, top M1-M7, power M8-M9 | lane up to M6, top up to M7; the top's grid is on M8 and M9 but also has straps on M5, M6 and M7, which the floorplan check fails | `make targets`, `narrow-route-1` |
-| Vt mix | SLVT at most 25% of cells | lane 452 of 32,693 cells (1.4%) at the clock tree, and 504 swaps at global route (`lane-route-2`, the lane of `lane-eco-1`); the second ECO round's Vt swaps took an unrouted trial on `lane-eco-2` from 913 to 1,496 SLVT of 35,764 cells (4.2%), counted in that session, not by `make targets` | `lane-route-2`, `lane-eco-2` trial |
-| IR drop | 0.6% lane, 1.4% top | lane 0.437% VSS, 0.421% VDD (3.06 mV); top 0.42% VDD, 0.86% VSS with the lanes at their own power | `lane-route-4`, `top-route-3` |
-| routing, DRC, LVS | clean | lane: routing, DRC (sign-off's 72 of 360 windows) and LVS pass in `lane-route-4`; top: routing and LVS pass, DRC fails on the grid's vias and strap spacing; narrow top: routing and LVS pass, DRC not judged | `lane-route-4`, `top-route-3`, `narrow-route-1` |
-| scan | every flop in a chain of at most 1,500 | 28 chains at the top (24 through the lanes), longest 940 flops, all flushed; narrow top the same chains in the same order, 24,984 flops flushed | `make scan-shift` (`lane-route-1`, `narrow-route-1`) |
-| lane size | about 22,000 cells | 27,736 cells after synthesis, 3,767 clock pins | signoff `size`, `lane-eco-1` |
+| throughput | about 55,000 cycles a ciphertext (goal 57,750) | 55,964 cycles | signoff `bench`, `release-1.0` |
+| staging read to write-back | at most 13 cycles | 13 at the worst port (stride 8) | `make targets`, `release-1.0` |
+| bench | every run passes | 14 of 14 at the top, 13 of 13 in the lane's view | signoff `bench`, `release-1.0` |
+| coverage | 90% of lines and branches | passed | signoff `coverage`, `release-1.0` and CI |
+| mutants | 85% of 30, 70% of 20 control | passed at both levels; at the tops the survivors' proofs were not run (out of memory) | signoff `mutants`, `release-1.0` |
+| gate-level runs | the bench on the synthesised and final netlists, from three random starts and from all ones | passed at the lane and both tops | signoff `gatesim`, `release-1.0` |
+| core_clk setup | 1.0 ns at SS 0.63 V 100 C, 5% OCV, 30 ps | lane +0.044 ps (signed off); base top +1.3 ps; narrow top -9.2 ps (1 endpoint), -1.2 ps with a fourth ECO round by hand | `release-1.0`, `narrow-eco-2` |
+| hold | at SS and FF, 8 ps | lane +6.0 ps at FF (signed off); base top -1.5 ps at FF (1 endpoint), +5.3 ps with the small-buffer mend of commit 55fe107; narrow top +1.0 ps | `release-1.0`, `top-eco-5` |
+| lane utilization | 50% at start, at most 56% narrow | 49.1% at the floorplan, 57.6% routed; the narrow revision keeps the base lane | `make targets`, `release-1.0` |
+| channels between lanes | at most 12 um | 7.99 um | `make targets`, `release-1.0` |
+| outline | about 6 to 1 | 6.49 to 1; narrow 6.59 to 1 | `make targets`, `release-1.0` |
+| narrow pins | west, south and east pins unchanged, north pins in order at their x | passed: 193 west and 131 south pins with their base shapes, 82 north pins 3.0 um lower at their x and in order | `make pins`, `release-1.0` |
+| layers | lanes M1-M6, top M1-M7, power M8-M9 | lane routed up to M6, top up to M7; the top's grid is on M8 and M9 but also has straps on M5, M6 and M7, which the floorplan check fails | `make targets`, `release-1.0` |
+| Vt mix | SLVT at most 25% of cells | lane 1,030 of 33,576 cells (3.1%); base top 87 of 15,927 (0.5%); narrow top 101 of 15,499 (0.7%) | `make targets`, `release-1.0` |
+| IR drop | 0.6% lane, 1.4% top | lane 0.437% VSS, 0.421% VDD; base top 0.722% VSS, 0.429% VDD; narrow top 0.971% VSS, 0.421% VDD, each lane at its own 27.26 mW | `release-1.0` |
+| routing, DRC, LVS | clean | lane: routing, DRC (sign-off's 72 of 360 windows) and LVS pass; tops: routing and LVS pass, DRC fails one judged rule, M5.S.2, with 8 markers (10 in the narrow top) on the south edge | `release-1.0` |
+| scan | every flop in a chain of at most 1,500 | 28 chains at the top (24 through the lanes), 24,984 flops, the longest 942, all flushed in both revisions | `make scan-shift`, `release-1.0` |
+| lane size | about 22,000 cells | 27,736 cells after synthesis, 3,767 clock pins | signoff `size`, `release-1.0` |
+| four-state | no control output unknown after reset | 0 cycles with an unknown control output | `make four-state`, `release-1.0` |
+| flat timing | both levels' limits across the hierarchy | fails: base setup -22.1 ps, hold -6.0 ps at FF; narrow setup -43.3 ps | `make flat-timing`, `release-1.0` |
 
 Figures come from the runs named in the last column; `runs/runs.rst` lists
 them all. The SRAM has a typical view only, so every figure on an SRAM path is
