@@ -77,8 +77,12 @@ Base top: every stage repeated ``top-eco-4``.
 * DRC ran on 496 of the die's 2,480 windows in 5,585 s. One judged rule
   fails: M5.S.2, the 40 nm vertical spacing of M5, with 8 markers at y 0.30
   to 0.32 um on the south edge, near x 617 to 623 um. The 741,725 markers in
-  19 rules that stock blocks break too are not judged. Their cause was not
-  read.
+  19 rules that stock blocks break too are not judged. The markers lie
+  within the span of the south pins (``ct_*`` on M5, x 603.9 to 628.9 um),
+  5.4 um apart, which is the pitch of the top's M5 straps. So the straps'
+  south ends are likely too close to the pins' M5 shapes or their wires.
+  That was read from the marker positions alone; the layout was not
+  inspected.
 * IR drop is 0.722% on VSS and 0.429% on VDD against 1.4%. Power is
   168.1 mW, and clock slew 49.3 ps.
 

@@ -39,7 +39,9 @@ passed, the narrow top with 27, [frozen] among them. Every miss stands in
   since that commit.
 * Base top, DRC: one judged rule fails, M5.S.2 (40 nm vertical spacing of
   M5), with 8 markers on the south edge near x = 617 to 623 um, in the 496
-  windows that sign-off drew. Their cause was not read.
+  windows that sign-off drew. They lie within the south pins' span, 5.4 um
+  apart like the M5 straps, so likely the straps' south ends against the
+  pins' shapes; the layout was not inspected.
 * Base top, gate-level runs: they pass. The check failed only on its
   pending row, which is now gone.
 * Narrow top, slack. The release reads setup -9.2 ps at SS into
