@@ -88,7 +88,7 @@ Plan review
      - serious
      - Each SRAM's clock is gated by its chip enable; the grid is fed at points under the bump pads; the split is checked on the measured power.
      - sign-off power and ir at both levels
-     - lane: passes, 27.26 mW and a drop of 0.437% against its 0.6% share in the whole sign-off run of ``lane-route-4`` (``lane-route-1``: 28.1 mW, 0.71%); top: the top's runs are recorded in ``top-route-1`` to ``top-route-6``
+     - lane: passes, 27.26 mW and a drop of 0.437% against its 0.6% share in the whole sign-off run of ``lane-route-4`` (``lane-route-1``: 28.1 mW, 0.71%); top: passes, 0.722% on VSS and 0.429% on VDD against its 1.4% share, with 168.1 mW and each lane at its own 27.26 mW, in the release run (``release-1.0``; narrow 0.971% and 0.421%)
    * - 12
      - The six NTT-friendly primes below 2^18 include t, so floor(q/t) is zero in five lanes and a broken lift passes there.
      - serious
