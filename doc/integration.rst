@@ -312,6 +312,7 @@ Estimated and not checked
   pass LVS. The tops' DRC, on 496 and 472 windows, fails one judged rule,
   M5.S.2, with 8 and 10 markers on the south edge near x = 617 to 629 um.
 * Antennas are not checked, since the kit has no antenna rules.
-* ``make handoff`` was run on the base revision's final databases of
-  ``lane-route-1`` and ``top-route-1`` and gave all 18 files. It was not run
-  on the release's databases, nor on any narrow revision's.
+* ``make handoff-all`` ran in the release run's build folder after
+  ``make signoff`` (commit edfad92, four threads, about 10 minutes). It gave all 18
+  files of each revision. Nothing checks the views against the layout but
+  flat timing.

@@ -191,6 +191,16 @@ Weaknesses of this run
   ``top-eco-5``, ``narrow-eco-1``, ``narrow-eco-2`` and CI. They changed its
   run times, not its results, since every stage repeated its figures.
 
+Hand-off views
+--------------
+
+After ``make signoff``, ``make handoff-all THREADS=4`` ran in the same build
+folder. It took about 10 minutes and gave the 18 files of each revision in
+``build/handoff/base`` and ``build/handoff/narrow``: GDS, LEF, Liberty at
+SS, TT and FF, the final netlist, SPEF, and the SDC of each mode, for both
+levels. Its sub-makes wrote the lane's views again, for the reason that
+commit 8694134 mends; the lane's GDS was copied, not written.
+
 After the release
 -----------------
 

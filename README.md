@@ -64,6 +64,10 @@ passed, the narrow top with 27, [frozen] among them. Every miss stands in
   release it also read chains broken at the ECO's delay cells. Commit 1ad6ff5
   mends that; the scan shift simulation flushed every chain.
 
+`make handoff-all` then built the hand-off views of both levels and both
+revisions in the release's build folder, 18 files a revision
+(`doc/integration.rst`, Views).
+
 What changed in this round:
 
 * The top's ECO has a third round. Its later rounds give registers that end
