@@ -115,6 +115,8 @@ build/%/5_3_eco.odb: build/%/stamps/eco
 	$(call run_stage,eco2,env FLOW_ECO_ROUND=2 $(ECO_OPENROAD) flow/common/eco.tcl)
 	$(call run_stage,eco3_extract,env FLOW_ECO_ROUND=3 FLOW_ECO_STEP=extract $(ECO_OPENROAD) flow/common/eco.tcl)
 	$(call run_stage,eco3,env FLOW_ECO_ROUND=3 $(ECO_OPENROAD) flow/common/eco.tcl)
+	$(call run_stage,eco4_extract,env FLOW_ECO_ROUND=4 FLOW_ECO_STEP=extract $(ECO_OPENROAD) flow/common/eco.tcl)
+	$(call run_stage,eco4,env FLOW_ECO_ROUND=4 $(ECO_OPENROAD) flow/common/eco.tcl)
 
 build/%/stamps/final: build/%/5_3_eco.odb FORCE
 	@flow/stamp $@ $(final_inputs)

@@ -16,10 +16,10 @@ if {[file exists $eco_settings]} {
 
 # Rounds
 # The first round starts from the routed database. A block that sets
-# eco_rounds to 2 or 3 has later rounds, each on the wires of the one
+# eco_rounds to 2, 3 or 4 has later rounds, each on the wires of the one
 # before, which mend what those wires show: the hold misses of the routed
 # clock wires, and the setup and slew steps below that are marked for a
-# later round. The last round writes 5_3_eco.odb; make calls three rounds,
+# later round. The last round writes 5_3_eco.odb; make calls four rounds,
 # and one beyond the block's count does nothing.
 set eco_round [expr {[info exists ::env(FLOW_ECO_ROUND)] ? $::env(FLOW_ECO_ROUND) : 1}]
 if {![info exists eco_rounds]} {
@@ -102,6 +102,98 @@ proc connections {inst} {
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [connections $inst]]
+}
+
+# Supply strap ends at signal pins
+# The floorplan cuts a strap end back from a pin on its layer by the layer's
+# side spacing alone. Where a strap runs on the track of a pin and ends
+# facing it, the deck's end-to-end rule applies, which is wider: on M5 of the
+# top, M5.S.2 asks 40 nm, and in release-1.0 the VDD straps ended 24 nm from
+# the north and south pins beneath them, 8 markers in the base top and 10 in
+# the narrow one. A block that gives eco_pin_end_space (layer, end-to-end
+# spacing in um) has each strap end that faces a pin on such a layer, within
+# that spacing, cut back to it in the first round, with any via that is left
+# over the cut part; a strap end still that close stops the stage.
+proc strap_end_clashes {block layer_name space} {
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($space * $dbu)}]
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] ne $layer_name} continue
+        lappend pins [list [$bterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set clashes {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          set via [$sbox getTechVia]
+          if {$via eq "NULL"} {
+            set via [$sbox getBlockVia]
+          }
+          set layers [lmap layer [list [$via getBottomLayer] [$via getTopLayer]] {$layer getName}]
+        } else {
+          set layers [list [[$sbox getTechLayer] getName]]
+        }
+        if {$layer_name ni $layers} continue
+        lassign [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] x0 y0 x1 y1
+        foreach pin $pins {
+          lassign $pin name px0 py0 px1 py1
+          # Facing ends: the shapes share an x span (vertical layer) or a y
+          # span (horizontal one) and lie within the spacing along it.
+          set vertical [expr {$y1 - $y0 > $x1 - $x0}]
+          if {[$sbox isVia]} {
+            set vertical [expr {$py1 - $py0 > $px1 - $px0}]
+          }
+          if {$vertical} {
+            set hit [expr {$x0 < $px1 && $px0 < $x1 && $y0 < $py1 + $reach && $py0 - $reach < $y1}]
+          } else {
+            set hit [expr {$y0 < $py1 && $py0 < $y1 && $x0 < $px1 + $reach && $px0 - $reach < $x1}]
+          }
+          if {$hit} {
+            lappend clashes [list $sbox $name $vertical [expr {$px0 - $reach}] [expr {$py0 - $reach}] \
+              [expr {$px1 + $reach}] [expr {$py1 + $reach}]]
+            break
+          }
+        }
+      }
+    }
+  }
+  return $clashes
+}
+if {$eco_round == 1 && [info exists eco_pin_end_space]} {
+  foreach {layer_name space} $eco_pin_end_space {
+    set trimmed 0
+    set removed 0
+    foreach clash [strap_end_clashes $block $layer_name $space] {
+      lassign $clash sbox name vertical kx0 ky0 kx1 ky1
+      if {[$sbox isVia]} {
+        odb::dbSBox_destroy $sbox
+        incr removed
+        continue
+      }
+      lassign [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] x0 y0 x1 y1
+      if {$vertical} {
+        if {$ky1 >= $y1} { set y1 $ky0 } elseif {$ky0 <= $y0} { set y0 $ky1 } else { continue }
+      } else {
+        if {$kx1 >= $x1} { set x1 $kx0 } elseif {$kx0 <= $x0} { set x0 $kx1 } else { continue }
+      }
+      if {$x1 <= $x0 || $y1 <= $y0} continue
+      odb::dbSBox_create [$sbox getSWire] [$sbox getTechLayer] $x0 $y0 $x1 $y1 [$sbox getWireShapeType]
+      odb::dbSBox_destroy $sbox
+      incr trimmed
+    }
+    utl::info FLW 27 "Supply strap ends at $layer_name pins: $trimmed cut back to $space um, $removed vias removed."
+    set clashes [strap_end_clashes $block $layer_name $space]
+    if {[llength $clashes]} {
+      error "[llength $clashes] supply shapes on $layer_name within $space um of a pin's end, such as [lmap clash [lrange $clashes 0 4] {lindex $clash 1}]"
+    }
+  }
 }
 
 # Routing resources

@@ -17,7 +17,12 @@ set eco_setup_moves "vt_swap,sizeup,swap"
 # round estimated setup +0.8 ps on its own repairs and sign-off read
 # -45.8 ps on its wires, and the hold misses that its route left (FF -8.2 ps
 # at u_merge.entry_q[449], from u_merge.data_q[125]) had no round after it.
-set eco_rounds 3
+#
+# A fourth round, on the third round's wires. In narrow-eco-1 the narrow
+# top's third round estimated setup +1.1 ps and sign-off read -9.2 ps into
+# u_lane0/bc_noise[2]; a fourth round by hand (narrow-eco-2) took it to
+# -1.2 ps. Both revisions take four.
+set eco_rounds 4
 
 # In the later rounds, registers that end failing setup paths get later
 # clocks, as in the lane. In top-route-6 the failing ends were the intake's
@@ -34,3 +39,8 @@ set eco_mend_unconstrained 1
 # Hold mend at endpoints with 20 to 40 ps of setup slack, by the smallest
 # buffer, which adds about 18 ps at SS.
 set eco_mend_small_setup 20
+
+# Strap ends at the north and south pins, at the deck's M5 end-to-end
+# spacing (M5.S.2, 40 nm): in release-1.0 the VDD straps ended 24 nm from
+# the pins beneath them.
+set eco_pin_end_space {M5 0.040}
