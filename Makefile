@@ -140,7 +140,7 @@ build/%/6_final.gds: build/%/6_final.def flow/common/gds.py $$(call lane_gds_of,
 # Lane views for the top, one Liberty corner a session
 view_stage = env FLOW_VIEW_STAGE=$(1) FLOW_VIEW_DIR=$(2) FLOW_CORNER=$(3) $(ECO_OPENROAD) flow/common/views.tcl
 build/%/stamps/views_placed: build/%/3_place.odb FORCE
-	@flow/stamp $@ build/$*/3_place.odb $(setup_scripts) flow/common/views.tcl $(settings) $(constraints)
+	@flow/stamp $@ build/$*/3_place.odb $(setup_scripts) flow/common/views.tcl flow/common/view_ocv.tcl $(settings) $(constraints)
 # The typical Liberty, written last, stands for a block's four views, and the
 # other three follow it by rules without a recipe. As the targets of one
 # pattern rule, the four were written again by every make that reached them
@@ -153,7 +153,7 @@ build/%/views/placed/enc_lane_typical.lib: build/%/stamps/views_placed
 	$(call run_stage,views_placed_typical,$(call view_stage,3_place,build/$*/views/placed,typical))
 $(foreach name,$(filter-out %_typical.lib,$(lane_view_names)),$(eval build/%/views/placed/$(name): build/%/views/placed/enc_lane_typical.lib ;))
 build/%/stamps/views: build/%/6_final.odb FORCE
-	@flow/stamp $@ build/$*/6_final.odb build/$*/6_final.spef $(setup_scripts) flow/common/views.tcl $(settings) $(constraints)
+	@flow/stamp $@ build/$*/6_final.odb build/$*/6_final.spef $(setup_scripts) flow/common/views.tcl flow/common/view_ocv.tcl $(settings) $(constraints)
 build/%/views/enc_lane_typical.lib: build/%/stamps/views
 	$(call run_stage,views_slow,$(call view_stage,6_final,build/$*/views,slow))
 	$(call run_stage,views_fast,$(call view_stage,6_final,build/$*/views,fast))

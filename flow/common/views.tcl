@@ -43,6 +43,15 @@ if {$stage eq "3_place"} {
   puts -nonewline $file $text
   close $file
 }
+source flow/common/view_ocv.tcl
+set deltas [input_ocv_deltas]
+set patched [patch_input_checks $liberty $deltas]
+set worst {0.0 0.0}
+dict for {name pair} $deltas {
+  set worst [lmap a $worst b $pair {expr {max($a, $b)}}]
+}
+utl::info FLW 28 [format "OCV on the input checks: %d values of %d inputs tightened, by up to %.1f ps (setup) and %.1f ps (hold)." \
+  $patched [dict size $deltas] {*}$worst]
 if {$corners eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
 }
