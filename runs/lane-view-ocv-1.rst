@@ -57,13 +57,74 @@ about 0.05 x (300 + 140) = 22 ps, which matches the 12 to 23 ps by which the
 view was found more generous than the flat netlist; for hold the same at
 the FF delays. Uncertainty is not lost, since the top's clock carries it.
 
-What follows, not yet done:
+A view with the OCV
+-------------------
 
-* A view that carries the lane's OCV, for example arcs taken from the
-  lane's own derated slack on each port (input delay 0 at each pin,
-  propagated clock), or a margin at the lane pins in the top's repair of
-  about 5% of the lane's inside delays. Either changes the top's inputs
-  (views) or its flow, and reruns the top from its floorplan or its ECO.
-* Until then the top's sign-off judges the lane-to-top paths about 20 ps
-  more kindly than the flat netlist at SS, and flat timing
-  (``make flat-timing``) is the check that sees it.
+A scratch copy of ``views.tcl`` then read, after ``write_timing_model``,
+each input's worst setup and hold slack twice, with the SDC's derates and
+with every derate at 1.0, each input timed from the clock's edge at its pin
+(``set_input_delay 0``; timed from the budgets' reference, the derate of the
+lane's own clock tree up to the reference register came in as well, 35.4 ps
+at ``bc_data[2]``), and added the difference to the input's setup and hold
+arcs. On the release's lane, over 87 inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup at ``bc_data[2]`` (ps)
+     - hold at ``bc_data[2]`` (ps)
+     - largest, at ``bc_hold`` (ps)
+     - mean over the inputs (ps)
+   * - SS
+     - +20.3
+     - +20.8
+     - +23.7 / +24.0
+     - +18.3 / +18.9
+   * - FF
+     - +12.2
+     - +12.5
+     - +14.0 / +14.4
+     - +11.0 / +11.4
+
+The base top of ``top-eco-6`` (its final netlist and SPEF) was then timed
+in ``sta`` with the top's function SDC, once with the lane views of the
+release and once with these, one corner a session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane view
+     - setup at SS (ps)
+     - hold at SS (ps)
+     - hold at FF (ps)
+   * - as written (sign-off reads these)
+     - +1.4
+     - +6.0
+     - +5.3
+   * - with the OCV
+     - -18.9 at ``u_lane0/bc_data[2]``
+     - +6.0
+     - -4.0 at ``u_lane2/bc_data[54]``, -25.2 in all
+
+The first row repeats sign-off's figures of ``top-eco-6``. The second is
+within 3.2 ps (setup) and 2.0 ps (hold) of that top's flat timing,
+-22.1 ps and -6.0 ps at the registers behind the same pins.
+
+The procedure went into the flow with commit 469c852
+(``flow/common/view_ocv.tcl``, sourced by ``views.tcl``), for the placed
+views and the final views alike. The top's stages all read the lane views,
+so the top is built again from synthesis on them (``top-ocv-1``).
+
+Still open:
+
+* The lane's outputs. Their delay arcs are derated at the top as a cell's
+  delays, 5% of the whole arc, so their OCV is not lost the same way; but
+  flat timing of ``top-eco-6`` reads hold -0.7 ps at SS into
+  ``u_merge.data_q[48]$_DFF_P_/D`` from ``u_lane2/res_data[12]``, where the
+  top reads +8.5 ps through the view. How the view's output arcs take the
+  lane's early and late registers was not read.
+* Until a top built on these views is signed off, the top's sign-off
+  judges the paths into the lanes about 20 ps (SS) and 12 ps (FF) more
+  kindly than the flat netlist, and flat timing (``make flat-timing``) is
+  the check that sees it.

@@ -452,3 +452,30 @@ is a figure that the stage does not give.
      - 0
      - 0
      - 2,150
+   * - ``top-eco-6``
+     - enc_top
+     - ECO (strap ends cut at the pins, four rounds) and final stage by make on release-1.0's routed database; sign-off whole: SIGNOFF FAIL at levels and goals alone (the lane's GDS rewritten with new dates), DRC passes
+     - +1.4
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 2,176
+   * - ``top-eco-6``
+     - enc_top (narrow)
+     - the same on the narrow top: SIGNOFF FAIL at levels and goals alone, slack and DRC pass
+     - +1.0
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 2,150
+   * - ``top-ocv-1``
+     - enc_top
+     - both tops from synthesis on lane views with the lane's OCV (469c852); stopped in the second ECO round for time
+     - -70.3
+     - -223
+     - -13.7
+     - 0
+     - -
+     - -

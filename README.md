@@ -19,6 +19,20 @@ release repeated.
 
 ## Status
 
+Since the release: commit d949ff0 cuts the top's M5 strap ends back from
+the north and south pins to M5.S.2's 40 nm and gives the top a fourth ECO
+round. make ran the ECO and final stage on the release's routed databases
+(`runs/top-eco-6.rst`), and whole sign-off runs then passed slack and DRC at
+both tops (base setup +1.4 ps, hold +5.3 ps; narrow +1.0 ps, +4.8 ps) and
+failed only `levels` and `goals`, because that build had written the lane's
+GDS again with new dates; with the judged file back, levels, power and IR
+passed in a partial run. **No top is signed off yet.** Flat timing still
+fails (base setup -22.1 ps); its cause is that `write_timing_model` leaves
+the SDC's derates out of the lane's input checks (`runs/lane-view-ocv-1.rst`).
+Commit 469c852 puts the lane's OCV into its views; a top built on them
+(`runs/top-ocv-1.rst`) was stopped in its ECO, and no whole `make signoff`
+has run since. The text below describes release 1.0.
+
 Release 1.0 is commit edfad92. `make signoff` ran on it once, whole, from a
 clean checkout (`runs/release-1.0.rst`), and took 5 h 14 min. The lane,
 `enc_lane`, is **signed off**: `SIGNOFF PASS` with 28 checks passed (setup
