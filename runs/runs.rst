@@ -472,10 +472,19 @@ is a figure that the stage does not give.
      - 2,150
    * - ``top-ocv-1``
      - enc_top
-     - both tops from synthesis on lane views with the lane's OCV (469c852); stopped in the second ECO round for time
-     - -70.3
-     - -223
-     - -13.7
+     - both tops from synthesis on lane views with the lane's OCV (469c852), to the final stage; flat timing fails: setup -6.9 ps into u_lane0 (slew at the lane pins), hold -5.0 ps narrow (the views' latest clock-to-output)
+     - +0.9
+     - 0
+     - +3.5
+     - 0
+     - -
+     - -
+   * - ``top-ocv-1``
+     - enc_top (narrow)
+     - the same on the narrow top
+     - +3.1
+     - 0
+     - +5.8
      - 0
      - -
      - -
