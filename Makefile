@@ -40,6 +40,10 @@ lane_view_names := enc_lane.lef enc_lane_slow.lib enc_lane_fast.lib enc_lane_typ
 placed_lane_views := $(addprefix build/enc_lane/views/placed/,$(lane_view_names))
 final_lane_views := $(addprefix build/enc_lane/views/,$(lane_view_names))
 views_of = $(if $(filter enc_top,$(call block_of,$(1))),$(final_lane_views))
+# The lane's ECO views, read by the top's ECO alone (flow/common/eco_views.tcl)
+eco_view_names := $(foreach corner,slow fast,$(foreach kind,max min,enc_lane_$(corner)_$(kind).lib))
+eco_lane_views := $(addprefix build/enc_lane/views/eco/,$(eco_view_names))
+eco_views_of = $(if $(filter enc_top,$(call block_of,$(1))),$(eco_lane_views))
 
 # Inputs of each stage, hashed into its stamp
 setup_scripts := flow/common/kit.tcl flow/common/setup.tcl flow/common/checks.tcl flow/common/area.tcl flow/common/scan.tcl
@@ -57,7 +61,7 @@ grt_inputs = build/$*/4_cts.odb $(setup_scripts) flow/common/global_route.tcl fl
 route_inputs = build/$*/5_1_grt.odb $(setup_scripts) flow/common/route.tcl $(settings) $(constraints) $(call views_of,$*)
 eco_inputs = build/$*/5_2_route.odb $(setup_scripts) flow/common/eco.tcl flow/common/timing_report.tcl \
   $(wildcard flow/$(call block_of,$*)/eco_settings.tcl) \
-  $(settings) $(constraints) $(call views_of,$*)
+  $(settings) $(constraints) $(call views_of,$*) $(call eco_views_of,$*)
 final_inputs = build/$*/5_3_eco.odb $(setup_scripts) flow/common/final.tcl flow/common/timing_report.tcl \
   $(settings) $(constraints) $(call views_of,$*)
 
@@ -159,6 +163,16 @@ build/%/views/enc_lane_typical.lib: build/%/stamps/views
 	$(call run_stage,views_fast,$(call view_stage,6_final,build/$*/views,fast))
 	$(call run_stage,views_typical,$(call view_stage,6_final,build/$*/views,typical))
 $(foreach name,$(filter-out %_typical.lib,$(lane_view_names)),$(eval build/%/views/$(name): build/%/views/enc_lane_typical.lib ;))
+
+# The lane's ECO views, one corner a session; the fast minimum view, written
+# last, stands for the four.
+eco_view_stage = env FLOW_VIEW_DIR=$(1) FLOW_CORNER=$(2) $(ECO_OPENROAD) flow/common/eco_views.tcl
+build/%/stamps/eco_views: build/%/6_final.odb FORCE
+	@flow/stamp $@ build/$*/6_final.odb build/$*/6_final.spef $(setup_scripts) flow/common/eco_views.tcl $(settings) $(constraints)
+build/%/views/eco/enc_lane_fast_min.lib: build/%/stamps/eco_views
+	$(call run_stage,eco_views_slow,$(call eco_view_stage,build/$*/views/eco,slow))
+	$(call run_stage,eco_views_fast,$(call eco_view_stage,build/$*/views/eco,fast))
+$(foreach name,$(filter-out enc_lane_fast_min.lib,$(eco_view_names)),$(eval build/%/views/eco/$(name): build/%/views/eco/enc_lane_fast_min.lib ;))
 
 build/enc_top/stamps/synth: $(placed_lane_views)
 

@@ -44,3 +44,17 @@ set eco_mend_small_setup 20
 # spacing (M5.S.2, 40 nm): in release-1.0 the VDD straps ended 24 nm from
 # the pins beneath them.
 set eco_pin_end_space {M5 0.040}
+
+# The lanes in the ECO's timing: each corner's maximum and minimum ECO views
+# (flow/common/eco_views.tcl), read over the hand-off views, whose scalar
+# input checks from an ideal step and latest clock-to-output arcs flat timing
+# read as optimistic on top-ocv-1: setup -6.9 ps into u_lane0/beat_data[54]
+# (base) and hold -5.0 ps at u_merge.data_q[59] (narrow), where the top read
+# +0.9 and +8.8 ps.
+foreach eco_view_corner $corners {
+  foreach eco_view_kind {max min} {
+    read_liberty -corner $eco_view_corner -$eco_view_kind \
+      $hard_block_dir/eco/enc_lane_${eco_view_corner}_$eco_view_kind.lib
+  }
+}
+
