@@ -687,6 +687,87 @@ for {set round 1} {$round <= 20} {incr round} {
 utl::info FLW 91 "Hold repair took [expr {[clock seconds] - $hold_start}] s, [llength $ends] endpoints left short."
 timing_report $out/reports/$eco_output.repaired
 
+# Late port registers to an earlier tap
+# The port window above can only delay a port register. In
+# top-eco-views-1 (base), u_merge.return_q[1] hung from an ECO leaf buffer
+# at the end of a chain of nine delay buffers that the tree had built, and
+# sign-off read its clock 55.1 ps after the mean, where it allows 50. In the
+# last round, on the extracted wires, a block that sets eco_port_late moves
+# each port register that is more than that many ps after the mean at
+# either corner from its clock buffer's output to that buffer's input,
+# where that brings it nearer the mean at both corners, the setup slack at
+# its data input pays for the earlier clock and the hold slack of the paths
+# that it starts for the earlier launch, each less 10 ps. The move comes
+# after the round's repairs, which thus need not cover it: made ahead of
+# them, by odb or through the timing network, it left the estimator with
+# nets to estimate, and the hold repair stopped with EST-0104 (inconsistent
+# parasitics state).
+if {$eco_round > 1 && $eco_round == $eco_rounds && [info exists eco_port_late]} {
+  set clock_port [lindex $clock_ports 0]
+  set registers [lmap pin [all_registers -clock $clock_port -clock_pins] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[[$inst getMaster] isBlock] || [is_clock_gate $inst]} continue
+    get_full_name $pin
+  }]
+  foreach corner {slow fast} {
+    set mean($corner) [mean_arrival $registers $corner]
+  }
+  set late_moves {}
+  set late_kept 0
+  foreach pin [port_registers [get_ports $port_clocked_ports]] {
+    set iterm [iterm_of $block $pin]
+    set inst [$iterm getInst]
+    if {[is_clock_gate $inst]} continue
+    set late 0
+    foreach corner {slow fast} {
+      set offset($corner) [expr {[clock_arrival $pin $corner] - $mean($corner)}]
+      if {$offset($corner) > $eco_port_late} {
+        set late 1
+      }
+    }
+    if {!$late} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      incr late_kept
+      continue
+    }
+    set buffer [[$driver getInst] getName]
+    set before 0.0
+    set after 0.0
+    foreach corner {slow fast} {
+      set shift($corner) [expr {[clock_arrival $buffer/Y $corner] - [clock_arrival $buffer/A $corner]}]
+      set before [expr {max($before, abs($offset($corner)))}]
+      set after [expr {max($after, abs($offset($corner) - $shift($corner)))}]
+    }
+    set setup INF
+    set data [$inst findITerm D]
+    if {$data ne "NULL" && [$data getNet] ne "NULL"} {
+      set setup [get_property [sta::find_pin [iterm_name $data]] slack_max]
+    }
+    set hold INF
+    foreach out_iterm [$inst getITerms] {
+      if {![$out_iterm isOutputSignal] || [$out_iterm getNet] eq "NULL"} continue
+      set slack [get_property [sta::find_pin [iterm_name $out_iterm]] slack_min]
+      if {$slack ne "INF" && ($hold eq "INF" || $slack < $hold)} {
+        set hold $slack
+      }
+    }
+    if {$after >= $before || ($setup ne "INF" && $setup < $shift(slow) + $setup_margin + 10.0)
+        || ($hold ne "INF" && $hold < max($shift(slow), $shift(fast)) + $hold_margin + 10.0)} {
+      incr late_kept
+      continue
+    }
+    lappend late_moves $pin [[[$driver getInst] findITerm A] getNet] $before $after
+  }
+  foreach {pin net before after} $late_moves {
+    set iterm [iterm_of $block $pin]
+    $iterm disconnect
+    $iterm connect $net
+    utl::info FLW 107 [format "%s: from %.1f to %.1f ps from the mean, on %s." $pin $before $after [$net getName]]
+  }
+  utl::info FLW 108 "[expr {[llength $late_moves] / 4}] late port registers moved to an earlier tap, $late_kept kept."
+}
+
 # Changed cells
 # A cell swapped for its twin of another Vt has the same outline and pins,
 # and stays where it is with its wires.

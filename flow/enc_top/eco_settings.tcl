@@ -58,3 +58,7 @@ foreach eco_view_corner $corners {
   }
 }
 
+# Port registers later than 40 ps after the mean in the last round move to
+# their clock buffer's input: in top-eco-views-1 sign-off read
+# u_merge.return_q[1] 55.1 ps after the mean, against its limit of 50.
+set eco_port_late 40
