@@ -304,7 +304,16 @@ Estimated and not checked
   its six lanes (``make flat-timing``) is the only check that they agree. In
   the release run it failed in both revisions: setup -22.1 ps (-43.3 ps
   narrow) and hold -6.0 ps at FF at the lanes' intake registers behind the
-  lane pins.
+  lane pins. Since commit 469c852 the views carry the lane's OCV on their
+  input checks (``runs/lane-view-ocv-1.rst``). They are still optimistic in
+  two ways that a chip's own timing of the block must allow for
+  (``runs/top-ocv-1.rst``): each input check is one value, timed from ideal
+  steps at the pin and at the clock pin (at 100 ps of slew on the pin and
+  50 ps on the clock, 7.9 ps tighter at u_lane0/bc_data[54]), and each output
+  has one clock-to-output arc, the latest (the earliest arrival at
+  res_data[5] is 13.6 ps earlier at SS with derates at 1.0). The top's own
+  ECO times the lanes on ECO views built for both (``flow/common/eco_views.tcl``,
+  ``runs/top-eco-views-1.rst``), which are not hand-off views.
 * The current density in the straps and the power of a workload other than
   the testbench's sustained run were not measured.
 * DRC and LVS are those of sign-off, in the release run. The lane passes

@@ -488,3 +488,21 @@ is a figure that the stage does not give.
      - 0
      - -
      - -
+   * - ``top-eco-views-1``
+     - enc_top
+     - the ECO on ECO views of the lane (75a164d) and a late port register moved (348ac16), on top-ocv-1's routed top; whole sign-off before the move failed clocks alone (port skew 55.1 ps), and after it 27 checks pass in a partial run; flat timing -1.2 ps inside u_lane4
+     - +3.7
+     - 0
+     - +5.7
+     - 0
+     - -
+     - 2,166
+   * - ``top-eco-views-1``
+     - enc_top (narrow)
+     - the same on the narrow top (no port register moved); 29 checks pass in a partial run, DRC among them; flat timing -1.2 ps inside u_lane5
+     - +1.5
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 2,121

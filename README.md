@@ -19,19 +19,35 @@ release repeated.
 
 ## Status
 
-Since the release: commit d949ff0 cuts the top's M5 strap ends back from
-the north and south pins to M5.S.2's 40 nm and gives the top a fourth ECO
-round. make ran the ECO and final stage on the release's routed databases
-(`runs/top-eco-6.rst`), and whole sign-off runs then passed slack and DRC at
-both tops (base setup +1.4 ps, hold +5.3 ps; narrow +1.0 ps, +4.8 ps) and
-failed only `levels` and `goals`, because that build had written the lane's
-GDS again with new dates; with the judged file back, levels, power and IR
-passed in a partial run. **No top is signed off yet.** Flat timing still
-fails (base setup -22.1 ps); its cause is that `write_timing_model` leaves
-the SDC's derates out of the lane's input checks (`runs/lane-view-ocv-1.rst`).
-Commit 469c852 puts the lane's OCV into its views; a top built on them
-(`runs/top-ocv-1.rst`) was stopped in its ECO, and no whole `make signoff`
-has run since. The text below describes release 1.0.
+**No top is signed off yet, and flat timing still fails by 1.2 ps.** Since
+release 1.0:
+
+* Commit d949ff0 cuts the top's M5 strap ends back from the north and south
+  pins (M5.S.2) and gives the top a fourth ECO round (`runs/top-eco-6.rst`).
+* Commit 469c852 puts the lane's OCV into its hand-off views, which
+  `write_timing_model` leaves out (`runs/lane-view-ocv-1.rst`). Both tops,
+  built again from synthesis on them, close at the top (`runs/top-ocv-1.rst`),
+  and flat timing then read setup -6.9 ps into the lanes and hold -5.0 ps out
+  of them.
+* Commit 75a164d gives the top's ECO views of the lane that time its inputs
+  from the slews at its pins and its outputs from its earliest arrival, and
+  commit 348ac16 moves a port register that ends too late after the mean to
+  an earlier tap (`runs/top-eco-views-1.rst`). On the ECO of `top-ocv-1`'s
+  routed tops, every path across a lane pin passes flat timing; what is left
+  is setup -1.2 ps inside one lane (base and narrow), on a path with
+  +0.044 ps in the lane's own sign-off.
+* Sign-off, in runs on those databases: the base top's whole run, before
+  the port register was moved, failed only `clocks` (port skew 55.1 ps;
+  DRC, mutants, IR, LVS and levels passed). On the final databases, runs
+  with every check but mutants pass: the base top's 27 checks (its DRC
+  had not ended when this was written), and the narrow top's 29 checks, DRC and [frozen] among them.
+  Setup +3.7 / +1.5 ps, hold +5.7 / +5.2 ps (base / narrow). `make
+  targets` fails only `power_layers` (the top's grid has straps on M6 and
+  M7).
+* No whole `make signoff` has run since release 1.0. `signoff/pending` lists
+  every open item with its figure.
+
+The text below describes release 1.0.
 
 Release 1.0 is commit edfad92. `make signoff` ran on it once, whole, from a
 clean checkout (`runs/release-1.0.rst`), and took 5 h 14 min. The lane,
