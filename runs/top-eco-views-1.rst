@@ -13,8 +13,9 @@ ECO views of ``flow/common/eco_views.tcl`` and the top's
 ``eco_settings.tcl`` that reads them. make wrote the lane's four ECO views
 (two sessions, 43 and 45 s) and ran the tops' four ECO rounds, final stage
 and GDS: ``make REVISION=base THREADS=4 enc_top-final`` and the narrow one
-side by side. Nothing before the ECO ran again. Since the ECO alone
-changed, a build from a clean checkout makes the same databases.
+side by side. Nothing before the ECO ran again. Since only the ECO
+changed, a build from a clean checkout should make the same databases;
+none was run.
 
 The ECO views
 -------------
@@ -116,10 +117,10 @@ Flat timing
      - passes
      - passes
 
-Every path across a lane pin now passes, in both directions. The four
-endpoints that fail lie inside one lane each, from
-u_lane4/gen_butterfly[0].u_butterfly.product[2] to a staging port's write
-data. The lane alone reads +0.044 ps there, its worst endpoint, and its
+Every path across a lane pin now passes, in both directions. The
+endpoints that fail lie inside one lane: the base top's four in u_lane4,
+the worst from u_lane4/gen_butterfly[0].u_butterfly.product[2] to a
+staging port's write data, and the narrow top's in u_lane5. The lane alone reads +0.044 ps there, its worst endpoint, and its
 sign-off's figure; with the clock pin's slew raised from an ideal step to
 150 ps, +0.039 to -0.027 ps. The slew at the lane's clock pin is therefore
 not the cause. Read side by side, the data path is the same in both runs
@@ -165,9 +166,9 @@ network; the move now comes after the repairs.
 * Narrow: no late port register; 2 cells resized. Final stage
   +1.4 / +6.1 ps.
 
-These databases are those that the committed flow makes: rounds 1 to 3 ran
-with the ECO views as committed, and the new step acts only in the last
-round. The layout pictures are ``runs/top-eco-views-1.png`` and
+These databases should be those that the committed flow makes: rounds 1
+to 3 ran with the ECO views as committed, and the new step acts only in the
+last round. No build from a clean checkout has shown it. The layout pictures are ``runs/top-eco-views-1.png`` and
 ``runs/top-eco-views-1-narrow.png``.
 
 Checks on these databases (``signoff run --only`` with every check but
