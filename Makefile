@@ -198,7 +198,9 @@ $(1)-final: build/$(1)$(2)/6_final.gds build/$(1)$(2)/6_final.png
 endef
 $(eval $(call block_targets,enc_lane,))
 $(eval $(call block_targets,enc_top,$(suffix)))
-enc_lane-final: $(final_lane_views)
+# The lane's ECO views come with its final views, so that the two top levels'
+# makes, which make signoff runs side by side, find them written.
+enc_lane-final: $(final_lane_views) $(eco_lane_views)
 
 # Floorplan and scan targets
 .PHONY: check-floorplan ci-lane
