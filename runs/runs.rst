@@ -495,7 +495,7 @@ is a figure that the stage does not give.
      - 0
      - +5.7
      - 0
-     - -
+     - 0
      - 2,166
    * - ``top-eco-views-1``
      - enc_top (narrow)

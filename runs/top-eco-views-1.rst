@@ -177,7 +177,7 @@ cores; ``--record`` wrote the figures to ``runs/signoff.csv``):
 
 * Base: 27 checks passed, ``clocks`` among them; setup +3.67 ps, hold
   +5.74 ps, 168.07 mW, 2,165.8 um2 of cells, 264,943 um of wire.
-  DRC of this database had not ended when this record was written.
+  DRC passed on its 496 windows (3,916 s at four cores).
 * Narrow: 29 checks passed, ``frozen``, ``clocks`` and DRC among them (472
   windows, 2,295 s at eight cores); setup +1.55 ps, hold +5.16 ps,
   168.11 mW, 2,121.3 um2 of cells, 280,879 um of wire.

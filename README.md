@@ -39,8 +39,8 @@ release 1.0:
 * Sign-off, in runs on those databases: the base top's whole run, before
   the port register was moved, failed only `clocks` (port skew 55.1 ps;
   DRC, mutants, IR, LVS and levels passed). On the final databases, runs
-  with every check but mutants pass: the base top's 27 checks (its DRC
-  had not ended when this was written), and the narrow top's 29 checks, DRC and [frozen] among them.
+  with every check but mutants pass: the base top's 27 checks and DRC in a
+  run of its own, and the narrow top's 29 checks, DRC and [frozen] among them.
   Setup +3.7 / +1.5 ps, hold +5.7 / +5.2 ps (base / narrow). `make
   targets` fails only `power_layers` (the top's grid has straps on M6 and
   M7).
