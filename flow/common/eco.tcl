@@ -224,6 +224,7 @@ global_route -start_incremental
 if {$eco_round == 1 && [info exists eco_clock_slew]} {
   set dbu [$block getDbUnitsPerMicron]
   set split 0
+  set far_split 0
   set added 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -237,13 +238,39 @@ if {$eco_round == 1 && [info exists eco_clock_slew]} {
         set leaf 0
       }
       set name "[$inst getName]/[[$iterm getMTerm] getName]"
-      if {[get_property [get_pins $name] slew_max] > $eco_clock_slew} {
+      set slew [get_property [get_pins $name] slew_max]
+      if {$slew > $eco_clock_slew} {
         set slow 1
       }
       set box [$inst getBBox]
-      lappend loads [list $name [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+      lappend loads [list $name [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $slew]
     }
-    if {!$leaf || !$slow || [llength $loads] < 2} continue
+    if {!$leaf || [llength $loads] < 2} continue
+    if {!$slow} {
+      # Far registers
+      # A block that sets eco_far_reach and eco_far_slew splits off the
+      # registers of a leaf net that lie further than eco_far_reach from its
+      # driver and see more than eco_far_slew, and only those. The slew of a
+      # long wire falls little from SS to TT: in top-grid-2 (base) the tree
+      # left constant_value[13] 89 um from its leaf buffer, whose 15 other
+      # registers lie within 26 um of it, and on the final wires its clock
+      # pin read 80.0 ps at SS and 72.0 ps at TT, where sign-off allows 60
+      # at TT; the leaf was under eco_clock_slew and kept whole.
+      if {![info exists eco_far_reach]} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set box [[$driver getInst] getBBox]
+      set dx [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set dy [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      set loads [lmap load $loads {
+        lassign $load name x y slew
+        if {abs($x - $dx) + abs($y - $dy) <= $eco_far_reach || $slew <= $eco_far_slew} continue
+        set load
+      }]
+      if {![llength $loads]} continue
+      incr far_split
+      utl::info FLW 109 "[$net getName]: [llength $loads] registers further than $eco_far_reach um from its driver split off."
+    }
     incr split
     while {[llength $loads]} {
       lassign [lindex $loads 0] seed x0 y0
@@ -264,7 +291,7 @@ if {$eco_round == 1 && [info exists eco_clock_slew]} {
       incr added
     }
   }
-  utl::info FLW 99 "$split clock leaf nets over $eco_clock_slew ps at their loads split by $added buffers."
+  utl::info FLW 99 "$split clock leaf nets split by $added buffers: [expr {$split - $far_split}] over $eco_clock_slew ps at their loads, $far_split with far registers."
 }
 
 # Repair
@@ -680,7 +707,25 @@ for {set round 1} {$round <= 20} {incr round} {
   set count 0
   foreach name $ends {
     set pin [get_pins -quiet $name]
-    if {$pin eq ""} continue
+    if {$pin eq ""} {
+      # A block that sets eco_mend_ports mends an output port at the input
+      # of a single-input cell that drives it alone: in top-grid-2 (base)
+      # scan_out[0] kept hold -5.3 ps at FF behind u_lane0 through every
+      # round, since the mend took pins alone, and flat timing read it at
+      # -9.5 ps.
+      if {!([info exists eco_mend_ports] && $eco_mend_ports)} continue
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL" || [$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+      set port_net [$bterm getNet]
+      set driver [$port_net getFirstOutput]
+      if {$driver eq "NULL" || [llength [$port_net getITerms]] != 1} continue
+      set inputs [lmap iterm [[$driver getInst] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set iterm
+      }]
+      if {[llength $inputs] != 1} continue
+      set pin [sta::find_pin [iterm_name [lindex $inputs 0]]]
+    }
     set setup [get_property $pin slack_max]
     set cell $mend_buffer
     if {$setup eq "INF"} {

@@ -8,6 +8,13 @@
 set eco_clock_slew 75
 set eco_leaf_reach 15
 
+# Registers further than 40 um from their leaf buffer that see more than
+# 60 ps at SS get a buffer of their own: in top-grid-2 (base) sign-off read
+# 73.4 ps at TT at constant_value[13], 89 um from its leaf buffer, on a leaf
+# that the rule above had kept whole.
+set eco_far_reach 40
+set eco_far_slew 60
+
 # The port registers' delay buffers may spend up to 60 ps of setup slack,
 # which the second round wins back with Vt swaps, larger cells and pin swaps.
 set eco_port_allowance 60
@@ -36,6 +43,11 @@ set eco_capture_buffers 4
 # scan inputs from the scan_in ports.
 set eco_mend_unconstrained 1
 
+# Hold mend at output ports, at the input of the buffer that drives each:
+# in top-grid-2 (base) scan_out[0] kept hold -5.3 ps at FF through the four
+# rounds.
+set eco_mend_ports 1
+
 # Hold mend at endpoints with 20 to 40 ps of setup slack, by the smallest
 # buffer, which adds about 18 ps at SS.
 set eco_mend_small_setup 20
@@ -62,3 +74,8 @@ foreach eco_view_corner $corners {
 # their clock buffer's input: in top-eco-views-1 sign-off read
 # u_merge.return_q[1] 55.1 ps after the mean, against its limit of 50.
 set eco_port_late 40
+
+# Setup is repaired to 10 ps of margin. In top-grid-2 (base) flat timing read
+# -1.5 ps into u_lane0's beat register behind u_lane0/bc_data, where the
+# top's final stage read +6.7 ps at that pin on the lane's ECO views.
+set setup_margin 10
