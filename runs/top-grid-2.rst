@@ -71,22 +71,30 @@ ps on the routed top to +0.1 ps, but hold stayed at -15.2 ps (estimated) on
 three endpoints that the hold mend passes over: the mend works on pins, and
 these are output ports (``scan_out[0]`` behind ``u_lane0``).
 
-A sign-off run of the final base top (``signoff run signoff/enc_top.toml -j
-6``) was stopped after its first 20 checks, once two had failed. Of those,
-lock, size, structure, design, equiv, placement, grid, crossings,
-parasitics, electrical, corners, bench, macros, coverage, exceptions,
-constrained, sdc and lvs passed, and these two failed:
+A sign-off run of the final base top (``signoff run signoff/enc_top.toml``,
+its log read in full after this record was first written) ran all its
+checks in 2,695 s: 28 passed, among them DRC (258 rules of the deck), LVS,
+IR drop, mutants, gate-level runs, levels, goals and record, and these two
+failed:
 
 ::
 
    FAIL  slack  output_hold/func/FF: -0.005285 ns (at least 0), u_lane0/scan_out[0] to scan_out[0]; 2 of 183 endpoints miss
    FAIL  clocks slew/func/TT: 73.41 ps (at most 60), constant_value[13]$_DFF_P_/CLK; 1 of 2382 pins over
+   PASS  ir     drop/VSS: 0.54543 % (at most 1.4), 3.82 mV at u_lane5 (1135.84, 99.873)
+   PASS  ir     drop/VDD: 0.49871 % (at most 1.4), 3.49 mV at output3752 (618.651, 0.27)
+   PASS  mutants all: 93.333 % (at least 85), 28 of 30 caught
+
+An earlier version of this record said that the run had been stopped after
+20 checks and that DRC, IR drop, mutants and the gate-level runs had not run
+on this grid; that was wrong.
 
 ``constant_value[13]`` stands in the south strip at (61.8, 11.6) um, 89 um
-from its leaf buffer in the west region, whose other 14 registers stand
+from its leaf buffer in the west region, whose other 15 registers stand
 within 27 um of it. The first ECO round's split of slow clock leaves (75 ps
-at SS) had not caught it, and the later rounds' routes left it over. DRC, IR
-drop, mutants and the gate-level runs did not run on this grid.
+at SS) had not caught it. On the final wires its clock pin reads 80.0 ps at
+SS and 72.0 ps at TT (a session on ``6_final.odb`` and ``6_final.spef``):
+the slew of a long wire falls little from SS to TT.
 
 Flat timing of the base top on this lane (``make REVISION=base
 flat-timing``):

@@ -734,7 +734,15 @@ for {set round 1} {$round <= 20} {incr round} {
       if {!([info exists eco_mend_small_setup] && $setup >= $setup_margin + $eco_mend_small_setup)} continue
       set cell [lindex $min_buffer 0]
     }
-    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    # A mend at a hard block's pin stands at the pin, not at the block's
+    # corner: in top-eco-7 (base) a delay cell for u_lane2/bc_data[36] stood
+    # by u_lane2's south-west corner and drove the pin over the lane's edge,
+    # at 361.5 ps of slew at SS, where sign-off allows 320.
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [[$iterm getInst] getBBox]
+    if {[[[$iterm getInst] getMaster] getName] in $hard_blocks} {
+      set box [$iterm getBBox]
+    }
     incr mended
     insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name hold_mend_$mended -net_name hold_mend_net_$mended \
       -location [list [expr {[$box xMin] / double([$block getDbUnitsPerMicron])}] [expr {[$box yMin] / double([$block getDbUnitsPerMicron])}]]
