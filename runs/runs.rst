@@ -517,10 +517,28 @@ is a figure that the stage does not give.
      - 4,444
    * - ``top-grid-2``
      - enc_top
-     - the top grid without M6 and M7 straps (a2bc6bc, f209300) on lane-eco-5's lane, built from synthesis; sign-off stopped after slack (scan_out[0] hold -5.3 ps at FF) and clocks (73.4 ps at TT) failed; flat timing -1.5 ps into u_lane0, -9.5 ps hold at scan_out[0]
+     - the top grid without M6 and M7 straps (a2bc6bc, f209300) on lane-eco-5's lane, built from synthesis; whole sign-off failed slack (scan_out[0] hold -5.3 ps at FF) and clocks (73.4 ps at TT), 28 checks passed, DRC and IR among them; flat timing -1.5 ps into u_lane0, -9.5 ps hold at scan_out[0]
      - +6.7
      - 0
      - -5.3
      - 0
      - 0
+     - -
+   * - ``top-eco-7``
+     - enc_top
+     - the ECO's far clock registers, output-port hold mend and 10 ps of setup margin (8eea8c4), and the mend at a lane pin placed by the pin (947dba3), on top-grid-2's routed top; whole sign-off SIGNOFF PASS, 29 checks; flat timing passes (+2.2 / +1.7 ps)
+     - +10.9
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 2,183
+   * - ``top-eco-7``
+     - enc_top (narrow)
+     - the same ECO on top-grid-2's routed narrow top, whose main route kept 28 M5 spacing violations at VDD strap ends under the lanes' south pins; rounds 1 and 2 kept them, stopped in round 2 for time
+     - -
+     - -
+     - -
+     - 0
+     - 28
      - -

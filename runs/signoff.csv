@@ -13,19 +13,19 @@ enc_lane,synth_cells,27736
 enc_lane,timed_endpoints,19540
 enc_lane,wire_length_um,426441
 enc_top,bench_ciphertext_cycles,55964
-enc_top,cell_area_um2,2165.82
+enc_top,cell_area_um2,2183.44
 enc_top,core_area_um2,234314
 enc_top,die_area_um2,234314
 enc_top,excepted_endpoints,470
 enc_top,exceptions,20
-enc_top,hold_slack_ns,0.005735
+enc_top,hold_slack_ns,0.001775
 enc_top,max_delays_ns,6
 enc_top,period_ns,1
-enc_top,power_mw,168.074
-enc_top,setup_slack_ns,0.00367
+enc_top,power_mw,168.055
+enc_top,setup_slack_ns,0.010926
 enc_top,synth_cells,6878
 enc_top,timed_endpoints,10804
-enc_top,wire_length_um,264943
+enc_top,wire_length_um,266681
 enc_top-narrow,bench_ciphertext_cycles,55964
 enc_top-narrow,cell_area_um2,2121.29
 enc_top-narrow,core_area_um2,230320

@@ -19,8 +19,13 @@ release repeated.
 
 ## Status
 
-**No top is signed off yet, and flat timing still fails.** The lane of the
-present flow is signed off. Since release 1.0, in the order of the work:
+**The lane and the base top are signed off on this build; the narrow top is
+not.** The base top of `top-eco-7` gives `SIGNOFF PASS` in a whole sign-off
+run (29 checks, DRC, LVS, IR drop, mutants and gate-level runs among them), and flat timing passes on it. These builds were made by
+make from committed files, stage by stage in one build folder; no whole
+`make signoff` has run from a clean checkout since release 1.0. The narrow
+top's routed database keeps 28 M5 spacing violations from its main route,
+which no ECO round clears. Since release 1.0, in the order of the work:
 
 * The lane's ECO repairs setup to 5 ps of margin (commit 118ec02), and a
   later ECO round can again buffer a net after sizing it (commit 5922beb).
@@ -31,27 +36,46 @@ present flow is signed off. Since release 1.0, in the order of the work:
   with a lane pin has one stack with small square pads. The M8 straps lie
   between the lanes' pin pairs. M6 and M7 gain 11% and 31% of routing
   resource, and the top's stages took 38% less time (`runs/top-grid-2.rst`).
-* On that lane and grid the base top routes clean and ends at setup +6.7 ps,
-  but sign-off fails hold at the output port `scan_out[0]` (-5.3 ps at FF)
-  and clock slew at one register (73.4 ps at TT, at most 60). Flat timing
-  reads setup -1.5 ps into `u_lane0`'s beat register and the same port's
-  hold. The lane-internal miss of `top-eco-views-1` is gone. The narrow top
-  of this flow was not built to the end. `make targets` passes on the base
-  top, `power_layers` among its checks. DRC and IR drop have not run on the
-  new grid. A fifth ECO round that mended both misses met hold, but the
-  timer's worst setup slack then read -921 ps for a reason not found, so it
-  was reverted.
+  On that grid the base top's sign-off run passed DRC and IR drop (0.545%
+  on VSS) but failed clock slew at one register and output hold at
+  `scan_out[0]`.
+* The top's ECO gives a far register on a leaf net a clock buffer of its
+  own, mends output ports for hold at their driver's input, places a mend
+  at a lane pin by the pin, and repairs setup to 10 ps of margin (commits
+  8eea8c4 and 947dba3, `runs/top-eco-7.rst`). The base top then ends at
+  setup +10.9 ps and hold +1.8 ps in its final stage. Flat timing passes:
+  setup +2.2 ps (inside `u_lane3`, the lane's own worst path) and hold
+  +1.7 ps at FF. `make targets` passes, `power_layers` among its checks.
+* The narrow top of this flow routed with 28 M5 spacing violations, each
+  between a VDD strap end, 0.195 um under a lane's south edge, and a signal
+  wire beside it into a lane pin. The base top has the same strap ends and
+  routed clean. Its first two ECO rounds kept all 28, and the run was
+  stopped in the second round for time, so the narrow top has no final
+  database and no sign-off run.
 * Sign-off's mutant survivors in the lane now have better tests or an
   argument in the testbench plan. The top bench's lift run and the lane unit
   bench, which `make test` now runs, catch five of them, and six are
   equivalent or change only unused reads.
-* Earlier in this round the top's ECO got ECO views of the lane and a step in
-  its last round that moves late port registers to an earlier tap
-  (`runs/top-eco-views-1.rst`). With the old
-  grid and the release's lane, both tops passed every sign-off check that
-  was run, but flat timing failed by 1.2 ps inside a lane.
-* No whole `make signoff` has run since release 1.0. `signoff/pending` lists
-  every open item with its figure.
+* `signoff/pending` lists every open item with its figure.
+
+The targets on the present flow, base revision (lane of `lane-eco-5`, top
+of `top-eco-7` second run, commit 947dba3, built by make stage by stage;
+the narrow top has no final database yet):
+
+| target | requirement | measured | run |
+|---|---|---|---|
+| core_clk setup | 1.0 ns at SS 0.63 V 100 C, 5% OCV, 30 ps | lane +2.2 ps, base top +10.9 ps (final stage), flat +2.2 ps | signoff `slack`, `make flat-timing`, `lane-eco-5`, `top-eco-7` |
+| hold | at SS and FF, 8 ps | lane +6.0 ps, base top +1.8 ps (final stage), flat +1.7 ps at FF | signoff `slack`, `make flat-timing`, `lane-eco-5`, `top-eco-7` |
+| clock slew and port skew | sign-off's limits | pass at both levels | signoff `clocks`, `lane-eco-5`, `top-eco-7` |
+| IR drop | 0.6% lane, 1.4% top | lane 0.437%; base top 0.545% VSS, 0.500% VDD | signoff `ir`, `lane-eco-5`, `top-eco-7` |
+| routing, DRC, LVS | clean | lane and base top pass; the narrow top's route keeps 28 M5 spacing violations | signoff `routing`, `drc`, `lvs`, `lane-eco-5`, `top-eco-7` |
+| layers | lanes M1-M6, top M1-M7, power M8-M9 | pass, the top's grid without M6 or M7 straps (`power_layers` met) | `make targets`, `top-eco-7` |
+| Vt mix | SLVT at most 25% of cells | lane 1,039 of 33,575 (3.1%), base top 148 of 15,960 (0.9%) | `make targets`, `top-eco-7` |
+| scan | every flop in a chain of at most 1,500 | 28 chains, 24,984 flops, the longest 942, all flushed | `make scan-shift`, `top-eco-7` |
+| staging read to write-back | at most 13 cycles | 13 at the worst port | `make targets`, `top-eco-7` |
+| mutants | 85% of 30, 70% of 20 control | top 93.3% of 30 (28 caught), control 90% of 20; four survivors, each in the testbench plan; their equivalence proofs did not run (Yosys ended with signal 9) | signoff `mutants`, `top-eco-7` |
+
+The table below gives release 1.0's figures.
 
 The text below describes release 1.0.
 
