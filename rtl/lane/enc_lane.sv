@@ -169,11 +169,16 @@ module enc_lane
   logic [2:0][127:0]    x_word;
   logic [1:0][6:0]      key_slot_load;
   logic [6:0][17:0]     key_slot_value;
+  logic [2:0]           residue_first;
   logic [2:0]           residue_write;
+  logic [2:0]           plain_first;
   logic [2:0]           plain_write;
   logic [7:0]           twiddle_write_row;
+  logic [4:0]           key_first;
   logic [4:0]           key_write;
   logic [7:0]           key_write_row;
+  logic [2:0][5:0]      y_image_loaded;
+  logic [1:0][6:0]      x_image_loaded;
   logic [2:0][127:0]    x_read;
   logic [2:0][127:0]    y_read_full;
   logic [2:0][107:0]    y_read;
@@ -218,11 +223,16 @@ module enc_lane
     .x_word            (x_word),
     .key_slot_load     (key_slot_load),
     .key_slot_value    (key_slot_value),
+    .residue_first     (residue_first),
     .residue_write     (residue_write),
+    .plain_first       (plain_first),
     .plain_write       (plain_write),
     .twiddle_write_row (twiddle_write_row),
+    .key_first         (key_first),
     .key_write         (key_write),
-    .key_write_row     (key_write_row)
+    .key_write_row     (key_write_row),
+    .y_image_loaded    (y_image_loaded),
+    .x_image_loaded    (x_image_loaded)
   );
 
   // Butterflies and crossbar
@@ -420,6 +430,7 @@ module enc_lane
       .rst_n        (reset_n),
       .engine_read  (twiddle_read & ~plain),
       .engine_row   (twiddle_row),
+      .image_first  (residue_first[k]),
       .image_write  (residue_write[k]),
       .image_row    (twiddle_write_row),
       .chip_enable  (residue_chip_enable[k]),
@@ -432,6 +443,7 @@ module enc_lane
       .rst_n        (reset_n),
       .engine_read  (twiddle_read & plain),
       .engine_row   (twiddle_row),
+      .image_first  (plain_first[k]),
       .image_write  (plain_write[k]),
       .image_row    (twiddle_write_row),
       .chip_enable  (plain_chip_enable[k]),
@@ -446,12 +458,48 @@ module enc_lane
       .rst_n        (reset_n),
       .engine_read  (key_read[j]),
       .engine_row   (key_row[j]),
+      .image_first  (key_first[j]),
       .image_write  (key_write[j]),
       .image_row    (key_write_row),
       .chip_enable  (key_chip_enable[j]),
       .write_enable (key_write_enable[j]),
       .address      (key_address[j])
     );
+  end
+
+  // Table write words. A slot that the image has not loaded since the table
+  // word's first value keeps the word's old value, which the first value's read
+  // left at the SRAM's output. The first beat always loads slot 0, and slot 1
+  // as well where it carries two values of the word.
+  logic [2:0][127:0] residue_write_data;
+  logic [2:0][127:0] plain_write_data;
+  logic [4:0][127:0] key_write_data;
+
+  for (genvar k = 0; k < 3; k++) begin : gen_twiddle_merge
+    always_comb begin
+      residue_write_data[k] = y_write_data[k];
+      plain_write_data[k] = y_write_data[k];
+      for (int s = 2; s < word_slots(k); s++) begin
+        if (!y_image_loaded[k][s]) begin
+          residue_write_data[k][18 * s +: 18] = residue_read[k][18 * s +: 18];
+          plain_write_data[k][18 * s +: 18] = plain_read[k][18 * s +: 18];
+        end
+      end
+    end
+  end
+
+  for (genvar j = 0; j < 5; j++) begin : gen_key_merge
+    localparam int FIRST_SLOTS = (j % 2 == 0) ? 2 : 1;
+    localparam int SLOTS = (j == 4) ? 4 : 7;
+
+    always_comb begin
+      key_write_data[j] = x_write_data[j % 2];
+      for (int s = FIRST_SLOTS; s < SLOTS; s++) begin
+        if (!x_image_loaded[j % 2][s]) begin
+          key_write_data[j][18 * s +: 18] = key_read_data[j][18 * s +: 18];
+        end
+      end
+    end
   end
 
   // Staging SRAMs
@@ -516,14 +564,15 @@ module enc_lane
   );
 
   // The twiddle SRAMs take their write words from the Y ports and the key SRAMs
-  // from X ports 0 and 1, because tables are written only while the lane is idle.
+  // from X ports 0 and 1, merged above, because tables are written only while
+  // the lane is idle.
   sram_256x128 u_twiddle_q_ram0 (
     .clk          (core_clk),
     .test_enable  (scan_en),
     .chip_enable  (residue_chip_enable[0]),
     .write_enable (residue_write_enable[0]),
     .address      (residue_address[0]),
-    .write_data   (y_write_data[0]),
+    .write_data   (residue_write_data[0]),
     .read_data    (residue_read[0])
   );
 
@@ -533,7 +582,7 @@ module enc_lane
     .chip_enable  (residue_chip_enable[1]),
     .write_enable (residue_write_enable[1]),
     .address      (residue_address[1]),
-    .write_data   (y_write_data[1]),
+    .write_data   (residue_write_data[1]),
     .read_data    (residue_read[1])
   );
 
@@ -543,7 +592,7 @@ module enc_lane
     .chip_enable  (residue_chip_enable[2]),
     .write_enable (residue_write_enable[2]),
     .address      (residue_address[2]),
-    .write_data   (y_write_data[2]),
+    .write_data   (residue_write_data[2]),
     .read_data    (residue_read[2])
   );
 
@@ -553,7 +602,7 @@ module enc_lane
     .chip_enable  (plain_chip_enable[0]),
     .write_enable (plain_write_enable[0]),
     .address      (plain_address[0]),
-    .write_data   (y_write_data[0]),
+    .write_data   (plain_write_data[0]),
     .read_data    (plain_read[0])
   );
 
@@ -563,7 +612,7 @@ module enc_lane
     .chip_enable  (plain_chip_enable[1]),
     .write_enable (plain_write_enable[1]),
     .address      (plain_address[1]),
-    .write_data   (y_write_data[1]),
+    .write_data   (plain_write_data[1]),
     .read_data    (plain_read[1])
   );
 
@@ -573,7 +622,7 @@ module enc_lane
     .chip_enable  (plain_chip_enable[2]),
     .write_enable (plain_write_enable[2]),
     .address      (plain_address[2]),
-    .write_data   (y_write_data[2]),
+    .write_data   (plain_write_data[2]),
     .read_data    (plain_read[2])
   );
 
@@ -583,7 +632,7 @@ module enc_lane
     .chip_enable  (key_chip_enable[0]),
     .write_enable (key_write_enable[0]),
     .address      (key_address[0]),
-    .write_data   (x_write_data[0]),
+    .write_data   (key_write_data[0]),
     .read_data    (key_read_data[0])
   );
 
@@ -593,7 +642,7 @@ module enc_lane
     .chip_enable  (key_chip_enable[1]),
     .write_enable (key_write_enable[1]),
     .address      (key_address[1]),
-    .write_data   (x_write_data[1]),
+    .write_data   (key_write_data[1]),
     .read_data    (key_read_data[1])
   );
 
@@ -603,7 +652,7 @@ module enc_lane
     .chip_enable  (key_chip_enable[2]),
     .write_enable (key_write_enable[2]),
     .address      (key_address[2]),
-    .write_data   (x_write_data[0]),
+    .write_data   (key_write_data[2]),
     .read_data    (key_read_data[2])
   );
 
@@ -613,7 +662,7 @@ module enc_lane
     .chip_enable  (key_chip_enable[3]),
     .write_enable (key_write_enable[3]),
     .address      (key_address[3]),
-    .write_data   (x_write_data[1]),
+    .write_data   (key_write_data[3]),
     .read_data    (key_read_data[3])
   );
 
@@ -623,7 +672,7 @@ module enc_lane
     .chip_enable  (key_chip_enable[4]),
     .write_enable (key_write_enable[4]),
     .address      (key_address[4]),
-    .write_data   (x_write_data[0]),
+    .write_data   (key_write_data[4]),
     .read_data    (key_read_data[4])
   );
 

@@ -2,7 +2,9 @@
 // word by word, and each finished word waits for a free cycle of its port. Noise
 // samples fill row buffers of u and e, and each finished X word is rewritten by
 // read-modify-write, so u and e can land in either order. Image beats fill the
-// table SRAMs through the staging write words while the lane is idle.
+// table SRAMs through the staging write words while the lane is idle: the first
+// value of a table word reads the word, and every beat then writes it back with
+// the values not yet loaded taken from that read, so a load may stop anywhere.
 module enc_lane_intake
   import enc_lane_pkg::*;
 (
@@ -48,11 +50,16 @@ module enc_lane_intake
   output logic [1:0][6:0]       key_slot_load,
   output logic [6:0][17:0]      key_slot_value,
 
+  output logic [2:0]            residue_first,
   output logic [2:0]            residue_write,
+  output logic [2:0]            plain_first,
   output logic [2:0]            plain_write,
   output logic [7:0]            twiddle_write_row,
+  output logic [4:0]            key_first,
   output logic [4:0]            key_write,
-  output logic [7:0]            key_write_row
+  output logic [7:0]            key_write_row,
+  output logic [2:0][5:0]       y_image_loaded,
+  output logic [1:0][6:0]       x_image_loaded
 );
 
   logic        slot_beat;
@@ -163,13 +170,22 @@ module enc_lane_intake
 
   assign y_request = y_pending;
 
-  // Twiddle images write the table SRAM as soon as its word is complete
+  // Twiddle images. A word's first pair reads the table word, and the write of
+  // that pair follows a cycle later, once the read data stands at the SRAM's
+  // output. Every later pair writes in its own cycle.
+  logic [2:0] twiddle_lands;
+  logic [2:0] twiddle_first;
+
   assign twiddle_write_row = image_index[10:3];
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      residue_write[k] = twiddle_image && image_table == TABLE_RESIDUE && word_done[k];
-      plain_write[k] = twiddle_image && image_table == TABLE_PLAIN && word_done[k];
+      twiddle_lands[k] = twiddle_image && |y_slot_load[k];
+      twiddle_first[k] = twiddle_image && int'(insert_pair) == word_base(k) / 2;
+      residue_first[k] = twiddle_first[k] && image_table == TABLE_RESIDUE;
+      plain_first[k] = twiddle_first[k] && image_table == TABLE_PLAIN;
+      residue_write[k] = twiddle_lands[k] && !twiddle_first[k] && image_table == TABLE_RESIDUE;
+      plain_write[k] = twiddle_lands[k] && !twiddle_first[k] && image_table == TABLE_PLAIN;
     end
   end
 
@@ -183,15 +199,18 @@ module enc_lane_intake
   assign key_write_row = image_index[11:4];
 
   logic [13:0] key_load;
+  logic [4:0]  key_lands;
 
   always_comb begin
     key_load = '0;
+    key_lands = '0;
     for (int s = 0; s < 7; s++) begin
       key_slot_value[s] = '0;
     end
     for (int v = 0; v < 32; v++) begin
       if (key_image && (key_even == 5'(v) || key_odd == 5'(v))) begin
         key_load[7 * ((v / 7) % 2) + v % 7] = 1'b1;
+        key_lands[v / 7] = 1'b1;
         key_slot_value[v % 7] = (v % 2 == 1) ? beat_data[49:32] : beat_data[17:0];
       end
     end
@@ -199,12 +218,50 @@ module enc_lane_intake
 
   assign key_slot_load = key_load;
 
-  // A key SRAM's word is complete with its last value: 6, 13, 20, 27 or 31.
-  assign key_write[0] = key_image && key_even == 5'd6;
-  assign key_write[1] = key_image && key_odd == 5'd13;
-  assign key_write[2] = key_image && key_even == 5'd20;
-  assign key_write[3] = key_image && key_odd == 5'd27;
-  assign key_write[4] = key_image && key_odd == 5'd31;
+  // A key SRAM's word starts with value 0, 7, 14, 21 or 28 of the row.
+  always_comb begin
+    for (int j = 0; j < 5; j++) begin
+      key_first[j] = key_image && (key_even == 5'(7 * j) || key_odd == 5'(7 * j));
+      key_write[j] = key_lands[j] && !key_first[j];
+    end
+  end
+
+  // Slots of each write word loaded since its table word's first value. The
+  // others take the table word's old values when it is written.
+  logic [2:0] x_first;
+
+  assign x_first = {1'b0, key_first[1] | key_first[3], key_first[0] | key_first[2] | key_first[4]};
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 3; k++) begin
+      if (twiddle_first[k]) begin
+        y_image_loaded[k] <= y_slot_load[k];
+      end else if (twiddle_lands[k]) begin
+        y_image_loaded[k] <= y_image_loaded[k] | y_slot_load[k];
+      end
+    end
+    for (int w = 0; w < 2; w++) begin
+      if (x_first[w]) begin
+        x_image_loaded[w] <= key_load[7 * w +: 7];
+      end else if (|key_load[7 * w +: 7]) begin
+        x_image_loaded[w] <= x_image_loaded[w] | key_load[7 * w +: 7];
+      end
+    end
+  end
+
+  // A first value's write is due in the next cycle
+  logic [2:0] y_write_due;
+  logic [1:0] x_write_due;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      y_write_due <= '0;
+      x_write_due <= '0;
+    end else begin
+      y_write_due <= twiddle_first;
+      x_write_due <= x_first[1:0];
+    end
+  end
 
   // Noise row buffers
   logic [31:0]      u_buffer;
@@ -319,13 +376,24 @@ module enc_lane_intake
     assign x_word_load[k] = x_data_valid[k];
   end
 
-  assign pending = |y_pending | |u_waiting | |e_waiting | |reading | |writing;
+  assign pending = |y_pending | |u_waiting | |e_waiting | |reading | |writing | |y_write_due | |x_write_due;
 
   // A buffer refilled before its word was written, or an input into a gang that
   // the running command writes, would lose data.
   assign overrun = (insert_pending && |(word_done & y_pending & ~y_grant))
                    || |(u_done & u_waiting) || |(e_done & e_waiting)
                    || (slot_beat && y_locked) || (noise_valid && x_locked);
+
+  // A write word refilled by another table word, a slot or an e1 value while a
+  // first value's write still needs it
+  logic image_overlap;
+
+  always_comb begin
+    image_overlap = |(x_write_due & x_first[1:0]);
+    for (int k = 0; k < 3; k++) begin
+      image_overlap |= y_write_due[k] && (twiddle_first[k] || (insert_pending && |y_slot_load[k]));
+    end
+  end
 
   // The check starts once rst_n has been low for 16 cycles in a row, because a
   // random start leaves the lane's state unknown until a full reset reaches it.
@@ -340,6 +408,7 @@ module enc_lane_intake
   always_ff @(posedge clk) begin
     if (rst_n && checking) begin
       assert (!overrun) else $error("lane input overrun: a row buffer or a locked gang was written");
+      assert (!image_overlap) else $error("write word refilled before the write of a table word's first value");
     end
   end
 

@@ -1,6 +1,6 @@
 // The broadcast carries beats, noise, the hold and the core reset along the south strip to
-// the six lanes. Every path has the same number of registers, so all lanes see a beat, a hold
-// or the reset in the same cycle. Beats and the reset run from the west region through a
+// the six lanes. Every path has the same number of registers, so all lanes see a beat or a
+// hold in the same cycle, and the reset five cycles after the merge and the west region. Beats and the reset run from the west region through a
 // shared trunk into a west branch (lanes 0 to 2) and an east branch (lanes 3 to 5), with a
 // register about every lane pitch. The hold starts at the output buffer in the centre.
 module broadcast
@@ -40,6 +40,7 @@ module broadcast
 
   localparam int TRUNK = 3;
   localparam int BRANCH = 2;
+  localparam int LANE_DELAY = 5;
 
   // beat is {kind, data}, noise is {e, value}
   logic                    source_valid;
@@ -64,6 +65,7 @@ module broadcast
   logic [BRANCH-1:0]       hold_east_q;
 
   logic [TRUNK-1:0]        reset_trunk_q;
+  logic [LANE_DELAY-1:0]   reset_delay_q;
   logic [BRANCH-1:0]       reset_west_q;
   logic [BRANCH-1:0]       reset_east_q;
   logic [BRANCH:0]         reset_centre_q;
@@ -179,7 +181,9 @@ module broadcast
   end
 
   // Reset tree. Each lane registers rst_n at its pin, so the top's own leaves are one
-  // stage deeper than the lane pins and every core flop sees the reset in the same cycle.
+  // stage deeper than the lane pins. The lanes' branches start five stages later, so
+  // that an image word taken at the slot port up to the second edge of a reset still
+  // reaches its table before the lane's registers are cleared.
   (* keep *)
   always_ff @(posedge clk) begin
     reset_trunk_q[0] <= reset_n;
@@ -190,7 +194,15 @@ module broadcast
 
   (* keep *)
   always_ff @(posedge clk) begin
-    reset_west_q[0] <= reset_trunk_q[TRUNK-1];
+    reset_delay_q[0] <= reset_trunk_q[TRUNK-1];
+    for (int i = 1; i < LANE_DELAY; i++) begin
+      reset_delay_q[i] <= reset_delay_q[i-1];
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_west_q[0] <= reset_delay_q[LANE_DELAY-1];
     for (int i = 1; i < BRANCH; i++) begin
       reset_west_q[i] <= reset_west_q[i-1];
     end
@@ -198,7 +210,7 @@ module broadcast
 
   (* keep *)
   always_ff @(posedge clk) begin
-    reset_east_q[0] <= reset_trunk_q[TRUNK-1];
+    reset_east_q[0] <= reset_delay_q[LANE_DELAY-1];
     for (int i = 1; i < BRANCH; i++) begin
       reset_east_q[i] <= reset_east_q[i-1];
     end

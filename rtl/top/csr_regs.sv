@@ -26,6 +26,9 @@ module csr_regs
   output logic [1:0]  load_table,
   output logic [5:0]  load_lanes,
   output logic        load_restart,
+  output logic        load_hold,
+  input  logic        slot_open,
+  input  logic        port_open,
   input  logic        frame_error,
   input  logic        lockstep_error,
 
@@ -56,6 +59,7 @@ module csr_regs
   logic [5:0]  constant_lanes_q;
 
   logic        lane_access;
+  logic        slot_access;
   logic [2:0]  lane;
   logic [1:0]  lane_register;
   logic        serve;
@@ -79,8 +83,12 @@ module csr_regs
                     && lane_register != 2'd3;
 
   // A lane constant waits for the previous one to leave on the broadcast, so the access is
-  // served only when the constant register is free.
-  assign serve = rst_n && request_sync && !served_q && !(write && lane_access && constant_q);
+  // served only when the constant register is free. A write of LOAD_TARGET or CTRL first
+  // closes the slot port and is served once slot_ready is low.
+  assign slot_access = address == ADDRESS_LOAD_TARGET || address == ADDRESS_CTRL;
+  assign serve = rst_n && request_sync && !served_q && !(write && lane_access && constant_q)
+              && !(write && slot_access && slot_open);
+  assign load_hold = (request_sync && !served_q && write && slot_access) || restart_q || start_q;
   assign write_served = serve && write;
 
   always_ff @(posedge clk) begin
@@ -107,7 +115,8 @@ module csr_regs
     end
   end
 
-  // status, set wins over clear
+  // Status, set wins over clear. A run that ends after the core reset has passed its
+  // synchroniser is abandoned, so it sets no DONE.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done_q <= 1'b0;
@@ -116,7 +125,7 @@ module csr_regs
       error_frame_q <= 1'b0;
       error_lockstep_q <= 1'b0;
     end else begin
-      if (run_done) begin
+      if (run_done && port_open) begin
         done_q <= 1'b1;
       end else if (start_request && !start_refused) begin
         done_q <= 1'b0;

@@ -30,6 +30,7 @@ module enc_sequencer
 
   input  logic        ent_valid,
   output logic        ent_ready,
+  input  logic        port_open,
   input  logic [63:0] ent_data,
   output logic        gauss_load,
   output logic        ternary_load,
@@ -219,7 +220,7 @@ module enc_sequencer
   // entropy port registers
   always_ff @(posedge clk) begin
     ent_valid_q <= ent_valid;
-    offered_q <= ent_ready_q;
+    offered_q <= ent_ready_q && port_open;
   end
 
   always_ff @(posedge clk) begin
@@ -287,7 +288,9 @@ module enc_sequencer
     end
   end
 
-  assign busy = state_q != STATE_IDLE;
+  // BUSY stays up in the cycle that raises run_done, so that DONE follows it at
+  // the next edge and a START or a STATUS read never finds both low.
+  assign busy = state_q != STATE_IDLE || run_done_q;
   assign run_done = run_done_q;
   assign phase = state_q == STATE_RUN ? phase_q : 3'd0;
   assign finished = finished_q;

@@ -68,6 +68,8 @@ module enc_top
   logic [1:0]             load_table;
   logic [5:0]             load_lanes;
   logic                   load_restart;
+  logic                   load_hold;
+  logic                   ct_taken;
   logic                   frame_error;
   logic                   lockstep_error;
   logic                   constant_pending;
@@ -167,6 +169,9 @@ module enc_top
     .load_table        (load_table),
     .load_lanes        (load_lanes),
     .load_restart      (load_restart),
+    .load_hold         (load_hold),
+    .slot_open         (slot_offer),
+    .port_open         (core_reset_n),
     .frame_error       (frame_error),
     .lockstep_error    (lockstep_error),
     .constant_pending  (constant_pending),
@@ -197,6 +202,7 @@ module enc_top
     .slot_sent         (slot_sent),
     .ent_valid         (ent_valid),
     .ent_ready         (ent_offer),
+    .port_open         (core_reset_n),
     .ent_data          (ent_data),
     .gauss_load        (gauss_load),
     .ternary_load      (ternary_load),
@@ -212,6 +218,7 @@ module enc_top
     .rst_n            (top_rst_n),
     .slot_valid       (slot_valid),
     .slot_ready       (slot_offer),
+    .port_open        (core_reset_n),
     .slot_data        (slot_data),
     .slot_last        (slot_last),
     .busy             (busy),
@@ -222,6 +229,7 @@ module enc_top
     .load_table       (load_table),
     .load_lanes       (load_lanes),
     .load_restart     (load_restart),
+    .load_hold        (load_hold),
     .out_valid        (intake_valid),
     .out_kind         (intake_kind),
     .out_data         (intake_data),
@@ -294,19 +302,22 @@ module enc_top
     .ciphertext_sent (ciphertext_sent),
     .lockstep_error  (lockstep_error),
     .ct_tvalid       (ct_offer),
-    .ct_tready       (ct_tready),
+    .ct_tready       (ct_taken),
     .ct_tdata        (ct_tdata),
     .ct_tlast        (ct_tlast)
   );
 
   // Reset gates. The registers behind these outputs are reset only after the
-  // synchroniser and the reset tree, so each reset port also holds its handshake
-  // outputs low directly, whatever state the flops start in.
-  assign slot_ready = slot_offer && core_rst_n;
-  assign ent_ready = ent_offer && core_rst_n;
-  assign ct_tvalid = ct_offer && core_rst_n;
-  assign csr_ack = csr_answer && reg_rst_n;
-  assign done_irq = done_level && reg_rst_n;
+  // reset tree, so the synchronised reset holds the handshake outputs low from its
+  // second edge, and the merge counts a beat only where ct_tvalid was high. The
+  // raw reset ports reach nothing but the synchronisers, because they may fall at
+  // any time in the cycle.
+  assign slot_ready = slot_offer && core_reset_n;
+  assign ent_ready = ent_offer && core_reset_n;
+  assign ct_tvalid = ct_offer && core_reset_n;
+  assign ct_taken = ct_tready && core_reset_n;
+  assign csr_ack = csr_answer && reg_reset_n;
+  assign done_irq = done_level && reg_reset_n;
 
   // lanes
   enc_lane u_lane0 (

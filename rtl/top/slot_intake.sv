@@ -10,6 +10,7 @@ module slot_intake
 
   input  logic        slot_valid,
   output logic        slot_ready,
+  input  logic        port_open,
   input  logic [63:0] slot_data,
   input  logic        slot_last,
 
@@ -21,6 +22,7 @@ module slot_intake
   input  logic [1:0]  load_table,
   input  logic [5:0]  load_lanes,
   input  logic        load_restart,
+  input  logic        load_hold,
 
   output logic        out_valid,
   output logic [2:0]  out_kind,
@@ -84,7 +86,7 @@ module slot_intake
   // port registers
   always_ff @(posedge clk) begin
     valid_q <= slot_valid;
-    offered_q <= ready_q;
+    offered_q <= ready_q && port_open;
     offered_slot_q <= ready_slot_q;
   end
 
@@ -111,7 +113,10 @@ module slot_intake
       ready_slot_q <= 1'b0;
     end else begin
       // A command or constant waiting for the broadcast drops ready, so that a free cycle follows.
-      ready_q <= !command_pending && !constant_pending && (slot_allowed || image_allowed);
+      // A write of LOAD_TARGET or CTRL drops it from before it is served until two cycles
+      // after, so that the lanes see a gap of at least three cycles between the words of
+      // two loads, or between the last image word and a run's first slot.
+      ready_q <= !command_pending && !constant_pending && !load_hold && (slot_allowed || image_allowed);
       ready_slot_q <= busy;
     end
   end
