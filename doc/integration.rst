@@ -113,6 +113,9 @@ Clocks and resets
      - north
      - active low, at least 8 ``reg_clk`` cycles with ``reg_clk`` running
 
+Either clock may run slower than its rated frequency, in any ratio to the
+other.
+
 Both resets may be asserted and released at any time relative to their clock.
 Each is sampled by a two-flop synchroniser without an asynchronous clear, so
 the block resets only while its clock runs. The wire from each reset port to

@@ -103,7 +103,8 @@ The slot and entropy ports sit on the west edge, the ciphertext port on the
 south edge at the centre, the register port and ``done_irq`` on the north edge
 and the test ports on the west edge. Inputs may arrive 500 ps (slot and
 entropy), 450 ps (ciphertext) and 2.0 ns (register port) after their clock
-edge, and outputs must be taken within the same budgets.
+edge, and outputs must be taken within the same budgets. Either clock may run
+slower than its rated frequency, in any ratio to the other.
 
 Operation
 ---------
@@ -112,9 +113,10 @@ A host programs the six moduli and their constants, loads the key and twiddle
 images through the slot stream, writes ``CT_COUNT`` and sets ``CTRL.START``.
 It then streams one slot vector of 2048 beats per ciphertext on the slot port
 and keeps the entropy port supplied. The engine returns each ciphertext as 8192
-beats on the ciphertext port, c0 first and then c1, and sets ``STATUS.DONE``
-after the last beat of the last ciphertext has been taken. ``done_irq`` then
-rises.
+beats on the ciphertext port, c0 first and then c1. The ``PROGRESS`` count
+advances within 8 ``core_clk`` cycles of the edge that takes a ciphertext's
+last beat, and ``STATUS.DONE`` is set within the same time after the last
+ciphertext of the run. ``done_irq`` then rises.
 
 Between runs the host may reprogram any lane's constants and images. A run
 reads them as they are at ``START``.
@@ -141,8 +143,8 @@ output: the eight beats of row r of the next vector (beats 8r to 8r + 7) are
 accepted only after beat 16r + 15 of c1 has entered the output buffer.
 
 An image word carries two 18-bit values, value 2k in bits 17:0 and value 2k+1
-in bits 49:32 of word k. Words are counted from 0 after each write of
-``LOAD_TARGET``. The images are:
+in bits 49:32 of word k. Words are counted from 0 after each accepted write of
+``LOAD_TARGET``, and a run does not restart the count. The images are:
 
 .. list-table::
    :header-rows: 1
@@ -183,8 +185,11 @@ A ternary word gives 32 samples, sample i from bits 2i+1:2i: 00 and 01 give 0,
 10 gives +1 and 11 gives -1.
 
 ``ent_ready`` is low during a core reset (see Resets), while no run is active, and while
-the samplers wait for room (see Throughput). A source that is valid every
-second cycle does not slow the engine.
+the samplers wait for room (see Throughput). With two butterflies, a source
+that is valid every second cycle does not slow the engine. With three, it adds
+about 700 cycles a ciphertext (the specification, section Schedule).
+
+``slot_valid`` and ``ent_valid`` may fall before their word is taken.
 
 Ciphertext stream
 ~~~~~~~~~~~~~~~~~
@@ -215,12 +220,17 @@ Register port
 ~~~~~~~~~~~~~
 
 An access is a four-phase handshake on ``reg_clk``. The host sets ``csr_we``,
-``csr_addr`` and, for a write, ``csr_wdata``, then raises ``csr_req``. It keeps
-them stable until ``csr_ack`` is high, then lowers ``csr_req``. The engine
-lowers ``csr_ack`` once it has seen ``csr_req`` low, and the host may start the
-next access when ``csr_ack`` is low. For a read, ``csr_rdata`` is valid while
-``csr_ack`` is high and holds until the next read is acknowledged. An access
-takes about 4 ``reg_clk`` cycles and 6 ``core_clk`` cycles each way.
+``csr_addr`` and, for a write, ``csr_wdata``, and raises ``csr_req`` in the same
+cycle or later. It keeps them stable until ``csr_ack`` is high, then lowers
+``csr_req``. The engine lowers ``csr_ack`` once it has seen ``csr_req`` low,
+and the host may start the next access when ``csr_ack`` is low. For a read, ``csr_rdata`` is valid while
+``csr_ack`` is high and holds until the next read is acknowledged.
+
+Outside a core reset, ``csr_ack`` rises within 6 ``reg_clk`` cycles plus 4
+``core_clk`` cycles after ``csr_req`` rises, and falls at the third ``reg_clk``
+edge after ``csr_req`` falls. An access that starts as soon as ``csr_ack`` has
+fallen may take 3 ``core_clk`` cycles more, because the engine must first see
+the previous request end.
 
 Registers
 ~~~~~~~~~
@@ -263,7 +273,7 @@ Registers
      - ``PROGRESS``
      - RO
      - 0
-     - 2:0: phase (0 idle or intake, 1 to 7), 14:8: ciphertexts of this run whose last beat has been taken at the port
+     - 2:0: phase (0 idle or intake, 1 to 7), 14:8: ciphertexts of this run whose last beat has been taken at the port, holds after ``DONE`` until the next accepted ``START``
    * - 0x018
      - ``MOD_VALID``
      - RO
@@ -284,6 +294,9 @@ Registers
      - WO
      - 0
      - 17:0: floor(q/t) times 2^18 modulo q_i; reads 0
+
+``ERR_LOCKSTEP`` is set when the six lanes' result valid, busy or done signals
+differ in a cycle, which only a hardware fault causes.
 
 Unmapped addresses read 0 and ignore writes. Bits not named read 0. The lane
 constants are write-only because they live in the lanes, and a core reset
@@ -402,7 +415,7 @@ Throughput
 
 A ciphertext takes about 55,300 cycles in steady state (the specification,
 section Schedule), counted between the last beats of consecutive ciphertexts,
-provided that ``ct_tready`` stays high and the streams keep up: one slot beat
-at most every second cycle and one entropy word at most every second cycle on
-average. The first ciphertext of a run also waits for its 2048 slot beats and
-4224 entropy words.
+provided that ``ct_tready`` stays high and each source offers a word at least
+every second cycle. The first ciphertext of a run takes longer by the time of
+its e0 words and of its 4096 u samples, made one a cycle (about 8,200 cycles at
+full rate).

@@ -637,7 +637,10 @@ stage (46 stages) and the command round trip of about 20 cycles for each of
 the seven commands. The locked goal is 57,750 cycles, measured by the
 testbench's sustained workload as ``FIGURE ciphertext_cycles`` between the
 last beats of consecutive ciphertexts. With one butterfly the schedule takes
-about 110,600 cycles and with three about 36,900.
+about 110,600 cycles. With three it takes about 44,300 cycles, because
+``OUT0`` and ``OUT1`` still move one beat a cycle and the transform phases
+shrink only to about three quarters of their two-butterfly length, as a port
+is then busy about three quarters of the time.
 
 The sequencer issues the commands in the order of the table. It also feeds
 the inputs:
@@ -662,7 +665,10 @@ set when the last beat of c1 has left the output buffer.
 
 Each ciphertext uses 4096 + 128 + 4096 entropy words. e1 and the next e0 are
 sampled while X is idle, so the output phases need only the 128 words of the
-next u, and a source valid every second cycle does not slow the schedule.
+next u. With two butterflies a source valid every second cycle therefore does
+not slow the schedule. With three, phase 4 lasts about 7,800 cycles, less than
+the 8,192 cycles that e1 takes at half rate, and phase 5 waits for e1. A
+ciphertext then takes 44,935 cycles instead of 44,252.
 
 Top pipelines
 ~~~~~~~~~~~~~
