@@ -154,7 +154,7 @@ Case review
    * - C5
      - From a random or all-ones start, the gate-level bench sees a ciphertext beat 1.5 to 5.5 ns after the start, and a port register that is high when a core reset begins stays high for eight cycles, because the handshake registers are cleared only after the synchroniser and the reset tree. At the top, the lane's latency assertion fires on the unknown state before the reset reaches the lane.
      - serious
-     - ``core_rst_n`` holds ``slot_ready``, ``ent_ready`` and ``ct_tvalid`` low through a gate, ``reg_rst_n`` does the same for ``csr_ack`` and ``done_irq``, and each lane's reset register for ``res_valid``, ``st_busy`` and ``st_done``. The lane's assertions start once its ``rst_n`` has been low for 16 cycles in a row.
+     - The synchronised ``core_rst_n`` holds ``slot_ready``, ``ent_ready`` and ``ct_tvalid`` low through a gate from the second edge of a reset, the synchronised ``reg_rst_n`` does the same for ``csr_ack`` and ``done_irq``, and each lane's reset register for ``res_valid``, ``st_busy`` and ``st_done``. The lane's assertions start once its ``rst_n`` has been low for 16 cycles in a row.
      - every bench run, whose reset window check runs from time 0, so gate-level runs test it from random and all-ones starts; ``test=core_reset``, ``test=reg_reset`` and ``test=both_resets`` in mid-traffic; the lane unit bench's reset in an output phase
      - passes on the RTL, in the lane unit bench and at gate level on the synthesised and final netlists of the lane and of both tops in the release run (``release-1.0``), every run from three random starts and from all ones; both checks fail on the previous RTL
 

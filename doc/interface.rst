@@ -137,7 +137,9 @@ is used as if ``slot_last`` were correct.
 
 ``slot_ready`` is low during a core reset (see Resets), while the engine is idle with
 ``LOAD_TARGET.TABLE`` at 0, and while the lanes still need the staging row that
-the next beat would overwrite. During the last phase of a ciphertext, slots of
+the next beat would overwrite. It also falls for three cycles around each served
+write of ``LOAD_TARGET`` or ``CTRL``, so that the words of two loads, or the last
+image word and a run's first slot, never reach the lanes in adjacent cycles. During the last phase of a ciphertext, slots of
 the next ciphertext are accepted at most one staging row (8 beats) behind the
 output: the eight beats of row r of the next vector (beats 8r to 8r + 7) are
 accepted only after beat 16r + 15 of c1 has entered the output buffer.
@@ -166,7 +168,9 @@ in bits 49:32 of word k. Words are counted from 0 after each accepted write of
 brv(j) reverses the 12 bits of j, and psi is a primitive 8192nd root of unity
 modulo q (or t). pk0 and pk1 are in evaluation form in the transform's output
 order. Words beyond the image's length are ignored. ``slot_last`` is ignored
-for image words.
+for image words. A load may stop at any word. Every value taken at the port is
+in its table before the next run reads it, whether a ``LOAD_TARGET`` write,
+``START`` or a core reset ends the load, and no other entry changes.
 
 Entropy stream
 ~~~~~~~~~~~~~~
@@ -337,14 +341,16 @@ Where the order is free, both orders are correct.
    * - a write of ``STATUS`` and an error in the same cycle
      - the error bit is set
    * - a write of ``LOAD_TARGET`` while image words stream
-     - the word counter restarts at 0 for the next word after the write is served; the order against the stream is free
+     - ``slot_ready`` falls before the write is served; the words taken before it go to the old target, and the count restarts at 0 with the first word after it
 
 Resets
 ------
 
-The two resets are independent. Each is sampled by a two-flop synchroniser
-without an asynchronous clear, so reset is asserted and released at a clock
-edge. While ``scan_mode`` is 1 the reset ports drive the reset trees directly.
+The two resets are independent and may be asserted and released at any time
+relative to their clock. Each is sampled by a two-flop synchroniser without an
+asynchronous clear, and only the synchroniser's output reaches the logic, so a
+reset takes effect at the second clock edge that samples its port low. While
+``scan_mode`` is 1 the reset ports drive the reset trees directly.
 
 .. list-table::
    :header-rows: 1
@@ -360,13 +366,20 @@ edge. While ``scan_mode`` is 1 the reset ports drive the reset trees directly.
      - 8 ``reg_clk``
      - a request in progress is dropped; the core finishes its half of the handshake; the core state is unchanged
 
-Every handshake output is held low by its own reset port, from the moment the
-port is low and whatever state the registers start in, so no transfer is
-offered or taken in any cycle of a reset. Once the port rises, the output stays
-low until the reset has passed its synchroniser (and for ``core_rst_n`` the
-six-stage reset tree) and the logic behind the port has left reset. Edges are
-counted from the first one that samples the reset port high. A reset shorter
-than its minimum may leave the logic behind the port in its old state.
+Every handshake output is held low by its own synchronised reset, from the
+second edge that samples the reset port low and whatever state the registers
+start in. A transfer at that edge or the one before completes, and none is
+offered or taken at any later edge of the reset. Once the port rises, the
+output stays low until the reset has passed its synchroniser (and for
+``core_rst_n`` the six-stage reset tree) and the logic behind the port has left
+reset. Edges are counted from the first one that samples the reset port low,
+or high after the release. A reset shorter than its minimum may leave the logic
+behind the port in its old state.
+
+A run whose ``DONE`` is not yet set at the second edge of a core reset is
+abandoned: ``DONE`` is not set and ``done_irq`` does not rise. The lanes see a
+core reset five cycles after the rest of the core, so every image word taken
+before ``slot_ready`` falls still reaches its table.
 
 .. list-table::
    :header-rows: 1

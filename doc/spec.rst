@@ -773,15 +773,19 @@ which the port budgets are counted.
 Resets
 ------
 
-Both resets are synchronous. ``reset_sync`` samples each reset port with two
-flops without an asynchronous clear, and every flop of the domain uses a
-synchronous reset. The core reset reaches the top's own logic and the six
-lanes through an equal-latency pipeline, so that every core flop sees reset
-in the same cycle. In ``scan_mode`` the reset port drives the pipeline
-directly.
+Both resets are synchronous inside the block. ``reset_sync`` samples each
+reset port with two flops without an asynchronous clear, every flop of the
+domain uses a synchronous reset, and in function the reset ports reach nothing
+but these synchronisers, so a port may fall at any time in the cycle. The core
+reset reaches the top's own logic and the merge through an equal-latency
+pipeline. The six lanes get it through the same pipeline with five more
+stages, all in the same cycle, so that an image word taken at the slot port
+before the reset closed it still reaches its table (an image word takes eight
+cycles from the port to the lane and up to three more to its SRAM). In ``scan_mode``
+the reset port drives the pipeline directly.
 
 The minimum lengths cover what each reset must clear. A core reset passes two
-synchroniser flops and the reset pipeline (at most 8 stages) before it reaches
+synchroniser flops and the reset pipeline (at most 13 stages) before it reaches
 the last flop, and must then hold long enough to flush the broadcast and merge
 pipelines (at most 8 stages each) and the sampler and intake pipelines behind
 them; 32 ``core_clk`` cycles cover this with margin. A register port reset
@@ -792,11 +796,14 @@ The registers behind the handshake outputs are cleared only once the reset has
 passed its synchroniser, and on ``core_clk`` the reset tree as well. A
 register that is high when a reset begins, or starts high, would otherwise go
 on offering or taking transfers for the first eight cycles of the reset. Each
-reset port therefore also holds its handshake outputs low through an AND gate,
-from the moment it is low and from any start state. Once the port rises, the
-outputs stay low because the registers behind them are still held in reset,
-and by then the minimum reset length has cleared them. A lane does the same
-with its reset register, which samples ``rst_n`` directly:
+synchroniser's output therefore also holds its handshake outputs low through
+an AND gate, from the second edge that samples the port low and from any start
+state. The logic behind each output sees the handshake after the gate, so the
+merge does not count a beat that the gate withheld, and the register file sets
+no ``DONE`` once the core reset has passed its synchroniser. Once the port
+rises, the outputs stay low because the registers behind them are still held in
+reset, and by then the minimum reset length has cleared them. A lane does the
+same with its reset register, which samples ``rst_n`` directly:
 
 .. list-table::
    :header-rows: 1
@@ -821,10 +828,11 @@ with its reset register, which samples ``rst_n`` directly:
      - the lane's reset register
      - the lane's output registers
 
-The constraints bound each gate's path from its reset port: from
-``core_rst_n`` to the ``core_clk`` period less the output budget, and from
-``reg_rst_n`` to 5 ns less the budget. What each port shows in which cycle is
-in the interface document.
+In function the gates are timed as paths from the synchronisers' flops. In
+``scan_mode`` the ports drive the gates through the synchronisers' bypass, and
+the shift constraints bound those paths: from ``core_rst_n`` to the
+``core_clk`` period less the output budget, and from ``reg_rst_n`` to 5 ns less
+the budget. What each port shows in which cycle is in the interface document.
 
 The lane's assertions (the 13-cycle latency, the staging hazards and the input
 overrun) apply only once the lane's ``rst_n`` has been low for 16 cycles in a

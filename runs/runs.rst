@@ -542,3 +542,12 @@ is a figure that the stage does not give.
      - 0
      - 28
      - -
+   * - ``lane-image-1``
+     - enc_lane
+     - first ECO round on the RTL of commit 15faecc (image write merge); main route clean, the ECO's route stuck at 3,643 violations and stopped in its fifth attempt at 5,209
+     - -65.8
+     - -2,566.5
+     - +6.1
+     - 0
+     - 5,209
+     - -

@@ -19,13 +19,19 @@ release repeated.
 
 ## Status
 
-**The lane and the base top are signed off on this build; the narrow top is
-not.** The base top of `top-eco-7` gives `SIGNOFF PASS` in a whole sign-off
-run (29 checks, DRC, LVS, IR drop, mutants and gate-level runs among them), and flat timing passes on it. These builds were made by
-make from committed files, stage by stage in one build folder; no whole
-`make signoff` has run from a clean checkout since release 1.0. The narrow
-top's routed database keeps 28 M5 spacing violations from its main route,
-which no ECO round clears. Since release 1.0, in the order of the work:
+**The present RTL is not laid out.** Commit 15faecc changed the lane's image
+loads and the top's reset gates and run end (below), so every layout figure
+in this section and its tables comes from the RTL before it, as of commit
+0c8e79d. On that RTL the lane and the base top were signed off and the narrow
+top was not: the base top of `top-eco-7` gives `SIGNOFF PASS` in a whole
+sign-off run (29 checks, DRC, LVS, IR drop, mutants and gate-level runs among
+them), and flat timing passes on it. These builds were made by make from
+committed files, stage by stage in one build folder; no whole `make signoff`
+has run from a clean checkout since release 1.0. The narrow top's routed
+database keeps 28 M5 spacing violations from its main route, which no ECO
+round clears. On the present RTL the lane routed clean, but its first ECO
+round's route did not converge (`runs/lane-image-1.rst`), and neither top
+level has run. Since release 1.0, in the order of the work:
 
 * The lane's ECO repairs setup to 5 ps of margin (commit 118ec02), and a
   later ECO round can again buffer a net after sizing it (commit 5922beb).
@@ -56,11 +62,23 @@ which no ECO round clears. Since release 1.0, in the order of the work:
   argument in the testbench plan. The top bench's lift run and the lane unit
   bench, which `make test` now runs, catch five of them, and six are
   equivalent or change only unused reads.
+* The RTL now meets four port rules that it broke (commit 15faecc). An image
+  load may stop at any word: the first value of each table word reads the
+  word, and every beat writes it back with the old values of the slots not
+  yet loaded. `slot_ready` falls for three cycles around each served write of
+  `LOAD_TARGET` or `CTRL`, and the lanes see a core reset five cycles after
+  the rest of the core, so every word taken reaches its table. BUSY stays high
+  until DONE is set. The handshake outputs are gated by the synchronised
+  resets, so the reset ports reach only the synchronisers, and the merge, the
+  intake and the sequencer count only transfers made at the port. A run that
+  ends after a core reset has passed its synchroniser sets no DONE. The top
+  bench has a test for each (`tb/README.rst`).
 * `signoff/pending` lists every open item with its figure.
 
-The targets on the present flow, base revision (lane of `lane-eco-5`, top
-of `top-eco-7` second run, commit 947dba3, built by make stage by stage;
-the narrow top has no final database yet):
+The targets on the present flow and the RTL before commit 15faecc, base
+revision (lane of `lane-eco-5`, top of `top-eco-7` second run, commit
+947dba3, built by make stage by stage; the narrow top has no final database
+yet):
 
 | target | requirement | measured | run |
 |---|---|---|---|
