@@ -58,9 +58,13 @@ nets again and ended higher::
 
 Most of the fifth attempt's markers are M2 and M3 shorts in two areas, near
 x = 90 to 100 um at y = 0 to 60 um and near x = 130 to 140 um at y = 80 to
-90 um. The cause was not traced: the attempt databases were not opened, and
-the route was not compared with ``lane-eco-5``'s, whose first round routed
-clean on the previous RTL. The main route of this run is clean, so the
+90 um. The cause was not traced. In the third attempt's database, the 10 by 10 um
+box at x = 90 to 100 um, y = 0 to 10 um (the south edge, where the lane's pins
+are, between ``u_stage_x_ram2`` and ``u_stage_y_ram0``) holds 223 BUFx2 cells,
+174 of them hold buffers, and the box at x = 130 to 140 um, y = 80 to 90 um
+holds 14 hold buffers among 24 kinds of cell. Which of them the ECO added was
+not read, and the route was not compared with ``lane-eco-5``'s, whose first
+round routed clean on the previous RTL. The main route of this run is clean, so the
 difference lies in what the ECO places and routes again.
 
 Not run: the ECO's second and third rounds, the final stage, views and the
