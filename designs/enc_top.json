@@ -72,7 +72,8 @@
       "+test=registers +seed=7",
       "+test=core_reset +seed=8",
       "+test=reg_reset +seed=9",
-      "+test=both_resets +seed=10"
+      "+test=both_resets +seed=10",
+      "+test=run_end +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

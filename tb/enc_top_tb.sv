@@ -13,6 +13,13 @@ module enc_top_tb;
   localparam logic [11:0] ADDR_MOD_VALID = 12'h018;
   localparam logic [31:0] ID_VALUE = 32'h454E4331;
   localparam int CORE_RESET_REACH = 9;
+  localparam int RESET_SYNC_EDGES = 2;
+  localparam int unsigned TAG_BENCH_IMAGE = 'h400;
+
+  // First release of a held last beat against START, in core_clk edges after csr_req rises, and
+  // the core_clk cycles from a reg_clk edge to the release that a core reset meets
+  localparam int START_EDGES = 6;
+  localparam int RESET_ALIGN = 2;
 
   localparam int LANE_MOD = 0;
   localparam int LANE_MINV = 1;
@@ -159,6 +166,10 @@ module enc_top_tb;
   int lt_table = TABLE_NONE;
   logic [5:0] lt_lanes = '0;
   int lt_count = 0;
+  bit lt_pending = 1'b0;
+  int lt_next_table = TABLE_NONE;
+  logic [5:0] lt_next_lanes = '0;
+  int lt_taken_pending = 0;
   int unsigned prog_q [LANES];
   int unsigned prog_lift [LANES];
   int unsigned plan_q [LANES];
@@ -229,6 +240,18 @@ module enc_top_tb;
     int next;
     bit offer;
     next = slot_sent;
+
+    // Image words up to the pause of slot_ready around a LOAD_TARGET write count toward the old
+    // target, and the words after it from 0 toward the new one.
+    if (lt_pending && csr_req && !slot_ready) begin
+      lt_table = lt_next_table;
+      lt_lanes = lt_next_lanes;
+      lt_count = 0;
+      lt_pending = 1'b0;
+    end
+    if (lt_pending && csr_req && slot_valid && slot_ready)
+      lt_taken_pending++;
+
     if (slot_valid && slot_ready) begin
       if (run_expected) begin
         if (vector_taken >= run_count * VECTOR_BEATS)
@@ -315,9 +338,16 @@ module enc_top_tb;
   bit ct_toggle = 1'b0;
   bit ct_row_hold = 1'b0;
   int ct_beats = 0;
+  int ct_seen = 0;
+  int ct_stop = -1;
+  bit ct_force = 1'b0;
 
+  // ct_seen counts transfers here, apart from the monitor, so that a stop at one beat does not
+  // depend on the order of the two processes at an edge.
   always @(posedge core_clk) begin
     bit ready;
+    if (ct_tvalid && ct_tready)
+      ct_seen++;
     ready = !ct_hold;
     if (ct_gap != 0 && tb_rand() % 100 < ct_gap)
       ready = 1'b0;
@@ -325,6 +355,10 @@ module enc_top_tb;
       ready = 1'b0;
     if (ct_row_hold && ct_beats % 16 == 15)
       ready = 1'b0;
+    if (ct_stop >= 0 && ct_seen >= ct_stop)
+      ready = 1'b0;
+    if (ct_force)
+      ready = 1'b1;
     ct_tready <= ready;
   end
 
@@ -369,9 +403,11 @@ module enc_top_tb;
       if (core_high_edges < 100)
         core_high_edges++;
     end
-    // The handshake outputs are low from the first edge of a core reset, from any start state, until the
-    // reset has left the two synchroniser flops and the six tree stages. This holds from time 0.
-    window = !core_rst_n || (core_high_edges <= CORE_RESET_REACH && core_last_low > CORE_RESET_REACH);
+    // The handshake outputs follow the synchronised reset, so a transfer may still complete at the first
+    // two edges that sample core_rst_n low. From the third, and from any start state, they are low until
+    // the reset has left the six tree stages. This holds from time 0.
+    window = (!core_rst_n && core_low_edges > RESET_SYNC_EDGES)
+             || (core_rst_n && core_high_edges <= CORE_RESET_REACH && core_last_low > CORE_RESET_REACH);
     if (window && (slot_ready !== 1'b0 || ent_ready !== 1'b0 || ct_tvalid !== 1'b0) && !window_reported) begin
       window_reported = 1'b1;
       fail($sformatf("slot_ready %b, ent_ready %b, ct_tvalid %b at edge %0d of a core reset", slot_ready, ent_ready, ct_tvalid,
@@ -381,7 +417,7 @@ module enc_top_tb;
     if (checks_live) begin
       if ($isunknown({slot_ready, ent_ready, ct_tvalid, csr_ack, done_irq}) || (ct_tvalid && $isunknown({ct_tlast, ct_tdata})))
         fail("a control output is unknown");
-      stalled = prev_tvalid && !prev_tready && core_rst_n && core_high_edges > CORE_RESET_REACH;
+      stalled = prev_tvalid && !prev_tready && !window && !(core_rst_n && core_high_edges <= CORE_RESET_REACH);
       if (stalled && !ct_tvalid)
         fail("ct_tvalid fell while ct_tready was low");
       else if (stalled && (ct_tdata != prev_tdata || ct_tlast != prev_tlast))
@@ -440,10 +476,10 @@ module enc_top_tb;
         reg_high_edges++;
     end
 
-    // csr_ack and done_irq are low from the first edge of a register port reset, from any start state,
-    // until the reset has left the two synchroniser flops. The host moves reg_rst_n at a reg_clk edge, so
-    // the check starts at the next one. This holds from time 0.
-    window = (!reg_rst_n && reg_low_edges >= 2) || (reg_rst_n && reg_high_edges <= 3);
+    // csr_ack and done_irq follow the synchronised reset. They are low from the third edge that samples
+    // reg_rst_n low, from any start state, until the reset has left the two synchroniser flops. This
+    // holds from time 0.
+    window = (!reg_rst_n && reg_low_edges > RESET_SYNC_EDGES) || (reg_rst_n && reg_high_edges <= 3);
     exempt = !reg_rst_n || reg_high_edges <= 3;
     if (window && (csr_ack !== 1'b0 || done_irq !== 1'b0) && !reg_window_reported) begin
       reg_window_reported = 1'b1;
@@ -621,10 +657,14 @@ module enc_top_tb;
     lt_table = TABLE_NONE;
     lt_lanes = '0;
     lt_count = 0;
+    lt_pending = 1'b0;
     mod_valid_expected = '0;
     slot_source = SLOT_OFF;
     ent_on = 1'b0;
     ct_hold = 1'b0;
+    ct_seen = 0;
+    ct_stop = -1;
+    ct_force = 1'b0;
     fork
       begin
         repeat (12)
@@ -635,25 +675,31 @@ module enc_top_tb;
     join_none
   endtask
 
+  // The reset port falls at a random point of the next cycle. A run whose last beat has not been taken
+  // by then is abandoned, so DONE must stay clear.
   task automatic core_reset(int cycles = CORE_RESET_CYCLES);
-    @(negedge core_clk);
-    done_expect = DONE_ANY;
+    @(posedge core_clk);
+    #(core_period * (0.05 + 0.9 * real'(tb_rand() % 1000) / 1000.0));
+    if (!run_expected || done_expect != DONE_LOW)
+      done_expect = DONE_ANY;
     core_rst_n = 1'b0;
-    core_edges(cycles);
+    repeat (cycles)
+      @(posedge core_clk);
+    @(negedge core_clk);
     core_rst_n = 1'b1;
     after_core_reset();
   endtask
 
   task automatic reg_reset(int cycles = REG_RESET_CYCLES);
     @(posedge reg_clk);
-    reg_rst_n <= 1'b0;
+    #(REG_PERIOD * (0.05 + 0.9 * real'(tb_rand() % 1000) / 1000.0));
+    reg_rst_n = 1'b0;
     repeat (cycles)
       @(posedge reg_clk);
     reg_rst_n <= 1'b1;
   endtask
 
   task automatic both_resets();
-    done_expect = DONE_ANY;
     fork
       core_reset();
       reg_reset();
@@ -699,11 +745,33 @@ module enc_top_tb;
     image_length = table_words(kind);
   endtask
 
+  // Values below the smallest planned modulus are residues in every lane and modulo t, so one image
+  // serves any table of any lane.
+  task automatic prepare_bench_image(longint unsigned image_seed);
+    int unsigned low;
+    low = T;
+    for (int lane = 0; lane < LANES; lane++)
+      if (plan_q[lane] < low)
+        low = plan_q[lane];
+    for (int v = 0; v < 2 * N + 512; v++)
+      image_values[v] = int'(rand_word(image_seed, TAG_BENCH_IMAGE, v) % 64'(low));
+    image_length = N;
+  endtask
+
   task automatic set_load_target(int kind, logic [5:0] lanes);
+    lt_next_table = kind;
+    lt_next_lanes = lanes;
+    lt_taken_pending = 0;
+    lt_pending = 1'b1;
     csr_write(ADDR_LOAD_TARGET, {18'h0, lanes, 6'h0, 2'(kind)});
+    if (!lt_pending)
+      return;
+    if (lt_taken_pending != 0)
+      fail($sformatf("%0d image words taken while LOAD_TARGET was written, with no pause of slot_ready", lt_taken_pending));
     lt_table = kind;
     lt_lanes = lanes;
     lt_count = 0;
+    lt_pending = 1'b0;
   endtask
 
   task automatic wait_slots(string what);
@@ -723,15 +791,23 @@ module enc_top_tb;
     end
   endtask
 
-  task automatic stream_image(int kind, logic [5:0] lanes, int lane, longint unsigned key_seed);
-    prepare_image(kind, lane, key_seed);
+  task automatic begin_stream(int kind, logic [5:0] lanes, int words);
     set_load_target(kind, lanes);
     @(negedge core_clk);
     slot_sent = 0;
-    slot_total = image_length;
+    slot_total = words;
     slot_source = SLOT_IMAGE;
+  endtask
+
+  task automatic stream_words(int kind, logic [5:0] lanes, int words);
+    begin_stream(kind, lanes, words);
     wait_slots("image");
     slot_source = SLOT_OFF;
+  endtask
+
+  task automatic stream_image(int kind, logic [5:0] lanes, int lane, longint unsigned key_seed);
+    prepare_image(kind, lane, key_seed);
+    stream_words(kind, lanes, image_length);
   endtask
 
   // A lane constant written in a pause of the key image reaches the lanes between two words of
@@ -759,11 +835,24 @@ module enc_top_tb;
     stream_image(TABLE_KEYS, 6'(1 << lane), lane, plan_key_seed);
   endtask
 
-  task automatic load_images();
-    stream_image(TABLE_TWIDDLE_T, 6'h3F, 0, plan_key_seed);
+  // One key image for all six lanes saves five sixths of the key loads. The workload keeps a key
+  // image of each lane, which the golden file needs.
+  task automatic load_residue_images(bit shared_keys);
     /*verilator unroll_disable*/
     for (int lane = 0; lane < LANES; lane++)
-      load_lane_images(lane);
+      if (shared_keys)
+        stream_image(TABLE_TWIDDLE_Q, 6'(1 << lane), lane, plan_key_seed);
+      else
+        load_lane_images(lane);
+    if (shared_keys) begin
+      prepare_bench_image(plan_key_seed);
+      stream_words(TABLE_KEYS, 6'h3F, N);
+    end
+  endtask
+
+  task automatic load_images(bit shared_keys = 1'b1);
+    stream_image(TABLE_TWIDDLE_T, 6'h3F, 0, plan_key_seed);
+    load_residue_images(shared_keys);
     set_load_target(TABLE_NONE, 6'h0);
   endtask
 
@@ -868,15 +957,17 @@ module enc_top_tb;
     end
   endtask
 
-  task automatic start_run(int count, longint unsigned run_seed, bit check_data = 1'b1, bit slots_early = 1'b1,
-                           int queued_image = 0);
-    csr_write(ADDR_CT_COUNT, count);
+  // Bench side of a run: the expected beats, the counts and the stream drivers
+  task automatic arm_run(int count, longint unsigned run_seed, bit check_data, int queued_image);
     compute_expected(count, run_seed, check_data);
     if (host_halted)
       return;
     @(negedge core_clk);
     run_count = count;
     ct_beats = 0;
+    ct_seen = 0;
+    ct_stop = -1;
+    ct_force = 1'b0;
     ct_run_beats = count * CT_BEATS;
     ct_check_data = check_data;
     vector_taken = 0;
@@ -888,6 +979,25 @@ module enc_top_tb;
     slot_sent = 0;
     slot_total = count * VECTOR_BEATS;
     queued_image_words = queued_image;
+  endtask
+
+  task automatic expect_done_low();
+    fork
+      begin
+        repeat (15)
+          @(posedge reg_clk);
+        if (run_expected)
+          done_expect = DONE_LOW;
+      end
+    join_none
+  endtask
+
+  task automatic start_run(int count, longint unsigned run_seed, bit check_data = 1'b1, bit slots_early = 1'b1,
+                           int queued_image = 0);
+    csr_write(ADDR_CT_COUNT, count);
+    arm_run(count, run_seed, check_data, queued_image);
+    if (host_halted)
+      return;
     if (slots_early)
       slot_source = SLOT_VECTORS;
     run_expected = 1'b1;
@@ -897,14 +1007,7 @@ module enc_top_tb;
       @(negedge core_clk);
       slot_source = SLOT_VECTORS;
     end
-    fork
-      begin
-        repeat (15)
-          @(posedge reg_clk);
-        if (run_expected)
-          done_expect = DONE_LOW;
-      end
-    join_none
+    expect_done_low();
   endtask
 
   task automatic wait_beats(int count, string what);
@@ -925,7 +1028,91 @@ module enc_top_tb;
     end
   endtask
 
-  task automatic finish_run(logic [31:0] flags, string what, bit done_set = 1'b1);
+  // The run's last beat, c1[4095] of its last ciphertext, waits with ct_tready low.
+  task automatic hold_last_beat();
+    wait_beats(ct_run_beats - 16, "the last beats of the run");
+    @(negedge core_clk);
+    ct_stop = ct_run_beats - 1;
+    while (!(ct_seen == ct_run_beats - 1 && ct_tvalid))
+      @(negedge core_clk);
+  endtask
+
+  // The access is requested at a reg_clk edge, and ct_tready rises for the held beat after the given
+  // number of core_clk edges from that one, so the beat leaves at the edge after. The count starts a
+  // reg_clk cycle earlier, five core_clk edges, so that it may also be negative.
+  task automatic access_with_release(bit we, logic [11:0] addr, logic [31:0] wdata, int edges,
+                                     output logic [31:0] rdata);
+    bit acked;
+    @(posedge reg_clk);
+    fork
+      begin
+        @(posedge reg_clk);
+        csr_access(we, addr, wdata, rdata, acked);
+      end
+      begin
+        repeat (edges + 5)
+          @(posedge core_clk);
+        @(negedge core_clk);
+        ct_stop = -1;
+        ct_force = 1'b1;
+      end
+    join
+    if (!acked)
+      fail($sformatf("access to %h at the run's last beat not acknowledged", addr));
+  endtask
+
+  task automatic read_status_at_end(int edges, string what);
+    logic [31:0] status;
+    hold_last_beat();
+    done_expect = DONE_ANY;
+    access_with_release(1'b0, ADDR_STATUS, 32'h0, edges, status);
+    $display("STATUS %h read with the last beat of %s released %0d edges after the request", status, what, edges);
+    if (status[1:0] != 2'b01 && status[1:0] != 2'b10)
+      fail($sformatf("STATUS %h read as the last beat of %s left (released %0d edges after the request), not BUSY or DONE alone",
+                     status, what, edges));
+  endtask
+
+  // START written as the run's last beat leaves must be either refused, with DONE and ERR_START
+  // set, or taken, with BUSY set and DONE clear. A taken START begins the next run at once.
+  task automatic start_at_end(int edges, longint unsigned next_seed, output bit taken);
+    logic [31:0] status;
+    hold_last_beat();
+    done_expect = DONE_ANY;
+    access_with_release(1'b1, ADDR_CTRL, 32'h1, edges, status);
+    wait_beats(ct_run_beats, "the run met by START");
+    core_edges(40);
+    csr_read(ADDR_STATUS, status);
+    $display("STATUS %h after START with the run's last beat released %0d edges after the request", status, edges);
+    if (ent_sent != run_count * CT_WORDS || vector_taken != run_count * VECTOR_BEATS)
+      fail($sformatf("%0d entropy words and %0d slot beats taken in the run met by START", ent_sent, vector_taken));
+    if (mismatches != 0)
+      fail($sformatf("%0d beats of the run met by START differ from the reference", mismatches));
+    mismatches = 0;
+
+    taken = status[0];
+    if (status == BUSY) begin
+      wait_done_irq(1'b0, "after a START taken as the run ended");
+    end else if (status == (DONE | ERR_START)) begin
+      wait_done_irq(1'b1, "after a START refused as the run ended");
+      clear_status(DONE | ERR_START);
+    end else begin
+      fail($sformatf("STATUS %h after START met the run's last beat (released %0d edges after the request)", status, edges));
+      if (!taken)
+        clear_status(ALL_FLAGS);
+    end
+    @(negedge core_clk);
+    ent_on = 1'b0;
+    slot_source = SLOT_OFF;
+    if (taken) begin
+      arm_run(1, next_seed, 1'b1, 0);
+      slot_source = SLOT_VECTORS;
+      run_expected = 1'b1;
+    end
+  endtask
+
+  task automatic finish_run(logic [31:0] flags, string what, bit done_set = 1'b1, int read_edges = -1);
+    if (read_edges >= 0)
+      read_status_at_end(read_edges, what);
     wait_beats(ct_run_beats, what);
     if (done_set) begin
       wait_done_irq(1'b1, {"after the last beat of ", what});
@@ -941,6 +1128,7 @@ module enc_top_tb;
     mismatches = 0;
     @(negedge core_clk);
     ent_on = 1'b0;
+    ct_force = 1'b0;
     if (slot_source == SLOT_VECTORS)
       slot_source = SLOT_OFF;
   endtask
@@ -974,7 +1162,7 @@ module enc_top_tb;
   task automatic test_workload();
     watchdog_cycles = 320000;
     plan_lanes(DEFAULT_PRIMES, 10 * seed + 1, 1'b0);
-    load_images();
+    load_images(1'b0);
     program_lanes();
     start_run(3, 10 * seed + 2);
     if (seed == 1)
@@ -1018,7 +1206,7 @@ module enc_top_tb;
     if (ct_beats != CT_BEATS)
       fail($sformatf("%0d beats out with the next ciphertext's entropy missing", ct_beats));
     ent_hold_at = -1;
-    finish_run(32'h0, "the run with a stopped entropy source");
+    finish_run(32'h0, "the run with a stopped entropy source", 1'b1, 5);
   endtask
 
   task automatic hold_ready(int beat, int cycles);
@@ -1069,7 +1257,7 @@ module enc_top_tb;
     wait_beats(CT_BEATS + N, "random ready");
     ct_gap = 0;
     hold_ready(CT_BEATS + N + 16, 4000);
-    finish_run(32'h0, "the run under back-pressure");
+    finish_run(32'h0, "the run under back-pressure", 1'b1, 6);
     core_edges(500);
   endtask
 
@@ -1136,7 +1324,7 @@ module enc_top_tb;
       poll_progress();
       core_edges(tb_range(500, 3000));
     end
-    finish_run(ERR_FRAME, "the run with stalls");
+    finish_run(ERR_FRAME, "the run with stalls", 1'b1, 7);
     slot_flip_beat = -1;
 
     // DONE through a register port reset
@@ -1161,7 +1349,7 @@ module enc_top_tb;
     load_images();
     program_lanes();
     start_run(1, 10 * seed + 2);
-    finish_run(32'h0, "the run with natural lift constants");
+    finish_run(32'h0, "the run with natural lift constants", 1'b1, 4);
 
     // Lanes 1 and 4 swap primes, without a reset; lift constants non-zero everywhere
     swapped[1] = DEFAULT_PRIMES[4];
@@ -1170,10 +1358,13 @@ module enc_top_tb;
     load_lane_images(1);
     stream_image(TABLE_TWIDDLE_Q, 6'(1 << 4), 4, plan_key_seed);
     stream_keys_around_constant(4);
-    set_load_target(TABLE_NONE, 6'h0);
     program_lanes();
-    start_run(1, 10 * seed + 4);
-    finish_run(32'h0, "the run with swapped primes");
+
+    // plaintext twiddles as far as a load of 1001 words that START ends
+    prepare_bench_image(10 * seed + 5);
+    stream_words(TABLE_TWIDDLE_T, 6'h3F, 1001);
+    start_run(1, 10 * seed + 4, 1'b1, 1'b0);
+    finish_run(32'h0, "the run with swapped primes", 1'b1, 5);
   endtask
 
   task automatic test_registers();
@@ -1244,8 +1435,9 @@ module enc_top_tb;
     ent_on = 1'b0;
 
     // Plaintext twiddles, with LOAD_TARGET written while image words stream. Copies of word 0 follow
-    // the image: those taken before TABLE becomes 0 fall past its end, the next one waits, and once
-    // the table is selected again it lands at index 0 ahead of words 1 to 2047.
+    // the image: those taken before the pause of slot_ready around the write fall past its end, the
+    // next one waits, and once the table is selected again it lands at index 0 ahead of words 1 to
+    // 2047.
     prepare_image(TABLE_TWIDDLE_T, 0, plan_key_seed);
     for (int k = 0; k < N; k++)
       image_copy[k] = image_values[k];
@@ -1260,8 +1452,7 @@ module enc_top_tb;
     slot_source = SLOT_IMAGE;
     while (slot_sent < N / 2)
       @(negedge core_clk);
-    csr_write(ADDR_LOAD_TARGET, 32'h0);
-    lt_table = TABLE_NONE;
+    set_load_target(TABLE_NONE, 6'h0);
     core_edges(100);
     if (slot_sent == N / 2 || slot_sent >= slot_total)
       fail($sformatf("%0d words taken before LOAD_TARGET.TABLE became 0, so the write did not meet the stream", slot_sent));
@@ -1273,15 +1464,10 @@ module enc_top_tb;
       image_values[2 * (slot_sent + k) + 1] = image_copy[2 * k + 1];
     end
     slot_total = slot_sent + N / 2;
-    lt_table = TABLE_TWIDDLE_T;
-    lt_lanes = 6'h3F;
-    lt_count = 0;
-    csr_write(ADDR_LOAD_TARGET, 32'h3F03);
+    set_load_target(TABLE_TWIDDLE_T, 6'h3F);
     wait_slots("plaintext twiddles after LOAD_TARGET");
     slot_source = SLOT_OFF;
-    /*verilator unroll_disable*/
-    for (int lane = 0; lane < LANES; lane++)
-      load_lane_images(lane);
+    load_residue_images(1'b1);
     program_lanes();
 
     // A run with requests refused or held off while busy: START, lane constants, LOAD_TARGET,
@@ -1320,11 +1506,97 @@ module enc_top_tb;
     wait_slots("keys queued behind the run");
     slot_source = SLOT_OFF;
 
-    // The next run uses lane 3's new keys and lane 2's old lift constant
-    set_load_target(TABLE_NONE, 6'h0);
+    // The next run uses lane 3's new keys, lane 2's old lift constant and lane 0's residue
+    // twiddles as far as a load of 50 words that START ends
     clear_status(ALL_FLAGS);
-    start_run(1, 10 * seed + 6);
-    finish_run(32'h0, "the run after the queued keys");
+    prepare_bench_image(10 * seed + 8);
+    stream_words(TABLE_TWIDDLE_Q, 6'h01, 50);
+    start_run(1, 10 * seed + 6, 1'b1, 1'b0);
+    finish_run(32'h0, "the run after the queued keys", 1'b1, 6);
+  endtask
+
+  // The last beat is released in the cycle in which core_rst_n falls, and leaves at the reset's first
+  // edge. The run is abandoned, so DONE stays clear and done_irq low.
+  task automatic reset_at_last_beat();
+    hold_last_beat();
+
+    // A DONE pulse of one core_clk cycle during the reset reaches done_irq only where a reg_clk
+    // edge meets it, so the reset falls at a fixed place in the reg_clk cycle.
+    @(posedge reg_clk);
+    core_edges(RESET_ALIGN);
+    ct_stop = -1;
+    ct_force = 1'b1;
+    core_reset();
+    if (mismatches != 0)
+      fail($sformatf("%0d beats of the run cut at its last beat differ from the reference", mismatches));
+    mismatches = 0;
+    repeat (40)
+      @(posedge reg_clk);
+    expect_reset_values("after a core reset met the run's last beat");
+  endtask
+
+  // Partial loads, each ended by a LOAD_TARGET write and the last one by the next START. All but
+  // the cut key load stop inside an SRAM word.
+  task automatic partial_loads();
+    int switch_at;
+
+    // plaintext twiddles, 50 words
+    prepare_bench_image(10 * seed + 7);
+    stream_words(TABLE_TWIDDLE_T, 6'h3F, 50);
+
+    // Keys for every lane, cut in mid-stream by a LOAD_TARGET write whose pause hands the next
+    // words to lane 2's residue twiddles. That load is stopped after 1001 words.
+    prepare_bench_image(10 * seed + 8);
+    switch_at = tb_range(100, 400);
+    begin_stream(TABLE_KEYS, 6'h3F, N + 256);
+    while (slot_sent < switch_at)
+      @(negedge core_clk);
+    set_load_target(TABLE_TWIDDLE_Q, 6'h04);
+    @(negedge core_clk);
+    slot_total = slot_sent - lt_count + 1001;
+    wait_slots("keys, then residue twiddles after LOAD_TARGET");
+    slot_source = SLOT_OFF;
+
+    // keys for lanes 1, 3 and 5, 20 words
+    prepare_bench_image(10 * seed + 9);
+    stream_words(TABLE_KEYS, 6'h2A, 20);
+  endtask
+
+  task automatic test_run_end();
+    bit taken;
+    bit previous;
+    bit walked;
+    bit loaded;
+    int edges;
+    watchdog_cycles = 480000;
+    plan_lanes(DEFAULT_PRIMES, 10 * seed + 1, 1'b0);
+    load_images();
+    program_lanes();
+    start_run(1, 10 * seed + 2);
+
+    // START as the last beat leaves, stepped across the end of the run until it has been both
+    // refused and taken. The partial loads go in at the first idle moment.
+    edges = START_EDGES;
+    previous = 1'b0;
+    walked = 1'b0;
+    loaded = 1'b0;
+    /*verilator unroll_disable*/
+    for (int point = 0; point < 6 && !walked; point++) begin
+      start_at_end(edges, 10 * seed + 3 + point, taken);
+      walked = point > 0 && taken != previous;
+      previous = taken;
+      if (!taken) begin
+        if (!loaded)
+          partial_loads();
+        loaded = 1'b1;
+        start_run(1, 10 * seed + 3 + point, 1'b1, 1'b0);
+      end
+      edges += taken ? 1 : -1;
+    end
+    if (!walked)
+      fail($sformatf("START met the end of six runs with one outcome, up to a release %0d edges after the request", edges));
+
+    reset_at_last_beat();
   endtask
 
   // Core reset in each cycle of an access
@@ -1455,9 +1727,26 @@ module enc_top_tb;
     ct_gap = 0;
     core_edges(100);
     expect_reset_values("after a core reset in mid-run");
+
+    // Loads cut short by core resets: keys 600 cycles before one, residue twiddles a few cycles
+    // before one, and plaintext twiddles by one in mid-stream
+    prepare_bench_image(10 * seed + 4);
+    stream_words(TABLE_KEYS, 6'h3F, 108);
+    core_edges(600);
+    core_reset();
+    prepare_bench_image(10 * seed + 5);
+    stream_words(TABLE_TWIDDLE_Q, 6'h10, 50);
+    core_edges(tb_range(0, 3));
+    core_reset();
+    prepare_bench_image(10 * seed + 6);
+    begin_stream(TABLE_TWIDDLE_T, 6'h3F, N / 2);
+    core_edges(tb_range(200, 1800));
+    core_reset();
+    core_edges(100);
+
     program_lanes();
     start_run(1, 10 * seed + 3);
-    finish_run(32'h0, "the run after a core reset");
+    finish_run(32'h0, "the run after a core reset", 1'b1, 7);
   endtask
 
   task automatic test_reg_reset();
@@ -1659,9 +1948,17 @@ module enc_top_tb;
     both_resets();
     core_edges(100);
     expect_reset_values("after both resets in mid-run");
+
+    // residue twiddles of lane 1, cut by both resets in mid-stream
+    prepare_bench_image(10 * seed + 4);
+    begin_stream(TABLE_TWIDDLE_Q, 6'h02, N / 2);
+    core_edges(tb_range(200, 1800));
+    both_resets();
+    core_edges(100);
+
     program_lanes();
     start_run(1, 10 * seed + 3);
-    finish_run(32'h0, "the run after both resets");
+    finish_run(32'h0, "the run after both resets", 1'b1, 4);
   endtask
 
   // Main sequence
@@ -1715,6 +2012,7 @@ module enc_top_tb;
       "core_reset": test_core_reset();
       "reg_reset": test_reg_reset();
       "both_resets": test_both_resets();
+      "run_end": test_run_end();
       default: fail({"unknown test ", test_name});
     endcase
     core_edges(50);
