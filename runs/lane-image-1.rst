@@ -62,8 +62,10 @@ x = 90 to 100 um at y = 0 to 60 um and near x = 130 to 140 um at y = 80 to
 box at x = 90 to 100 um, y = 0 to 10 um (the south edge, where the lane's pins
 are, between ``u_stage_x_ram2`` and ``u_stage_y_ram0``) holds 223 BUFx2 cells,
 174 of them hold buffers, and the box at x = 130 to 140 um, y = 80 to 90 um
-holds 14 hold buffers among 24 kinds of cell. Which of them the ECO added was
-not read, and the route was not compared with ``lane-eco-5``'s, whose first
+holds 14 hold buffers among 24 kinds of cell. The first round added 91 cells (69 BUFx2, 15 BUFx6f,
+4 BUFx24, 3 BUFx12), 17 of them near x = 90 um, y = 170 um at the north
+edge and at most 8 in any other 10 um square, so few stand where the markers
+are, and the 1,132 nets routed again are the likelier cause. The route was not compared with ``lane-eco-5``'s, whose first
 round routed clean on the previous RTL. The main route of this run is clean, so the
 difference lies in what the ECO places and routes again.
 
