@@ -59,7 +59,8 @@ cts_inputs = build/$*/3_place.odb $(setup_scripts) flow/common/cts.tcl flow/comm
 grt_inputs = build/$*/4_cts.odb $(setup_scripts) flow/common/global_route.tcl flow/common/timing_report.tcl \
   $(settings) $(constraints) $(call views_of,$*)
 route_inputs = build/$*/5_1_grt.odb $(setup_scripts) flow/common/route.tcl $(settings) $(constraints) $(call views_of,$*)
-eco_inputs = build/$*/5_2_route.odb $(setup_scripts) flow/common/eco.tcl flow/common/timing_report.tcl \
+eco_inputs = build/$*/5_2_route.odb $(setup_scripts) flow/common/eco.tcl flow/common/eco_route.tcl flow/common/eco_route.sh \
+  flow/common/timing_report.tcl \
   $(wildcard flow/$(call block_of,$*)/eco_settings.tcl) \
   $(settings) $(constraints) $(call views_of,$*) $(call eco_views_of,$*)
 final_inputs = build/$*/5_3_eco.odb $(setup_scripts) flow/common/final.tcl flow/common/timing_report.tcl \
@@ -109,18 +110,24 @@ build/%/5_2_route.odb: build/%/stamps/route
 	$(call run_stage,route,$(OPENROAD) -threads $(THREADS) flow/common/route.tcl)
 
 # ECO: repair on the routed database and an incremental route, in as many
-# rounds as the block's eco_rounds (a round beyond it does nothing)
+# rounds as the block's eco_rounds (a round beyond it does nothing). Each
+# round's detailed route runs in attempts, a session each (eco_route.sh).
+eco_route = env FLOW_ECO_ROUND=$(1) flow/common/eco_route.sh $(ECO_OPENROAD) flow/common/eco_route.tcl
 build/%/stamps/eco: build/%/5_2_route.odb FORCE
 	@flow/stamp $@ $(eco_inputs)
 build/%/5_3_eco.odb: build/%/stamps/eco
 	$(call run_stage,eco_extract,env FLOW_ECO_STEP=extract $(ECO_OPENROAD) flow/common/eco.tcl)
 	$(call run_stage,eco,$(ECO_OPENROAD) flow/common/eco.tcl)
+	$(call run_stage,eco_route,$(call eco_route,1))
 	$(call run_stage,eco2_extract,env FLOW_ECO_ROUND=2 FLOW_ECO_STEP=extract $(ECO_OPENROAD) flow/common/eco.tcl)
 	$(call run_stage,eco2,env FLOW_ECO_ROUND=2 $(ECO_OPENROAD) flow/common/eco.tcl)
+	$(call run_stage,eco2_route,$(call eco_route,2))
 	$(call run_stage,eco3_extract,env FLOW_ECO_ROUND=3 FLOW_ECO_STEP=extract $(ECO_OPENROAD) flow/common/eco.tcl)
 	$(call run_stage,eco3,env FLOW_ECO_ROUND=3 $(ECO_OPENROAD) flow/common/eco.tcl)
+	$(call run_stage,eco3_route,$(call eco_route,3))
 	$(call run_stage,eco4_extract,env FLOW_ECO_ROUND=4 FLOW_ECO_STEP=extract $(ECO_OPENROAD) flow/common/eco.tcl)
 	$(call run_stage,eco4,env FLOW_ECO_ROUND=4 $(ECO_OPENROAD) flow/common/eco.tcl)
+	$(call run_stage,eco4_route,$(call eco_route,4))
 
 build/%/stamps/final: build/%/5_3_eco.odb FORCE
 	@flow/stamp $@ $(final_inputs)

@@ -259,3 +259,80 @@ set clashes [pin_clashes $block]
 if {[llength $clashes]} {
   error "[llength $clashes] supply shapes on pins, such as [lmap clash [lrange $clashes 0 4] {lindex $clash 1}]"
 }
+
+# Strap ends under the lanes' pins
+# pdngen ends each M5 strap under a lane 0.075 um past the last rail below
+# it, 0.195 um under the lane's south edge, where the lanes' M5 signal pins
+# stand. A strap 0.12 um wide keeps 0.072 um from every wire beside it, so a
+# wire that runs up beside the strap end to a pin has that little room to
+# step across. In the narrow top of top-grid-2, with the lanes 3 um nearer
+# the south edge and the strip below them more crowded, 28 such wires broke
+# M5 spacing at VDD strap ends and no ECO route cleared them. Each M5 strap
+# that ends within one rail pitch under a lane, and that lies within
+# strap_pin_reach of one of that lane's M5 signal pins in x, now ends one
+# rail pitch lower, on the rail below; the vias from the M2 rail to the strap
+# in the cut part go, and that rail keeps the vias of its other straps.
+set strap_pin_reach 1.0
+set reach [expr {round($strap_pin_reach * $dbu)}]
+set pitch [expr {round($rail_pitch * $dbu)}]
+set cut_straps 0
+set cut_vias 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $hard_blocks} continue
+  lassign [$inst getLocation] lx ly
+  set pin_spans {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M5" || [$box yMin] != 0} continue
+        lappend pin_spans [list [expr {$lx + [$box xMin]}] [expr {$lx + [$box xMax]}]]
+      }
+    }
+  }
+  if {![llength $pin_spans]} continue
+  foreach net_name {VDD VSS} {
+    set swire [lindex [[$block findNet $net_name] getSWires] 0]
+    set cuts {}
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M5"} continue
+      lassign [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] x0 y0 x1 y1
+      if {$y1 > $ly || $y1 <= $ly - $pitch || $x1 <= [[$inst getBBox] xMin] || $x0 >= [[$inst getBBox] xMax]} continue
+      set near 0
+      foreach span $pin_spans {
+        lassign $span px0 px1
+        if {$x0 < $px1 + $reach && $px0 - $reach < $x1} {
+          set near 1
+          break
+        }
+      }
+      if {!$near} continue
+      if {$y1 - $pitch <= $y0} {
+        error "an M5 $net_name strap at [expr {$x0 / double($dbu)}] um under [$inst getName] is shorter than a rail pitch"
+      }
+      lappend cuts [list $sbox $x0 [expr {$y1 - $pitch}] $x1 $y1]
+    }
+    foreach cut $cuts {
+      lassign $cut sbox x0 cy0 x1 cy1
+      odb::dbSBox_create $swire [$sbox getTechLayer] $x0 [$sbox yMin] $x1 $cy0 [$sbox getWireShapeType]
+      odb::dbSBox_destroy $sbox
+      incr cut_straps
+      foreach via [$swire getWires] {
+        if {![$via isVia]} continue
+        set via_master [$via getTechVia]
+        if {$via_master eq "NULL"} {
+          set via_master [$via getBlockVia]
+        }
+        if {[[$via_master getTopLayer] getName] eq "M2"} continue
+        if {[$via xMin] < $x1 && $x0 < [$via xMax] && [$via yMax] > $cy0 && [$via yMin] < $cy1} {
+          odb::dbSBox_destroy $via
+          incr cut_vias
+        }
+      }
+    }
+  }
+}
+utl::info FLW 28 "M5 strap ends under lane pins: $cut_straps cut back by a rail pitch, $cut_vias vias removed."
+if {!$cut_straps} {
+  error "no M5 strap end under a lane's M5 pins was cut back"
+}
