@@ -1535,14 +1535,34 @@ module enc_top_tb;
     expect_reset_values("after a core reset met the run's last beat");
   endtask
 
+  // First row of the plaintext twiddles whose slot 4 holds a 1 in bit 8 in every lane
+  function automatic int marked_plain_row();
+    for (int row = 0; row < N / 16; row++) begin
+      bit marked;
+      marked = 1'b1;
+      for (int lane = 0; lane < LANES; lane++)
+        marked &= mirror_v[lane][16 * row + 4][8];
+      if (marked)
+        return row;
+    end
+    return -1;
+  endfunction
+
   // Partial loads, each ended by a LOAD_TARGET write and the last one by the next START. All but
   // the cut key load stop inside an SRAM word.
   task automatic partial_loads();
     int switch_at;
+    int row;
 
-    // plaintext twiddles, 50 words
+    // The plaintext twiddles stop after pair 1 of a row, so SRAM 0 of that row is written twice
+    // with slots 4 and 5 merged from its old word. A set bit there shows a merge that drops it.
+    row = marked_plain_row();
+    if (row < 0) begin
+      fail("no plaintext twiddle row has bit 8 set in slot 4 in every lane");
+      row = 0;
+    end
     prepare_bench_image(10 * seed + 7);
-    stream_words(TABLE_TWIDDLE_T, 6'h3F, 50);
+    stream_words(TABLE_TWIDDLE_T, 6'h3F, 8 * row + 2);
 
     // Keys for every lane, cut in mid-stream by a LOAD_TARGET write whose pause hands the next
     // words to lane 2's residue twiddles. That load is stopped after 1001 words.
