@@ -49,10 +49,10 @@ set reg_outside [at_mean_arrival reg_clk]
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
-# Scan mode bypasses the synchronisers, so the ports also reach the handshake
-# output gates. The bound above leaves core_rst_n's gates the core_clk period
-# less their output budget, and reg_rst_n's gates get 5 ns, the functional
-# reg_clk period, less theirs.
+# Scan mode bypasses the register port's synchroniser, so reg_rst_n also
+# reaches the csr_ack and done_irq gates, which get 5 ns, the functional
+# reg_clk period, less their budget. The core's port gates have synchronisers
+# of their own without a bypass.
 set_max_delay 5000 -ignore_clock_latency -from [get_ports reg_rst_n] -to [get_ports {csr_ack done_irq}]
 # The synchronisers take any arrival, so the reset ports have no hold check.
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]

@@ -349,8 +349,12 @@ Resets
 The two resets are independent and may be asserted and released at any time
 relative to their clock. Each is sampled by a two-flop synchroniser without an
 asynchronous clear, and only the synchroniser's output reaches the logic, so a
-reset takes effect at the second clock edge that samples its port low. While
-``scan_mode`` is 1 the reset ports drive the reset trees directly.
+reset takes effect at the second clock edge that samples its port low.
+``core_rst_n`` has separate synchronisers for the host ports, for the
+ciphertext port and for the core, so where a port edge falls close to a clock
+edge, ``ct_tvalid`` may close a cycle before or after ``slot_ready`` and
+``ent_ready``. While ``scan_mode`` is 1 the reset ports drive the reset trees
+directly.
 
 .. list-table::
    :header-rows: 1

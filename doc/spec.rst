@@ -773,10 +773,17 @@ which the port budgets are counted.
 Resets
 ------
 
-Both resets are synchronous inside the block. ``reset_sync`` samples each
-reset port with two flops without an asynchronous clear, every flop of the
-domain uses a synchronous reset, and in function the reset ports reach nothing
-but these synchronisers, so a port may fall at any time in the cycle. The core
+Both resets are synchronous inside the block. Each reset port is sampled by
+two-flop synchronisers without an asynchronous clear, every flop of the domain
+uses a synchronous reset, and in function the reset ports reach nothing but
+these synchronisers, so a port may fall at any time in the cycle.
+``reg_rst_n`` has one synchroniser (``reset_sync``). ``core_rst_n`` has three
+in ``enc_top``: one for the reset pipeline, one for the host ports
+(``slot_ready``, ``ent_ready``) and one for the ciphertext port. The host
+ports and the ciphertext port lie about 500 um apart, too far for one
+synchroniser to reach both gates within their output budgets. The three can
+resolve a metastable sample a cycle apart, so each port's gate and the logic
+that counts that port's transfers take the same synchroniser. The core
 reset reaches the top's own logic and the merge through an equal-latency
 pipeline. The six lanes get it through the same pipeline with five more
 stages, all in the same cycle, so that an image word taken at the slot port
@@ -800,7 +807,7 @@ synchroniser's output therefore also holds its handshake outputs low through
 an AND gate, from the second edge that samples the port low and from any start
 state. The logic behind each output sees the handshake after the gate, so the
 merge does not count a beat that the gate withheld, and the register file sets
-no ``DONE`` once the core reset has passed its synchroniser. Once the port
+no ``DONE`` once the core reset has passed the ciphertext port's synchroniser. Once the port
 rises, the outputs stay low because the registers behind them are still held in
 reset, and by then the minimum reset length has cleared them. A lane does the
 same with its reset register, which samples ``rst_n`` directly:
@@ -813,13 +820,13 @@ same with its reset register, which samples ``rst_n`` directly:
      - held low by
      - register behind it
    * - ``slot_ready``
-     - ``core_rst_n``
+     - ``core_rst_n``, host synchroniser
      - the intake's ready register, on the top's reset leaf
    * - ``ent_ready``
-     - ``core_rst_n``
+     - ``core_rst_n``, host synchroniser
      - the sequencer's ready register, on the top's reset leaf
    * - ``ct_tvalid``
-     - ``core_rst_n``
+     - ``core_rst_n``, ciphertext synchroniser
      - the merge's output register, on the centre reset leaf
    * - ``csr_ack``, ``done_irq``
      - ``reg_rst_n``
@@ -828,11 +835,11 @@ same with its reset register, which samples ``rst_n`` directly:
      - the lane's reset register
      - the lane's output registers
 
-In function the gates are timed as paths from the synchronisers' flops. In
-``scan_mode`` the ports drive the gates through the synchronisers' bypass, and
-the shift constraints bound those paths: from ``core_rst_n`` to the
-``core_clk`` period less the output budget, and from ``reg_rst_n`` to 5 ns less
-the budget. What each port shows in which cycle is in the interface document.
+In function the gates are timed as paths from the synchronisers' flops. The
+host and ciphertext synchronisers have no ``scan_mode`` bypass, so
+``core_rst_n`` reaches no output in any mode. In ``scan_mode``, ``reg_rst_n``
+drives its gates through its synchroniser's bypass, and the shift constraints
+bound that path to 5 ns less the output budget. What each port shows in which cycle is in the interface document.
 
 The lane's assertions (the 13-cycle latency, the staging hazards and the input
 overrun) apply only once the lane's ``rst_n`` has been low for 16 cycles in a

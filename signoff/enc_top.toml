@@ -193,9 +193,9 @@ reason = "the core's read data register loads only on a read and holds while ser
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_reset.first_q"]
+to = ["core_first_q", "host_first_q", "ct_first_q"]
 modes = ["func"]
-reason = "core reset port into its two-flop synchroniser"
+reason = "core reset port into its three two-flop synchronisers: the core's, the host ports' and the ciphertext port's"
 
 [[crossing]]
 scheme = "reset"

@@ -37,6 +37,8 @@ module enc_top
 
   // resets
   logic                   core_reset_n;
+  logic                   host_open;
+  logic                   ct_open;
   logic                   reg_reset_n;
   logic                   top_rst_n;
   logic                   centre_rst_n;
@@ -117,12 +119,45 @@ module enc_top
   logic [LANES-1:0]       st_busy;
   logic [LANES-1:0]       st_done;
 
-  reset_sync u_core_reset (
-    .clk        (core_clk),
-    .port_rst_n (core_rst_n),
-    .scan_mode  (scan_mode),
-    .rst_n      (core_reset_n)
-  );
+  // Core reset synchronisers
+  // The host ports on the west edge and the ciphertext port on the south edge
+  // lie about 500 um apart, too far for one synchroniser to gate both within
+  // their output budgets, so each port group has its own, and the core's
+  // reset tree has a third. A port's gate and the logic that counts its
+  // transfers take the same one, so they agree even when the synchronisers
+  // resolve a reset edge a cycle apart. Synthesis would merge the three, so
+  // they are kept.
+  logic core_first_q;
+  logic core_second_q;
+  logic host_first_q;
+  logic host_second_q;
+  logic ct_first_q;
+  logic ct_second_q;
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    core_first_q <= core_rst_n;
+    core_second_q <= core_first_q;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    host_first_q <= core_rst_n;
+    host_second_q <= host_first_q;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    ct_first_q <= core_rst_n;
+    ct_second_q <= ct_first_q;
+  end
+
+  // Scan mode bypasses the core's synchroniser so that the tester controls the
+  // reset from the port. The port gates need no bypass, and without one the
+  // reset port reaches no output in any mode.
+  assign core_reset_n = scan_mode ? core_rst_n : core_second_q;
+  assign host_open = host_second_q;
+  assign ct_open = ct_second_q;
 
   reset_sync u_reg_reset (
     .clk        (reg_clk),
@@ -171,7 +206,7 @@ module enc_top
     .load_restart      (load_restart),
     .load_hold         (load_hold),
     .slot_open         (slot_offer),
-    .port_open         (core_reset_n),
+    .port_open         (ct_open),
     .frame_error       (frame_error),
     .lockstep_error    (lockstep_error),
     .constant_pending  (constant_pending),
@@ -202,7 +237,7 @@ module enc_top
     .slot_sent         (slot_sent),
     .ent_valid         (ent_valid),
     .ent_ready         (ent_offer),
-    .port_open         (core_reset_n),
+    .port_open         (host_open),
     .ent_data          (ent_data),
     .gauss_load        (gauss_load),
     .ternary_load      (ternary_load),
@@ -218,7 +253,7 @@ module enc_top
     .rst_n            (top_rst_n),
     .slot_valid       (slot_valid),
     .slot_ready       (slot_offer),
-    .port_open        (core_reset_n),
+    .port_open        (host_open),
     .slot_data        (slot_data),
     .slot_last        (slot_last),
     .busy             (busy),
@@ -312,10 +347,10 @@ module enc_top
   // second edge, and the merge counts a beat only where ct_tvalid was high. The
   // raw reset ports reach nothing but the synchronisers, because they may fall at
   // any time in the cycle.
-  assign slot_ready = slot_offer && core_reset_n;
-  assign ent_ready = ent_offer && core_reset_n;
-  assign ct_tvalid = ct_offer && core_reset_n;
-  assign ct_taken = ct_tready && core_reset_n;
+  assign slot_ready = slot_offer && host_open;
+  assign ent_ready = ent_offer && host_open;
+  assign ct_tvalid = ct_offer && ct_open;
+  assign ct_taken = ct_tready && ct_open;
   assign csr_ack = csr_answer && reg_reset_n;
   assign done_irq = done_level && reg_reset_n;
 
