@@ -32,7 +32,7 @@ suffix := $(if $(filter narrow,$(REVISION)),-narrow)
 block_of = $(firstword $(subst -, ,$(1)))
 revision_of = $(or $(word 2,$(subst -, ,$(1))),base)
 settings = flow/$(call block_of,$*)/settings.tcl
-constraints = constraints/$(call block_of,$*).func.sdc
+constraints = constraints/$(call block_of,$*).func.sdc $(wildcard flow/$(call block_of,$*)/flow.sdc)
 
 # Lane views: those of the placed lane for the top's synthesis, and those of
 # the routed lane for the top's layout
@@ -49,7 +49,7 @@ eco_views_of = $(if $(filter enc_top,$(call block_of,$(1))),$(eco_lane_views))
 setup_scripts := flow/common/kit.tcl flow/common/setup.tcl flow/common/checks.tcl flow/common/area.tcl flow/common/scan.tcl
 synth_inputs = $(rtl_$*) flow/common/kit.tcl flow/common/synth.tcl $(settings) $(if $(filter enc_top,$*),$(placed_lane_views))
 floorplan_inputs = build/$(call block_of,$*)/1_synth.v $(setup_scripts) flow/common/floorplan.tcl $(settings) \
-  $(addprefix flow/$(call block_of,$*)/,macros.tcl pins.tcl pdn.tcl) $(constraints) $(call views_of,$*)
+  $(addprefix flow/$(call block_of,$*)/,macros.tcl pins.tcl pdn.tcl) $(wildcard flow/$(call block_of,$*)/cells.tcl) $(constraints) $(call views_of,$*)
 place_inputs = build/$*/2_floorplan.odb $(setup_scripts) flow/common/place.tcl flow/common/timing_report.tcl \
   $(settings) $(constraints) $(call views_of,$*) $(call scan_order_of,$*)
 # The narrow revision stitches its scan chains in the base placement's order.

@@ -336,3 +336,6 @@ utl::info FLW 28 "M5 strap ends under lane pins: $cut_straps cut back by a rail 
 if {!$cut_straps} {
   error "no M5 strap end under a lane's M5 pins was cut back"
 }
+
+# Fixed cells, placed once the taps stand
+source flow/enc_top/cells.tcl

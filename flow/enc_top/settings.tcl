@@ -2,7 +2,7 @@
 
 # Design
 set design enc_top
-set sdc_file constraints/enc_top.func.sdc
+set sdc_file flow/enc_top/flow.sdc
 set hard_blocks {enc_lane}
 set revision [expr {[info exists ::env(FLOW_REVISION)] ? $::env(FLOW_REVISION) : "base"}]
 set hard_block_dir build/enc_lane/views
