@@ -405,9 +405,11 @@ if {[info exists eco_slew_target]} {
   }
 
   # After the sizes above, a later round has parasitics left invalid, which
-  # insert_buffer refuses (EST-0104, lane-eco-5). They are estimated anew and
-  # the extracted wires read again, which the sizes left as they were.
-  if {$eco_round > 1 && [llength $over]} {
+  # insert_buffer refuses (EST-0104, lane-eco-5), and so does the setup
+  # repair below (lane-image-2, after one size step and no net to buffer).
+  # They are estimated anew and the extracted wires read again, which the
+  # sizes left as they were.
+  if {$eco_round > 1 && ($upsized || [llength $over])} {
     estimate_parasitics -placement
     foreach corner $corners {
       read_spef -corner $corner $spef
