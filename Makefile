@@ -128,6 +128,9 @@ build/%/5_3_eco.odb: build/%/stamps/eco
 	$(call run_stage,eco4_extract,env FLOW_ECO_ROUND=4 FLOW_ECO_STEP=extract $(ECO_OPENROAD) flow/common/eco.tcl)
 	$(call run_stage,eco4,env FLOW_ECO_ROUND=4 $(ECO_OPENROAD) flow/common/eco.tcl)
 	$(call run_stage,eco4_route,$(call eco_route,4))
+	$(call run_stage,eco5_extract,env FLOW_ECO_ROUND=5 FLOW_ECO_STEP=extract $(ECO_OPENROAD) flow/common/eco.tcl)
+	$(call run_stage,eco5,env FLOW_ECO_ROUND=5 $(ECO_OPENROAD) flow/common/eco.tcl)
+	$(call run_stage,eco5_route,$(call eco_route,5))
 
 build/%/stamps/final: build/%/5_3_eco.odb FORCE
 	@flow/stamp $@ $(final_inputs)

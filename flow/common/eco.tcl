@@ -16,10 +16,10 @@ if {[file exists $eco_settings]} {
 
 # Rounds
 # The first round starts from the routed database. A block that sets
-# eco_rounds to 2, 3 or 4 has later rounds, each on the wires of the one
+# eco_rounds from 2 to 5 has later rounds, each on the wires of the one
 # before, which mend what those wires show: the hold misses of the routed
 # clock wires, and the setup and slew steps below that are marked for a
-# later round. The last round writes 5_3_eco.odb; make calls four rounds,
+# later round. The last round writes 5_3_eco.odb; make calls five rounds,
 # and one beyond the block's count does nothing.
 set eco_round [expr {[info exists ::env(FLOW_ECO_ROUND)] ? $::env(FLOW_ECO_ROUND) : 1}]
 if {![info exists eco_rounds]} {

@@ -22,8 +22,9 @@ set eco_capture_buffers 4
 # Later rounds, each on the wires of the one before, repeat the second
 # round's repairs: in lane-route-4 the second round ended at -2.3 ps on 3
 # endpoints, and in lane-image-2 the third ended at -9.6 ps on 5, four of
-# them on the staging write word that the image merge feeds.
-set eco_rounds 4
+# them on the staging write word that the image merge feeds. There the
+# fourth round ended at -6.4 ps on 2 butterfly endpoints.
+set eco_rounds 5
 
 # The ECO repairs setup to 5 ps of margin, where the earlier stages repair to
 # none. In flat timing with the top (top-eco-views-1) the lane's clock
