@@ -134,14 +134,14 @@ floorplan-bad: build/enc_top-narrow/3_place.odb
 # The steps are targets of their own, so that make -j runs the two top levels
 # and the checks side by side once the lane stands (make -j 4 signoff with
 # SIGNOFF_CORES=4 keeps 15 cores busy). The lane is built at seven threads
-# up to its detailed route and at eight from its ECO on, and each top level
-# at four, the counts of the recorded runs (lane-route-4, top-route-6), since
-# results repeat only at the same count. The narrow top takes its scan order from the
-# base top's placement, so both wait for it. Each sub-make stands on a line of
+# up to its detailed route and at eight from its ECO on, as in every lane
+# run since lane-gates-2, and each top level at six; results repeat only at
+# the same count. The narrow top takes its scan order from the base top's
+# placement, so both wait for it. Each sub-make stands on a line of
 # its own, so that make -n runs no step.
 LANE_THREADS ?= 7
 LANE_ECO_THREADS ?= 8
-TOP_THREADS ?= 4
+TOP_THREADS ?= 6
 signoff_configs := $(filter-out %.limits,$(basename $(notdir $(wildcard signoff/*.toml))))
 signoff_failed := build/signoff/failed-steps
 signoff_step = $(MAKE) --no-print-directory $(1) || echo $(2) >> $(signoff_failed)

@@ -551,3 +551,12 @@ is a figure that the stage does not give.
      - 0
      - 5,209
      - -
+   * - ``lane-image-2``
+     - enc_lane
+     - sign-off after five ECO rounds on lane-image-1's routed lane, each round's route in sessions of one attempt; SIGNOFF not passed (setup); other check results not kept
+     - -2.8
+     - -
+     - +6.1
+     - -
+     - -
+     - 4,486

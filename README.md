@@ -226,9 +226,9 @@ output of the top unknown after reset in Icarus). Once the lane stands, the
 two top levels and their checks run side by side. `make lane-unit` runs the
 lane's own unit bench. The lane is built at seven threads up to its
 detailed route and at eight from its ECO on (`ECO_THREADS`), and each top
-level at four, the counts of `lane-route-4` and `top-route-6`, since results
-repeat only at the count that a stage ran at. Earlier lane runs were made at
-eight threads throughout, except `lane-gates-2`, built at seven.
+level at six, since results repeat only at the count that a stage ran at.
+The tops of earlier runs were built at four threads, and the lanes before
+`lane-gates-2` at eight throughout.
 
 ## Layout
 
