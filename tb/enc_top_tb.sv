@@ -1582,13 +1582,51 @@ module enc_top_tb;
     stream_words(TABLE_KEYS, 6'h2A, 20);
   endtask
 
+  // The current image load goes on from where it stopped, the count running on
+  task automatic resume_words(int words, string what);
+    @(negedge core_clk);
+    slot_sent = lt_count;
+    slot_total = lt_count + words;
+    slot_source = SLOT_IMAGE;
+    wait_slots(what);
+    slot_source = SLOT_OFF;
+  endtask
+
+  // Loads that a run cuts inside an SRAM word and that go on after its DONE: keys for every lane
+  // after value 21 of a row (the first of key SRAM 3's word), residue twiddles of lanes 0 and 3
+  // after pair 0 of a row and plaintext twiddles after pair 4 (inside the words of twiddle SRAMs 0
+  // and 1). Each load's next run reads the table with the words from both sides of the cut. The
+  // runs that end a load send their slots after START, which would otherwise take them as image
+  // words.
+  task automatic resumed_loads();
+    prepare_bench_image(10 * seed + 12);
+    stream_words(TABLE_KEYS, 6'h3F, 16 * tb_range(2, 200) + 11);
+    start_run(1, 10 * seed + 13, 1'b1, 1'b0);
+    finish_run(32'h0, "the run that cuts a key load");
+    resume_words(30, "keys after the run");
+
+    prepare_bench_image(10 * seed + 14);
+    stream_words(TABLE_TWIDDLE_Q, 6'h09, 8 * tb_range(2, 200) + 1);
+    start_run(1, 10 * seed + 15, 1'b1, 1'b0);
+    finish_run(32'h0, "the run after the resumed key load");
+    resume_words(3, "residue twiddles after the run");
+
+    prepare_bench_image(10 * seed + 16);
+    stream_words(TABLE_TWIDDLE_T, 6'h3F, 8 * tb_range(2, 200) + 5);
+    start_run(1, 10 * seed + 17, 1'b1, 1'b0);
+    finish_run(32'h0, "the run after the resumed residue twiddle load");
+    resume_words(4, "plaintext twiddles after the run");
+    set_load_target(TABLE_NONE, 6'h0);
+    start_run(1, 10 * seed + 18);
+  endtask
+
   task automatic test_run_end();
     bit taken;
     bit previous;
     bit walked;
     bit loaded;
     int edges;
-    watchdog_cycles = 480000;
+    watchdog_cycles = 800000;
     plan_lanes(DEFAULT_PRIMES, 10 * seed + 1, 1'b0);
     load_images();
     program_lanes();
@@ -1615,7 +1653,11 @@ module enc_top_tb;
     end
     if (!walked)
       fail($sformatf("START met the end of six runs with one outcome, up to a release %0d edges after the request", edges));
+    finish_run(32'h0, "the last run of the walk");
 
+    // The run after the resumed plaintext twiddle load is checked up to its last beat, which meets
+    // a core reset.
+    resumed_loads();
     reset_at_last_beat();
   endtask
 

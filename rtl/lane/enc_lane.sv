@@ -468,9 +468,8 @@ module enc_lane
   end
 
   // Table write words. A slot that the image has not loaded since the table
-  // word's first value keeps the word's old value, which the first value's read
-  // left at the SRAM's output. The first beat always loads slot 0, and slot 1
-  // as well where it carries two values of the word.
+  // word was read keeps the word's old value, which that read left at the
+  // SRAM's output.
   logic [2:0][127:0] residue_write_data;
   logic [2:0][127:0] plain_write_data;
   logic [4:0][127:0] key_write_data;
@@ -479,7 +478,7 @@ module enc_lane
     always_comb begin
       residue_write_data[k] = y_write_data[k];
       plain_write_data[k] = y_write_data[k];
-      for (int s = 2; s < word_slots(k); s++) begin
+      for (int s = 0; s < word_slots(k); s++) begin
         if (!y_image_loaded[k][s]) begin
           residue_write_data[k][18 * s +: 18] = residue_read[k][18 * s +: 18];
           plain_write_data[k][18 * s +: 18] = plain_read[k][18 * s +: 18];
@@ -489,12 +488,11 @@ module enc_lane
   end
 
   for (genvar j = 0; j < 5; j++) begin : gen_key_merge
-    localparam int FIRST_SLOTS = (j % 2 == 0) ? 2 : 1;
     localparam int SLOTS = (j == 4) ? 4 : 7;
 
     always_comb begin
       key_write_data[j] = x_write_data[j % 2];
-      for (int s = FIRST_SLOTS; s < SLOTS; s++) begin
+      for (int s = 0; s < SLOTS; s++) begin
         if (!x_image_loaded[j % 2][s]) begin
           key_write_data[j][18 * s +: 18] = key_read_data[j][18 * s +: 18];
         end

@@ -5,6 +5,8 @@
 // table SRAMs through the staging write words while the lane is idle: the first
 // value of a table word reads the word, and every beat then writes it back with
 // the values not yet loaded taken from that read, so a load may stop anywhere.
+// Any other input closes the word, since a run reuses the write words and reads
+// the tables, and the next value of a closed word reads it again.
 module enc_lane_intake
   import enc_lane_pkg::*;
 (
@@ -170,9 +172,21 @@ module enc_lane_intake
 
   assign y_request = y_pending;
 
-  // Twiddle images. A word's first pair reads the table word, and the write of
-  // that pair follows a cycle later, once the read data stands at the SRAM's
-  // output. Every later pair writes in its own cycle.
+  // A table word is open from the beat that read it until any input other than
+  // an image beat: a slot, constant or command beat, a noise sample or an e1
+  // value. A run begins with such inputs and reuses the write words and reads
+  // the tables, so a word's next value after it finds the word closed and reads
+  // it again, as a first value does.
+  logic       image_closes;
+  logic [2:0] y_open;
+  logic [1:0] x_open;
+
+  assign image_closes = (beat_valid && beat_kind != BEAT_IMAGE) || noise_valid || e1_insert;
+
+  // Twiddle images. A word's first pair, or its next pair while it is closed,
+  // reads the table word, and the write of that pair follows a cycle later,
+  // once the read data stands at the SRAM's output. Every later pair writes in
+  // its own cycle.
   logic [2:0] twiddle_lands;
   logic [2:0] twiddle_first;
 
@@ -181,7 +195,7 @@ module enc_lane_intake
   always_comb begin
     for (int k = 0; k < 3; k++) begin
       twiddle_lands[k] = twiddle_image && |y_slot_load[k];
-      twiddle_first[k] = twiddle_image && int'(insert_pair) == word_base(k) / 2;
+      twiddle_first[k] = twiddle_lands[k] && (int'(insert_pair) == word_base(k) / 2 || !y_open[k]);
       residue_first[k] = twiddle_first[k] && image_table == TABLE_RESIDUE;
       plain_first[k] = twiddle_first[k] && image_table == TABLE_PLAIN;
       residue_write[k] = twiddle_lands[k] && !twiddle_first[k] && image_table == TABLE_RESIDUE;
@@ -218,19 +232,31 @@ module enc_lane_intake
 
   assign key_slot_load = key_load;
 
-  // A key SRAM's word starts with value 0, 7, 14, 21 or 28 of the row.
+  // A key SRAM's word starts with value 0, 7, 14, 21 or 28 of the row. Even
+  // SRAMs share the write word of X port 0 and odd ones that of port 1, so a
+  // word's next value reads it again while that write word is closed.
   always_comb begin
     for (int j = 0; j < 5; j++) begin
-      key_first[j] = key_image && (key_even == 5'(7 * j) || key_odd == 5'(7 * j));
+      key_first[j] = key_lands[j] && (key_even == 5'(7 * j) || key_odd == 5'(7 * j) || !x_open[j % 2]);
       key_write[j] = key_lands[j] && !key_first[j];
     end
   end
 
-  // Slots of each write word loaded since its table word's first value. The
-  // others take the table word's old values when it is written.
+  // Slots of each write word loaded since its table word was read. The others
+  // take the table word's old values when it is written.
   logic [2:0] x_first;
 
   assign x_first = {1'b0, key_first[1] | key_first[3], key_first[0] | key_first[2] | key_first[4]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || image_closes) begin
+      y_open <= '0;
+      x_open <= '0;
+    end else begin
+      y_open <= y_open | twiddle_first;
+      x_open <= x_open | x_first[1:0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 3; k++) begin
