@@ -23,11 +23,15 @@ set eco_capture_buffers 4
 # round's repairs: in lane-route-4 the second round ended at -2.3 ps on 3
 # endpoints, and in lane-image-2 the third ended at -9.6 ps on 5, four of
 # them on the staging write word that the image merge feeds. There the
-# fourth round ended at -6.4 ps on 2 butterfly endpoints.
+# fourth round ended at -6.4 ps on 2 butterfly endpoints, and sign-off read
+# -2.8 ps after the fifth.
 set eco_rounds 5
 
-# The ECO repairs setup to 5 ps of margin, where the earlier stages repair to
-# none. In flat timing with the top (top-eco-views-1) the lane's clock
+# The ECO repairs setup to 12 ps of margin, where the earlier stages repair
+# to none. In flat timing with the top (top-eco-views-1) the lane's clock
 # branches spread 1.3 ps more than alone, and a staging write path that the
-# lane's own sign-off read at +0.044 ps failed by 1.2 ps.
-set setup_margin 5
+# lane's own sign-off read at +0.044 ps failed by 1.2 ps. In lane-image-2,
+# with a margin of 5 ps, the final stage read setup 11 to 15 ps below the
+# estimate that rounds 3 and 4 ended at (+5.0 to -9.6, +5.1 to -6.4 ps), and
+# sign-off read -2.8 ps after round 5.
+set setup_margin 12
