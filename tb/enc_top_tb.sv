@@ -424,7 +424,9 @@ module enc_top_tb;
         fail("ct_tdata or ct_tlast changed while ct_tready was low");
     end
 
-    if (ct_tvalid && ct_tready) begin
+    // Outside a run, a beat at the first edges of a core reset comes from the state that the
+    // reset has not yet reached, such as a random start, and is no ciphertext beat.
+    if (ct_tvalid && ct_tready && !(!run_expected && !core_rst_n && core_low_edges <= RESET_SYNC_EDGES)) begin
       if (!run_expected || ct_beats >= ct_run_beats) begin
         fail($sformatf("ciphertext beat %h with no beat expected", ct_tdata));
       end else begin
@@ -1592,6 +1594,30 @@ module enc_top_tb;
     slot_source = SLOT_OFF;
   endtask
 
+  // A key load for every lane that goes on at word 16r + 15, values 30 and 31 of row r, which end
+  // key SRAM 4's word, after an input that closes the table words: first a LANE_MOD write of the
+  // value that lane 2 holds, in a pause before word 16r + 15, then a run after word 16r' + 14
+  // (r' > r), with 20 more words after its DONE. Each time word 16r + 16, the first value of key
+  // SRAM 0's word on the same write word, follows at full rate. The run after the resumed words
+  // reads the table before any other key load.
+  task automatic keys_resumed_at_row_end();
+    slot_hold_at = 16 * tb_range(2, 120) + 15;
+    prepare_bench_image(10 * seed + 19);
+    begin_stream(TABLE_KEYS, 6'h3F, 16 * tb_range(130, 250) + 15);
+    while (slot_sent < slot_hold_at || slot_valid)
+      @(negedge core_clk);
+    write_lane(2, LANE_MOD, prog_q[2]);
+    core_edges(16);
+    slot_hold_at = -1;
+    wait_slots("keys around a LANE_MOD write before a row's last word");
+    slot_source = SLOT_OFF;
+    start_run(1, 10 * seed + 20, 1'b1, 1'b0);
+    finish_run(32'h0, "the run that cuts a key load before a row's last word");
+    resume_words(20, "keys after the run, from a row's last word");
+    start_run(1, 10 * seed + 21, 1'b1, 1'b0);
+    finish_run(32'h0, "the run after the key load resumed at a row's last word");
+  endtask
+
   // Loads that a run cuts inside an SRAM word and that go on after its DONE: keys for every lane
   // after value 21 of a row (the first of key SRAM 3's word), residue twiddles of lanes 0 and 3
   // after pair 0 of a row and plaintext twiddles after pair 4 (inside the words of twiddle SRAMs 0
@@ -1657,6 +1683,7 @@ module enc_top_tb;
 
     // The run after the resumed plaintext twiddle load is checked up to its last beat, which meets
     // a core reset.
+    keys_resumed_at_row_end();
     resumed_loads();
     reset_at_last_beat();
   endtask

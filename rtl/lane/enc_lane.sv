@@ -178,7 +178,7 @@ module enc_lane
   logic [4:0]           key_write;
   logic [7:0]           key_write_row;
   logic [2:0][5:0]      y_image_loaded;
-  logic [1:0][6:0]      x_image_loaded;
+  logic [4:0][6:0]      key_image_loaded;
   logic [2:0][127:0]    x_read;
   logic [2:0][127:0]    y_read_full;
   logic [2:0][107:0]    y_read;
@@ -232,7 +232,7 @@ module enc_lane
     .key_write         (key_write),
     .key_write_row     (key_write_row),
     .y_image_loaded    (y_image_loaded),
-    .x_image_loaded    (x_image_loaded)
+    .key_image_loaded  (key_image_loaded)
   );
 
   // Butterflies and crossbar
@@ -493,7 +493,7 @@ module enc_lane
     always_comb begin
       key_write_data[j] = x_write_data[j % 2];
       for (int s = 0; s < SLOTS; s++) begin
-        if (!x_image_loaded[j % 2][s]) begin
+        if (!key_image_loaded[j][s]) begin
           key_write_data[j][18 * s +: 18] = key_read_data[j][18 * s +: 18];
         end
       end

@@ -61,7 +61,7 @@ module enc_lane_intake
   output logic [4:0]            key_write,
   output logic [7:0]            key_write_row,
   output logic [2:0][5:0]       y_image_loaded,
-  output logic [1:0][6:0]       x_image_loaded
+  output logic [4:0][6:0]       key_image_loaded
 );
 
   logic        slot_beat;
@@ -242,11 +242,21 @@ module enc_lane_intake
     end
   end
 
-  // Slots of each write word loaded since its table word was read. The others
-  // take the table word's old values when it is written.
+  // Slots loaded since the table word was read, for each twiddle word and each
+  // key SRAM. The others take the table word's old values when it is written.
+  // A key SRAM's own mask lets its delayed write follow the next SRAM's first
+  // value on the same write word: word 16r + 15 ends key SRAM 4's word in slots
+  // 2 and 3, and word 16r + 16 starts key SRAM 0's word in slots 0 and 1.
   logic [2:0] x_first;
+  logic [4:0][6:0] key_load_slots;
 
   assign x_first = {1'b0, key_first[1] | key_first[3], key_first[0] | key_first[2] | key_first[4]};
+
+  always_comb begin
+    for (int j = 0; j < 5; j++) begin
+      key_load_slots[j] = key_lands[j] ? key_load[7 * (j % 2) +: 7] : 7'd0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || image_closes) begin
@@ -266,26 +276,26 @@ module enc_lane_intake
         y_image_loaded[k] <= y_image_loaded[k] | y_slot_load[k];
       end
     end
-    for (int w = 0; w < 2; w++) begin
-      if (x_first[w]) begin
-        x_image_loaded[w] <= key_load[7 * w +: 7];
-      end else if (|key_load[7 * w +: 7]) begin
-        x_image_loaded[w] <= x_image_loaded[w] | key_load[7 * w +: 7];
+    for (int j = 0; j < 5; j++) begin
+      if (key_first[j]) begin
+        key_image_loaded[j] <= key_load_slots[j];
+      end else if (key_write[j]) begin
+        key_image_loaded[j] <= key_image_loaded[j] | key_load_slots[j];
       end
     end
   end
 
   // A first value's write is due in the next cycle
   logic [2:0] y_write_due;
-  logic [1:0] x_write_due;
+  logic [4:0] key_write_due;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       y_write_due <= '0;
-      x_write_due <= '0;
+      key_write_due <= '0;
     end else begin
       y_write_due <= twiddle_first;
-      x_write_due <= x_first[1:0];
+      key_write_due <= key_first;
     end
   end
 
@@ -402,7 +412,7 @@ module enc_lane_intake
     assign x_word_load[k] = x_data_valid[k];
   end
 
-  assign pending = |y_pending | |u_waiting | |e_waiting | |reading | |writing | |y_write_due | |x_write_due;
+  assign pending = |y_pending | |u_waiting | |e_waiting | |reading | |writing | |y_write_due | |key_write_due;
 
   // A buffer refilled before its word was written, or an input into a gang that
   // the running command writes, would lose data.
@@ -410,12 +420,17 @@ module enc_lane_intake
                    || |(u_done & u_waiting) || |(e_done & e_waiting)
                    || (slot_beat && y_locked) || (noise_valid && x_locked);
 
-  // A write word refilled by another table word, a slot or an e1 value while a
-  // first value's write still needs it
+  // A write word refilled, in a slot that a first value's delayed write takes
+  // from it, by another table word, a slot or an e1 value. On one X write word
+  // a beat loads one key SRAM at most.
   logic image_overlap;
 
   always_comb begin
-    image_overlap = |(x_write_due & x_first[1:0]);
+    image_overlap = 1'b0;
+    for (int j = 0; j < 5; j++) begin
+      image_overlap |= key_write_due[j] && !key_lands[j]
+                       && |(key_load[7 * (j % 2) +: 7] & key_image_loaded[j]);
+    end
     for (int k = 0; k < 3; k++) begin
       image_overlap |= y_write_due[k] && (twiddle_first[k] || (insert_pending && |y_slot_load[k]));
     end
