@@ -377,6 +377,50 @@ proc strap_centres {block net_name layer_name} {
 # Moves each clock cell that lies past the last strap of its row segment, and
 # farther than reach from it, to within reach. A cell between two straps is
 # fed from both sides and stays. Returns the cells moved.
+# Spreads the cells along each row so that each starts at least gap um after
+# the end of the one west of it, where the row segment has room. Returns the
+# number moved; the caller legalizes.
+proc spread_along_rows {block insts gap} {
+  set dbu [$block getDbUnitsPerMicron]
+  set space [expr {round($gap * $dbu)}]
+  set segments {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend segments [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set rows [dict create]
+  foreach inst $insts {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list $inst [$box xMin]]
+  }
+  set moved 0
+  dict for {y entries} $rows {
+    set last ""
+    set last_end ""
+    foreach entry [lsort -integer -index 1 $entries] {
+      lassign $entry inst x
+      set box [$inst getBBox]
+      set width [expr {[$box xMax] - [$box xMin]}]
+      set end ""
+      foreach segment $segments {
+        lassign $segment x0 y0 x1 y1
+        if {$y >= $y0 && $y < $y1 && $x >= $x0 && $x + $width <= $x1} {
+          set end $x1
+        }
+      }
+      if {$last ne "" && $end ne "" && $end == $last_end && $x < $last + $space
+          && $last + $space + $width <= $end} {
+        set x [expr {$last + $space}]
+        $inst setLocation $x $y
+        incr moved
+      }
+      set last [expr {$x + $width}]
+      set last_end $end
+    }
+  }
+  return $moved
+}
+
 proc hold_near_straps {block insts straps reach} {
   set dbu [$block getDbUnitsPerMicron]
   set segments {}

@@ -272,6 +272,19 @@ if {[info exists rail_reach]} {
     if {![is_clock_gate $inst] && ![regexp {^(clkbuf|clkload|clock_|sram_clock)} [$inst getName]]} continue
     set inst
   }]
+  # A block that sets clock_spread_gap first spreads its largest clock
+  # buffers along their rows: in lane-image-3 four of them (about 20 uW each)
+  # stood within 1.3 um in one row of the spine, beside one M5 strap pair,
+  # and sign-off's static analysis read 4.3 mV of drop there, where it allows
+  # 4.2 (0.6%).
+  if {[info exists clock_spread_gap]} {
+    set large [lmap inst $clock_cells {
+      if {[[$inst getMaster] getName] ni $clock_spread_cells} continue
+      set inst
+    }]
+    set spread [spread_along_rows $block $large $clock_spread_gap]
+    utl::info FLW 67 "$spread of [llength $large] large clock cells spread to $clock_spread_gap um apart along their rows."
+  }
   set moved [hold_near_straps $block $clock_cells [strap_centres $block VDD M5] $rail_reach]
   utl::info FLW 59 "$moved of [llength $clock_cells] clock cells moved to within $rail_reach um of a strap."
 }

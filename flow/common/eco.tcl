@@ -337,10 +337,13 @@ proc larger_sizes {master} {
   }
   lmap size [lsort -real -index 1 $sizes] {lindex $size 0}
 }
+# The driver's own pin counts too: in lane-image-3 two hold mend delay cells
+# that drive SRAM pins read 330 and 339 ps at their outputs in the final stage
+# and at sign-off, where the limit is 320, and the loads' pins alone had kept
+# both nets out of this step.
 proc worst_load_slew {net} {
   set worst 0.0
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
     set pin [sta::find_pin [iterm_name $iterm]]
     if {$pin ne ""} {
       set worst [expr {max($worst, [get_property $pin slew_max])}]

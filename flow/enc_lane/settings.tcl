@@ -120,6 +120,10 @@ set clock_feed_buffer BUFx8_ASAP7_75t_L
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set register_gate_cell ICGx4_ASAP7_75t_L
 set sram_clock_buffer BUFx8_ASAP7_75t_L
+# The largest clock buffers stand at least 3 um apart along a row, so that a
+# row segment between two M5 strap pairs seldom feeds more than one.
+set clock_spread_cells {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_spread_gap 3.0
 set clock_delay_step 18
 set clock_tap_reach 30
 set sram_clock_lead 50
