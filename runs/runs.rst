@@ -560,3 +560,12 @@ is a figure that the stage does not give.
      - -
      - -
      - 4,486
+   * - ``lane-image-3``
+     - enc_lane
+     - sign-off of the lane of commit 6eacb8f from synthesis, ECO to 12 ps of margin in five rounds; SIGNOFF FAIL (electrical: two hold mend cells over the slew limit; ir: 0.614% at a cluster of clock buffers; gatesim: the bench took a beat from a random start state)
+     - +4.9
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 4,528
