@@ -569,3 +569,12 @@ is a figure that the stage does not give.
      - 0
      - 0
      - 4,528
+   * - ``lane-image-4``
+     - enc_lane
+     - sign-off of the lane of commit a571bfc from synthesis on a new machine, clock cells spread, ECO to 12 ps of margin in five rounds; SIGNOFF PASS, 28 checks (drop 0.404%)
+     - +2.1
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 4,674

@@ -1,17 +1,17 @@
 name,figure,value
 enc_lane,bench_ciphertext_cycles,55964
-enc_lane,cell_area_um2,4486.4
+enc_lane,cell_area_um2,4673.62
 enc_lane,core_area_um2,34317.4
 enc_lane,die_area_um2,34317.4
 enc_lane,excepted_endpoints,0
 enc_lane,exceptions,2
-enc_lane,hold_slack_ns,0.00605
+enc_lane,hold_slack_ns,0.006088
 enc_lane,period_ns,1
-enc_lane,power_mw,27.4201
-enc_lane,setup_slack_ns,-0.002781
-enc_lane,synth_cells,28891
-enc_lane,timed_endpoints,19686
-enc_lane,wire_length_um,449930
+enc_lane,power_mw,27.835
+enc_lane,setup_slack_ns,0.00206
+enc_lane,synth_cells,29971
+enc_lane,timed_endpoints,19796
+enc_lane,wire_length_um,472446
 enc_top,bench_ciphertext_cycles,55964
 enc_top,cell_area_um2,2183.44
 enc_top,core_area_um2,234314
