@@ -578,3 +578,21 @@ is a figure that the stage does not give.
      - 0
      - 0
      - 4,674
+   * - ``top-image-1``
+     - enc_top (base)
+     - final stage on the lane of lane-image-4 (RTL of commit a571bfc), four ECO rounds; sign-off's timing, clocks and routing pass; no whole sign-off run
+     - +15.3
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 2,430
+   * - ``top-image-1``
+     - enc_top (narrow)
+     - the same, narrow revision; routed with no violation; sign-off's slack fails hold by 0.4 and 1.0 ps at two input ports, clocks fails slew at 2 clock pins (65.7 ps against 60)
+     - +11.6
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 2,495

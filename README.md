@@ -19,19 +19,24 @@ release repeated.
 
 ## Status
 
-**The present RTL is not laid out.** Commit 15faecc changed the lane's image
-loads and the top's reset gates and run end (below), so every layout figure
-in this section and its tables comes from the RTL before it, as of commit
-0c8e79d. On that RTL the lane and the base top were signed off and the narrow
-top was not: the base top of `top-eco-7` gives `SIGNOFF PASS` in a whole
-sign-off run (29 checks, DRC, LVS, IR drop, mutants and gate-level runs among
-them), and flat timing passes on it. These builds were made by make from
-committed files, stage by stage in one build folder; no whole `make signoff`
-has run from a clean checkout since release 1.0. The narrow top's routed
-database keeps 28 M5 spacing violations from its main route, which no ECO
-round clears. On the present RTL the lane routed clean, but its first ECO
-round's route did not converge (`runs/lane-image-1.rst`), and neither top
-level has run. Since release 1.0, in the order of the work:
+**The lane of the present RTL is signed off; its top levels are laid out
+but not signed off.**
+Four commits changed the RTL since commit 0c8e79d: 15faecc, b52f588,
+6eacb8f and a571bfc (below). On the RTL of commit a571bfc, make built the
+lane from synthesis to its final stage on a new machine, and a whole
+sign-off run gives `SIGNOFF PASS` with 28 checks (`runs/lane-image-4.rst`):
+setup +2.06 ps, hold +6.09 ps, drop 0.404%. On that lane make built both
+top levels to their final stage (`runs/top-image-1.rst`): base setup
++15.3 ps and hold +6.0 ps, narrow +11.6 ps and +6.1 ps, both routed with no
+violation, the narrow top's M5 strap ends among them. Neither top has had a
+whole sign-off run; a run of sign-off's timing, clocks and routing checks
+passes on the base top; on the narrow top it fails hold at two input ports
+by 0.4 and 1.0 ps and clock slew at two pins (`signoff/pending`). These
+builds were made by make from committed files, stage by stage in one build folder; no whole
+`make signoff` has run from a clean checkout since release 1.0. The figures
+of the older table below, and the bullets that name `top-eco-7`, come from
+the RTL before commit 15faecc, as of commit 0c8e79d.
+Since release 1.0, in the order of the work:
 
 * The lane's ECO repairs setup to 5 ps of margin (commit 118ec02), and a
   later ECO round can again buffer a net after sizing it (commit 5922beb).
@@ -56,26 +61,57 @@ level has run. Since release 1.0, in the order of the work:
   between a VDD strap end, 0.195 um under a lane's south edge, and a signal
   wire beside it into a lane pin. The base top has the same strap ends and
   routed clean. Its first two ECO rounds kept all 28, and the run was
-  stopped in the second round for time, so the narrow top has no final
-  database and no sign-off run.
+  stopped in the second round for time. With the strap ends cut back under
+  the lanes' pins (commit 7066f3c), the narrow top of `top-image-1` routed
+  with no violation in its main route and in each of its four ECO routes.
 * Sign-off's mutant survivors in the lane now have better tests or an
   argument in the testbench plan. The top bench's lift run and the lane unit
   bench, which `make test` now runs, catch five of them, and six are
   equivalent or change only unused reads.
-* The RTL now meets four port rules that it broke (commit 15faecc). An image
-  load may stop at any word: the first value of each table word reads the
-  word, and every beat writes it back with the old values of the slots not
-  yet loaded. `slot_ready` falls for three cycles around each served write of
-  `LOAD_TARGET` or `CTRL`, and the lanes see a core reset five cycles after
-  the rest of the core, so every word taken reaches its table. BUSY stays high
-  until DONE is set. The handshake outputs are gated by the synchronised
-  resets, so the reset ports reach only the synchronisers, and the merge, the
-  intake and the sequencer count only transfers made at the port. A run that
-  ends after a core reset has passed its synchroniser sets no DONE. The top
-  bench has a test for each (`tb/README.rst`).
+* The RTL now meets four port rules that it broke (commits 15faecc and
+  b52f588). An image load may stop at any word: the first value of each
+  table word reads the word, and every beat writes it back with the old
+  values of the slots not yet loaded. `slot_ready` falls for three cycles
+  around each served write of `LOAD_TARGET` or `CTRL`, and the lanes see a
+  core reset five cycles after the rest of the core, so every word taken
+  reaches its table. BUSY stays high until DONE is set. The handshake outputs
+  are gated by the synchronised resets, one synchroniser for each port group,
+  so the reset ports reach only the synchronisers, and the merge, the intake
+  and the sequencer count only transfers made at the port. A run that ends
+  after a core reset has passed its synchroniser sets no DONE.
+* A load that a run cuts inside a table word goes on correctly after the
+  run (commits 6eacb8f and a571bfc): a table word that a run has reached is
+  read again at the next image value, and each key SRAM keeps its own mask
+  of loaded slots, so that the delayed write of a key row's last word keeps
+  the values of the word before it. The top bench has a test for each of
+  these faults (`tb/README.rst`).
+* The lane's ECO repairs setup to 12 ps of margin in five rounds (commits
+  f2e9993 and ac400ca), and its slew step reads the driver's pin as well as
+  the loads' (commit d86f165). The clock tree stage spreads the lane's
+  largest clock buffers to 3 um apart along their rows (commit d86f165).
+  The lane read 0.614% of drop before that commit (`lane-image-3`, at a
+  cluster of clock buffers) and 0.404% after it (`lane-image-4`).
 * `signoff/pending` lists every open item with its figure.
 
-The targets on the present flow and the RTL before commit 15faecc, base
+The targets on the present RTL (commit a571bfc): the lane of `lane-image-4`,
+signed off, and the tops of `top-image-1`, built to their final stage but
+without a whole sign-off run:
+
+| target | requirement | measured | run |
+|---|---|---|---|
+| core_clk setup | 1.0 ns at SS 0.63 V 100 C, 5% OCV, 30 ps | lane +2.06 ps (signed off); base top +15.3 ps, narrow +11.6 ps (final stage); flat base +1.0 ps, narrow +0.9 ps | signoff `slack`, `make flat-timing`, `lane-image-4`, `top-image-1` |
+| hold | at SS and FF, 8 ps | lane +6.09 ps (signed off); base top passes sign-off's slack; narrow top -0.4 ps at TT and -1.0 ps at FF at one input port each; flat base +5.3 ps at FF, narrow -1.1 ps at FF | signoff `slack`, `make flat-timing`, `lane-image-4`, `top-image-1` |
+| clock slew and port skew | sign-off's limits | lane and base top pass; narrow top fails slew at 2 clock pins (65.7 ps against 60) | signoff `clocks`, `lane-image-4`, `top-image-1` |
+| IR drop | 0.6% lane, 1.4% top | lane 0.404% VSS, 0.357% VDD; tops not run | signoff `ir`, `lane-image-4` |
+| routing, DRC, LVS | clean | lane passes all three; both tops route with no violation (sign-off's routing passes); DRC and LVS not run at the tops | signoff `routing`, `drc`, `lvs`, `lane-image-4`, `top-image-1` |
+| layers | lanes M1-M6, top M1-M7, power M8-M9 | pass in both revisions (`power_layers` met) | `make targets`, `top-image-1` |
+| Vt mix | SLVT at most 25% of cells | lane 1,926 of 36,065 (5.3%), base top 104 of 15,665 (0.7%), narrow top 170 of 16,200 (1.0%) | `make targets`, `top-image-1` |
+| staging read to write-back | at most 13 cycles | 13 at the worst port | `make targets`, `top-image-1` |
+| narrow pins | west, south and east pins unchanged, north pins in order at their x | passed | `make pins`, `top-image-1` |
+| four-state | no control output unknown after reset | 0 cycles with an unknown control output | `make four-state`, on commit a571bfc's RTL |
+| mutants | 85% of 30, 70% of 20 control | lane passes, six survivors, each argued in the testbench plan; tops not run | signoff `mutants`, `lane-image-4` |
+
+The targets on the RTL before commit 15faecc, base
 revision (lane of `lane-eco-5`, top of `top-eco-7` second run, commit
 947dba3, built by make stage by stage; the narrow top has no final database
 yet):
@@ -248,5 +284,5 @@ The tops of earlier runs were built at four threads, and the lanes before
 
 `build/` holds every result and is not committed; `make` rebuilds it from the
 committed files (`make THREADS=7 ECO_THREADS=8 enc_lane-final`, `make
-THREADS=4 enc_top-final`, with `REVISION=narrow` for the narrow top; both
+THREADS=6 enc_top-final`, with `REVISION=narrow` for the narrow top; both
 revisions share the one lane).
