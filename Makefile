@@ -61,10 +61,17 @@ grt_inputs = build/$*/4_cts.odb $(setup_scripts) flow/common/global_route.tcl fl
 route_inputs = build/$*/5_1_grt.odb $(setup_scripts) flow/common/route.tcl $(settings) $(constraints) $(call views_of,$*)
 eco_inputs = build/$*/5_2_route.odb $(setup_scripts) flow/common/eco.tcl flow/common/eco_route.tcl flow/common/eco_route.sh \
   flow/common/timing_report.tcl \
-  $(wildcard flow/$(call block_of,$*)/eco_settings.tcl) \
+  $(wildcard flow/$(call block_of,$*)/eco_settings.tcl) $(stage_corners_file) \
   $(settings) $(constraints) $(call views_of,$*) $(call eco_views_of,$*)
 final_inputs = build/$*/5_3_eco.odb $(setup_scripts) flow/common/final.tcl flow/common/timing_report.tcl \
-  $(settings) $(constraints) $(call views_of,$*)
+  $(settings) $(constraints) $(call views_of,$*) $(stage_corners_file)
+
+# Corners of the ECO's repair sessions and of the final stage: those that a
+# block's stage_corners file lists, else the two of setup.tcl. The top lists
+# TT too, since sign-off judges it: in top-image-1 the narrow top missed hold
+# at TT alone at ent_data[63], by 0.40 ps.
+stage_corners_file = $(wildcard flow/$(call block_of,$*)/stage_corners)
+stage_corners = $(if $(stage_corners_file),env FLOW_CORNER="$(strip $(file <$(stage_corners_file)))")
 
 # Run one stage of a block: environment, log and run time.
 define run_stage
@@ -117,25 +124,25 @@ build/%/stamps/eco: build/%/5_2_route.odb FORCE
 	@flow/stamp $@ $(eco_inputs)
 build/%/5_3_eco.odb: build/%/stamps/eco
 	$(call run_stage,eco_extract,env FLOW_ECO_STEP=extract $(ECO_OPENROAD) flow/common/eco.tcl)
-	$(call run_stage,eco,$(ECO_OPENROAD) flow/common/eco.tcl)
+	$(call run_stage,eco,$(stage_corners) $(ECO_OPENROAD) flow/common/eco.tcl)
 	$(call run_stage,eco_route,$(call eco_route,1))
 	$(call run_stage,eco2_extract,env FLOW_ECO_ROUND=2 FLOW_ECO_STEP=extract $(ECO_OPENROAD) flow/common/eco.tcl)
-	$(call run_stage,eco2,env FLOW_ECO_ROUND=2 $(ECO_OPENROAD) flow/common/eco.tcl)
+	$(call run_stage,eco2,$(stage_corners) env FLOW_ECO_ROUND=2 $(ECO_OPENROAD) flow/common/eco.tcl)
 	$(call run_stage,eco2_route,$(call eco_route,2))
 	$(call run_stage,eco3_extract,env FLOW_ECO_ROUND=3 FLOW_ECO_STEP=extract $(ECO_OPENROAD) flow/common/eco.tcl)
-	$(call run_stage,eco3,env FLOW_ECO_ROUND=3 $(ECO_OPENROAD) flow/common/eco.tcl)
+	$(call run_stage,eco3,$(stage_corners) env FLOW_ECO_ROUND=3 $(ECO_OPENROAD) flow/common/eco.tcl)
 	$(call run_stage,eco3_route,$(call eco_route,3))
 	$(call run_stage,eco4_extract,env FLOW_ECO_ROUND=4 FLOW_ECO_STEP=extract $(ECO_OPENROAD) flow/common/eco.tcl)
-	$(call run_stage,eco4,env FLOW_ECO_ROUND=4 $(ECO_OPENROAD) flow/common/eco.tcl)
+	$(call run_stage,eco4,$(stage_corners) env FLOW_ECO_ROUND=4 $(ECO_OPENROAD) flow/common/eco.tcl)
 	$(call run_stage,eco4_route,$(call eco_route,4))
 	$(call run_stage,eco5_extract,env FLOW_ECO_ROUND=5 FLOW_ECO_STEP=extract $(ECO_OPENROAD) flow/common/eco.tcl)
-	$(call run_stage,eco5,env FLOW_ECO_ROUND=5 $(ECO_OPENROAD) flow/common/eco.tcl)
+	$(call run_stage,eco5,$(stage_corners) env FLOW_ECO_ROUND=5 $(ECO_OPENROAD) flow/common/eco.tcl)
 	$(call run_stage,eco5_route,$(call eco_route,5))
 
 build/%/stamps/final: build/%/5_3_eco.odb FORCE
 	@flow/stamp $@ $(final_inputs)
 build/%/6_final.odb: build/%/stamps/final
-	$(call run_stage,final,$(ECO_OPENROAD) flow/common/final.tcl)
+	$(call run_stage,final,$(stage_corners) $(ECO_OPENROAD) flow/common/final.tcl)
 
 # The final stage writes these after the database. As targets of its rule,
 # make remade them a second time after the views.

@@ -702,12 +702,41 @@ set mend_buffer [lindex $min_buffer 0]
 if {$eco_round > 1 && [info exists eco_mend_cell]} {
   set mend_buffer $eco_mend_cell
 }
+# A block that sets eco_port_hold_margin mends the paths from its data input
+# ports, and those to its output ports, to that margin in place of
+# hold_margin. A port path has no clock path in common with the port budget's
+# reference register, so the derates on the capture clock's latency are not
+# given back, and the flow's estimate of such a path strayed most from
+# sign-off's: in top-image-1 (narrow) the final stage read hold +6.1 ps at
+# its worst, and sign-off read -0.99 ps at FF from ct_tready to
+# u_merge.read_pointer_q[1] and -0.40 ps at TT from ent_data[63].
+set port_starts {}
+set port_ends {}
+if {[info exists eco_port_hold_margin]} {
+  set port_starts [lmap port [all_inputs -no_clocks] {
+    if {[get_full_name $port] in $held_ports} continue
+    set port
+  }]
+  set port_ends [all_outputs]
+}
 set mended 0
 for {set round 1} {$round <= 20} {incr round} {
   set ends {}
   foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
                   -slack_max [expr {$hold_margin - 0.01}]] {
     lappend ends [get_full_name [get_property $path endpoint]]
+  }
+  if {[info exists eco_port_hold_margin]} {
+    foreach direction {-from -to} ports [list $port_starts $port_ends] {
+      if {![llength $ports]} continue
+      foreach path [find_timing_paths $direction $ports -path_delay min -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max [expr {$eco_port_hold_margin - 0.01}]] {
+        set name [get_full_name [get_property $path endpoint]]
+        if {$name ni $ends} {
+          lappend ends $name
+        }
+      }
+    }
   }
   set count 0
   foreach name $ends {

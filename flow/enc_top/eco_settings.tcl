@@ -1,11 +1,14 @@
 # ECO settings of the top, read by the ECO stage alone
 
-# Clock leaf nets whose registers see more than 75 ps of slew at the worst
-# corner (60 ps at TT is the limit) are split into groups of loads 15 um
+# Clock leaf nets whose registers see more than 64 ps of slew at the worst
+# corner, SS (60 ps at TT is the limit), are split into groups of loads 15 um
 # across. In top-route-5 one BUFx4 delay buffer drove a leaf net of six
 # registers spread over 195 um, from u_merge.valid_q[0] to bc_noise[1],
-# and 8 clock pins saw up to 152.9 ps at TT.
-set eco_clock_slew 75
+# and 8 clock pins saw up to 152.9 ps at TT. A clock pin's slew at TT is
+# about 0.9 of that at SS (constant_value[13] in top-grid-2: 72.0 and
+# 80.0 ps), and in top-image-1 (narrow), with the split at 75 ps, sign-off
+# read 65.7 ps at TT at u_merge.busy_q[0]/CLK and one more pin.
+set eco_clock_slew 64
 set eco_leaf_reach 15
 
 # Registers further than 40 um from their leaf buffer that see more than
@@ -57,13 +60,15 @@ set eco_mend_small_setup 20
 # the pins beneath them.
 set eco_pin_end_space {M5 0.040}
 
-# The lanes in the ECO's timing: each corner's maximum and minimum ECO views
+# The lanes in the ECO's timing: at SS and FF, each corner's maximum and
+# minimum ECO views
 # (flow/common/eco_views.tcl), read over the hand-off views, whose scalar
 # input checks from an ideal step and latest clock-to-output arcs flat timing
 # read as optimistic on top-ocv-1: setup -6.9 ps into u_lane0/beat_data[54]
 # (base) and hold -5.0 ps at u_merge.data_q[59] (narrow), where the top read
-# +0.9 and +8.8 ps.
-foreach eco_view_corner $corners {
+# +0.9 and +8.8 ps. At TT, which the top's ECO also times (stage_corners
+# beside this file), the lanes have their hand-off view alone, as in sign-off.
+foreach eco_view_corner {slow fast} {
   foreach eco_view_kind {max min} {
     read_liberty -corner $eco_view_corner -$eco_view_kind \
       $hard_block_dir/eco/enc_lane_${eco_view_corner}_$eco_view_kind.lib
@@ -79,3 +84,15 @@ set eco_port_late 40
 # -1.5 ps into u_lane0's beat register behind u_lane0/bc_data, where the
 # top's final stage read +6.7 ps at that pin on the lane's ECO views.
 set setup_margin 10
+
+# Hold at port paths is mended to 20 ps, where other paths take the block's
+# hold_margin of 6 ps (flow/common/eco.tcl, at eco_port_hold_margin): in
+# top-image-1 (narrow) sign-off read -0.99 ps at FF from ct_tready and
+# -0.40 ps at TT from ent_data[63], where the final stage read +6.1 ps at
+# its worst. The TT miss came from a corner that the ECO did not time then;
+# the FF one is 7 ps that the flow's two-corner session and sign-off's
+# one-corner sessions read apart on the same wires (flat timing, one corner
+# a session on the flow's parasitics, read -1.1 ps), whose cause is not
+# found. As at other endpoints, a mend is made only where the setup slack
+# pays for it.
+set eco_port_hold_margin 20
