@@ -596,3 +596,21 @@ is a figure that the stage does not give.
      - 0
      - 0
      - 2,495
+   * - ``top-image-2``
+     - enc_top (base)
+     - lane and tops from synthesis in a new build folder, flow of commit e758ecb (the top's ECO times TT, mends port paths to 20 ps of hold, splits clock leaves from 64 ps); whole sign-off: SIGNOFF FAIL, 27 checks passed, levels and goals fail for want of a lane run in that folder
+     - +13.2
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 2,453
+   * - ``top-image-2``
+     - enc_top (narrow)
+     - the same, narrow revision; whole sign-off: SIGNOFF FAIL, slack passes, clocks fails slew at 2 clock pins (66.2 ps against 60, on a clock net that also drives a clock gate), levels and goals as in the base top
+     - +11.2
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 2,509
