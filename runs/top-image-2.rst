@@ -17,7 +17,11 @@ figures at every stage that its logs report (29,988 cells after synthesis;
 placement -99.2 / -14.8 ps; clock tree -1.2 / +5.9 ps with 1,147 hold
 buffers; global route -272.7 / -151.5 ps, then -105.5 / +1.2 ps; ECO round
 1 with 90 cells added and 995 nets routed again; final +2.1 / +6.1 ps), and
-was not signed off again in this build folder.
+had no sign-off run in this build folder before the tops' runs. After
+them, ``signoff run signoff/enc_lane.toml -j 8 --record --out
+build/signoff/enc_lane`` gave ``SIGNOFF PASS`` with 28 checks and wrote the
+same 13 figures as ``lane-image-4`` (setup +2.06 ps, hold +6.09 ps, 27.835
+mW); the tops were not run again after it, for time.
 
 Stages
 ------

@@ -27,7 +27,9 @@ run from a clean checkout since release 1.0 (commit edfad92).
 
 * Lane: `SIGNOFF PASS` with 28 checks (`runs/lane-image-4.rst`): setup
   +2.06 ps, hold +6.09 ps, drop 0.404%. The lane of `top-image-2` repeated
-  its stage figures; it was not signed off again.
+  its stage figures, and a whole sign-off run of it in that build folder,
+  made after the tops' runs, gave `SIGNOFF PASS` with 28 checks and the same
+  recorded figures.
 * Base top: `SIGNOFF FAIL` with 27 checks passed (`runs/top-image-2.rst`):
   setup +13.2 ps, hold +5.2 ps, clocks, DRC, LVS, gate-level runs, bench,
   coverage and mutants pass. Two checks fail, both because the lane of that
