@@ -8,7 +8,7 @@ specification now carries, and the test or run that covers it. No requirement
 was eased. Runs named ``test=...`` are runs of the top-level testbench (the
 testbench plan lists them). The status is that of the sign-off bench check
 (``signoff run --only lock,design,bench``) on the RTL as committed with this
-table, where all ten runs pass. A row marked open has no covering result yet.
+table, where all eleven runs pass. A row marked open has no covering result yet.
 
 Plan review
 -----------

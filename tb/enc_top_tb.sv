@@ -370,6 +370,8 @@ module enc_top_tb;
   int ct_run_beats = 0;
   bit ct_check_data = 1'b1;
   longint unsigned tlast_cycle [CT_MAX];
+  int tlast_slots [CT_MAX];
+  int tlast_words [CT_MAX];
   logic prev_tvalid = 1'b0;
   logic prev_tready = 1'b0;
   logic prev_tlast = 1'b0;
@@ -438,8 +440,11 @@ module enc_top_tb;
           report_mismatch(ct, b, ct_tdata, expected[ct][b]);
         if (ct_tlast != (b == CT_BEATS - 1))
           fail($sformatf("ct_tlast is %b on beat %0d of ciphertext %0d", ct_tlast, b, ct));
-        if (b == CT_BEATS - 1)
+        if (b == CT_BEATS - 1) begin
           tlast_cycle[ct] = cycle;
+          tlast_slots[ct] = vector_taken;
+          tlast_words[ct] = ent_sent;
+        end
         ct_beats++;
         if (ct_beats == ct_run_beats)
           run_expected <= 1'b0;
@@ -1144,6 +1149,33 @@ module enc_top_tb;
     return most;
   endfunction
 
+  // In phase 7 the next ciphertext's u words and slot rows are taken behind the c1 reads, a
+  // row once its c1 beats have entered the output buffer (specification, Schedule). With both
+  // sources offering every cycle and ct_tready high, a slot row of 8 beats has the 16 cycles of
+  // a c1 row and a u word the 32 cycles of two, so when c1's last beat leaves, at most the rows
+  // that the pipeline from the buffer back to the ports still holds are missing: the bench
+  // allows two slot rows and two u words. e0 is complete by then, as phase 6 takes it.
+  localparam int SLOT_ROW_BEATS = VECTOR_BEATS / 256;
+  localparam int MISSING_SLOT_ROWS = 2;
+  localparam int MISSING_U_WORDS = 2;
+
+  task automatic check_phase7_intake(int count);
+    for (int k = 0; k + 1 < count; k++) begin
+      int slots;
+      int words;
+      slots = tlast_slots[k] - (k + 1) * VECTOR_BEATS;
+      words = tlast_words[k] - (k + 1) * CT_WORDS;
+      $display("at the last beat of ciphertext %0d, %0d slot beats and %0d entropy words of ciphertext %0d taken",
+               k, slots, words, k + 1);
+      if (slots < VECTOR_BEATS - MISSING_SLOT_ROWS * SLOT_ROW_BEATS)
+        fail($sformatf("%0d of %0d slot beats of ciphertext %0d taken by the last beat of ciphertext %0d",
+                       slots, VECTOR_BEATS, k + 1, k));
+      if (words < E0_WORDS + U_WORDS - MISSING_U_WORDS)
+        fail($sformatf("%0d entropy words of ciphertext %0d taken by the last beat of ciphertext %0d, e0 and u are %0d",
+                       words, k + 1, k, E0_WORDS + U_WORDS));
+    end
+  endtask
+
   logic [127:0] golden [CT_BEATS];
 
   task automatic check_golden();
@@ -1170,6 +1202,7 @@ module enc_top_tb;
     if (seed == 1)
       check_golden();
     finish_run(32'h0, "the workload");
+    check_phase7_intake(3);
     $display("FIGURE ciphertext_cycles %0d", steady_cycles(3));
   endtask
 
