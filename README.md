@@ -56,7 +56,7 @@ The targets on the RTL of commit a571bfc (lane of `lane-image-4`, tops of
 | clock slew and port skew | sign-off's limits | lane and base top pass; narrow top fails slew at 2 clock pins (66.2 ps at TT against 60) | signoff `clocks`, `lane-image-4`, `top-image-2` |
 | IR drop | 0.6% lane, 1.4% top | lane 0.404% VSS, 0.357% VDD; tops pass without the lanes' power, which sign-off did not find (no figure for the block) | signoff `ir`, `lane-image-4`, `top-image-2` |
 | routing, DRC, LVS | clean | pass at the lane and both tops | signoff `routing`, `drc`, `lvs`, `lane-image-4`, `top-image-2` |
-| bench, coverage, gate-level runs | every run passes; 90% of lines and branches | pass at the lane and both tops; 55,964 cycles a ciphertext | signoff `bench`, `coverage`, `gatesim`, `top-image-2` |
+| bench, coverage, gate-level runs | every run passes; 90% of lines and branches | pass at the lane and both tops; 55,964 cycles a ciphertext; the workload run's check of the next ciphertext's inputs in phase 7 came after `top-image-2` and has run at RTL only (`make test`), in no gate-level run | signoff `bench`, `coverage`, `gatesim`, `top-image-2` |
 | mutants | 85% of 30, 70% of 20 control | pass at the lane and both tops; seven survivors at the tops, two of them without an argument or test yet (`top-image-2`) | signoff `mutants`, `lane-image-4`, `top-image-2` |
 | layers | lanes M1-M6, top M1-M7, power M8-M9 | pass in both revisions | `make targets`, `top-image-2` |
 | Vt mix | SLVT at most 25% of cells | lane 1,926 of 36,065 (5.3%), base top 112 of 15,948 (0.7%), narrow top 121 of 16,358 (0.7%) | `make targets`, `top-image-2` |
