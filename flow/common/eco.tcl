@@ -218,34 +218,45 @@ global_route -start_incremental
 # at its registers, which also clocked them 240 ps late. Each such net gets a
 # buffer beside every group of its loads within eco_leaf_reach of each other,
 # so that the long wire drives buffers alone. A leaf net is one whose loads
-# are all registers: at the top, a net that also fed clock gates or a lane
-# counted as one, and the split put a buffer into trunk nets, which moved the
-# mean clock arrival of the top's registers from 738.7 to 814.3 ps at SS.
+# are all registers. A net whose loads are registers and clock gates has its
+# registers split in the same way and its clock gates left on it, since a
+# buffer ahead of a gate delays every register below the gate: at the top,
+# buffers ahead of gates and lanes in trunk nets moved the mean clock
+# arrival of the top's registers from 738.7 to 814.3 ps at SS. A net that
+# clocks a lane or drives any other cell is left whole.
 if {$eco_round == 1 && [info exists eco_clock_slew]} {
   set dbu [$block getDbUnitsPerMicron]
   set split 0
   set far_split 0
+  set gated_split 0
   set added 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set loads {}
+    set gates 0
     set slow 0
     set leaf 1
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
-      if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || [is_clock_gate $inst]} {
-        set leaf 0
-      }
       set name "[$inst getName]/[[$iterm getMTerm] getName]"
       set slew [get_property [get_pins $name] slew_max]
       if {$slew > $eco_clock_slew} {
         set slow 1
       }
+      if {[is_clock_gate $inst]} {
+        incr gates
+        continue
+      }
+      if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+        set leaf 0
+      }
       set box [$inst getBBox]
       lappend loads [list $name [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $slew]
     }
-    if {!$leaf || [llength $loads] < 2} continue
+    # A net of registers alone needs two of them for a split to shorten its
+    # wire; beside a clock gate, one register will do.
+    if {!$leaf || ![llength $loads] || [llength $loads] + $gates < 2} continue
     if {!$slow} {
       # Far registers
       # A block that sets eco_far_reach and eco_far_slew splits off the
@@ -271,6 +282,10 @@ if {$eco_round == 1 && [info exists eco_clock_slew]} {
       incr far_split
       utl::info FLW 109 "[$net getName]: [llength $loads] registers further than $eco_far_reach um from its driver split off."
     }
+    if {$gates} {
+      incr gated_split
+      utl::info FLW 110 "[$net getName]: [llength $loads] registers split off, $gates clock gates left on the net."
+    }
     incr split
     while {[llength $loads]} {
       lassign [lindex $loads 0] seed x0 y0
@@ -291,7 +306,7 @@ if {$eco_round == 1 && [info exists eco_clock_slew]} {
       incr added
     }
   }
-  utl::info FLW 99 "$split clock leaf nets split by $added buffers: [expr {$split - $far_split}] over $eco_clock_slew ps at their loads, $far_split with far registers."
+  utl::info FLW 99 "$split clock leaf nets split by $added buffers: [expr {$split - $far_split}] over $eco_clock_slew ps at their loads, $far_split with far registers, $gated_split of them beside clock gates."
 }
 
 # Repair

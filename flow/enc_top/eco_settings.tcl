@@ -7,7 +7,12 @@
 # and 8 clock pins saw up to 152.9 ps at TT. A clock pin's slew at TT is
 # about 0.9 of that at SS (constant_value[13] in top-grid-2: 72.0 and
 # 80.0 ps), and in top-image-1 (narrow), with the split at 75 ps, sign-off
-# read 65.7 ps at TT at u_merge.busy_q[0]/CLK and one more pin.
+# read 65.7 ps at TT at u_merge.busy_q[0]/CLK and one more pin. The split
+# takes the registers of a net that also drives clock gates too, and leaves
+# the gates on it (flow/common/eco.tcl): in top-image-2 (narrow), with the
+# split at 64 ps, sign-off read 66.2 ps at TT at u_merge.busy_q[0]/CLK, on a
+# net of twelve registers and the clock gate _10258_ that the split then
+# passed over.
 set eco_clock_slew 64
 set eco_leaf_reach 15
 
