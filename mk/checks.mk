@@ -137,8 +137,10 @@ floorplan-bad: build/enc_top-narrow/3_place.odb
 # up to its detailed route and at eight from its ECO on, as in every lane
 # run since lane-gates-2, and each top level at six; results repeat only at
 # the same count. The narrow top takes its scan order from the base top's
-# placement, so both wait for it. Each sub-make stands on a line of
-# its own, so that make -n runs no step.
+# placement, so both wait for it. A top's sign-off run waits for the lane's,
+# since its levels check and its power read the lane's run on the same GDS.
+# Every run writes its figures to runs/signoff.csv. Each sub-make stands on
+# a line of its own, so that make -n runs no step.
 LANE_THREADS ?= 7
 LANE_ECO_THREADS ?= 8
 TOP_THREADS ?= 6
@@ -160,11 +162,11 @@ signoff-base: signoff-top-synth
 signoff-narrow: signoff-top-synth
 	$(call signoff_step,REVISION=narrow THREADS=$(TOP_THREADS) enc_top-final,flow-narrow)
 signoff-config-enc_lane: signoff-lane
-signoff-config-enc_top: signoff-base
-signoff-config-enc_top-narrow: signoff-narrow signoff-base
+signoff-config-enc_top: signoff-base signoff-config-enc_lane
+signoff-config-enc_top-narrow: signoff-narrow signoff-base signoff-config-enc_lane
 $(addprefix signoff-config-,$(signoff_configs)):
 	@echo "signoff run signoff/$(@:signoff-config-%=%).toml"
-	@$(SIGNOFF) run signoff/$(@:signoff-config-%=%).toml -j $(SIGNOFF_CORES) --out build/signoff/$(@:signoff-config-%=%) \
+	@$(SIGNOFF) run signoff/$(@:signoff-config-%=%).toml -j $(SIGNOFF_CORES) --record --out build/signoff/$(@:signoff-config-%=%) \
 	  > build/signoff/$(@:signoff-config-%=%).log 2>&1; \
 	  tail -1 build/signoff/$(@:signoff-config-%=%).log; \
 	  tail -1 build/signoff/$(@:signoff-config-%=%).log | grep -q "^SIGNOFF PASS" || echo $(@:signoff-config-%=%) >> $(signoff_failed)
