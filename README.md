@@ -20,27 +20,35 @@ their 17 SRAMs each, and the south strip under them.
 
 **The lane is signed off; neither top level is.**
 
-The RTL is that of commit a571bfc and the flow that of commit e758ecb. make
-built the lane and both top levels from synthesis to GDS in one build folder,
-stage by stage, with the commands under Layout. No whole `make signoff` has
-run from a clean checkout since release 1.0 (commit edfad92).
+The RTL is that of commit a571bfc. The flow's ECO now splits the registers
+of a clock net that also drives clock gates, as the mend for the narrow
+top's clock slew miss, and `make signoff` runs each top's sign-off after the
+lane's.
+No top level has been laid out with this flow yet. The last finished layout
+of both tops is `top-image-2`, made with the flow of commit e758ecb, and its
+figures stand below. No whole `make signoff` has finished since release 1.0
+(commit edfad92). One was started in `top-image-3` and stopped in the tops'
+routing, before their ECO.
 
 * Lane: `SIGNOFF PASS` with 28 checks (`runs/lane-image-4.rst`): setup
-  +2.06 ps, hold +6.09 ps, drop 0.404%. The lane of `top-image-2` repeated
-  its stage figures, and a whole sign-off run of it in that build folder,
-  made after the tops' runs, gave `SIGNOFF PASS` with 28 checks and the same
-  recorded figures.
-* Base top: `SIGNOFF FAIL` with 27 checks passed (`runs/top-image-2.rst`):
-  setup +13.2 ps, hold +5.2 ps, clocks, DRC, LVS, gate-level runs, bench,
-  coverage and mutants pass. Two checks fail, both because the lane of that
+  +2.06 ps, hold +6.09 ps, drop 0.404%. The lane of `top-image-3`, built
+  from synthesis in a new build folder with the present flow, repeated every
+  stage figure. Its sign-off run in that build folder, made by `make
+  signoff` ahead of the tops' runs, gave `SIGNOFF PASS` with 28 checks and
+  the same recorded figures.
+* Base top (`top-image-2`): `SIGNOFF FAIL` with 27 checks passed: setup
+  +13.2 ps, hold +5.2 ps, clocks, DRC, LVS, gate-level runs, bench,
+  coverage and mutants pass. Two checks fail because the lane of that
   build folder had no sign-off run of its own before the top's: levels (no
   lane run has judged the lane's GDS) and goals (the lanes' power reads
   0 mW, where at least 51 is asked). The recorded top power (4.595 mW) and
   the IR drop check, which passed, therefore leave the six lanes out.
-* Narrow top: `SIGNOFF FAIL` with 27 checks passed: slack passes (setup
-  +12.7 ps, hold +6.0 ps), DRC and LVS pass, clock slew is 66.2 ps at TT at
-  `u_merge.busy_q[0]` and one more clock pin, where 60 ps is allowed, and
-  levels and goals fail as in the base top.
+* Narrow top (`top-image-2`): `SIGNOFF FAIL` with 27 checks passed: slack
+  passes (setup +12.7 ps, hold +6.0 ps), DRC and LVS pass, clock slew is
+  66.2 ps at TT at `u_merge.busy_q[0]` and one more clock pin, where 60 ps
+  is allowed, and levels and goals fail as in the base top. The net drives a
+  clock gate as well as registers, which the ECO of commit e758ecb did not
+  split. The present ECO takes such nets, but has not yet run on this top.
 
 Every miss stands in `signoff/pending` with its figure. Every ECO step is a
 stage of make (`flow/common/eco.tcl`, with each block's `eco_settings.tcl`);
@@ -90,8 +98,9 @@ target check, and `signoff run --early` on both levels. Outside CI,
 
     make -j 4 signoff SIGNOFF_CORES=4
 
-builds both revisions to GDS, runs `signoff run` on every configuration, and
-then the project's own checks, which `doc/checks.rst` describes: `make
+builds both revisions to GDS, runs `signoff run --record` on every
+configuration (each top's run after the lane's, whose run on the same GDS the
+top's levels check and power read), and then the project's own checks, which `doc/checks.rst` describes: `make
 flat-timing` (the top with its six lane netlists in OpenSTA), `make targets`,
 `make pins` (the narrow top's pins against the base top's), `make scan-shift`
 (every scan chain flushed in simulation) and `make four-state` (no control
