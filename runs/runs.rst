@@ -616,7 +616,7 @@ is a figure that the stage does not give.
      - 2,509
    * - ``top-image-3``
      - enc_lane
-     - lane from synthesis in a new build folder with the flow of commit f2ebe4f (the top's ECO splits clock nets that also drive clock gates); every stage repeated lane-image-4; its run in make signoff ahead of the tops': SIGNOFF PASS, 28 checks; the tops stopped in routing, before the ECO
+     - lane from synthesis in a new build folder with the flow of commit f2ebe4f (the top's ECO splits clock nets that also drive clock gates); every stage repeated lane-image-4; its run in make signoff ahead of the tops': SIGNOFF PASS, 28 checks; the tops stopped in detailed route, before the ECO
      - +2.1
      - 0
      - +6.1

@@ -21,8 +21,8 @@ found the lane made (no stage ran again), ran the lane's sign-off with
 ``--record`` and started the base top's placement, then both tops side by
 side. The stages ran about twice as long as in ``lane-image-4`` and
 ``top-image-2`` at the same thread counts (the lane took 4 h 46 min, against
-2 h 55 min in ``top-image-2``), so at 15:40, when the run was stopped, the
-base top was in its detailed route and the narrow top in its global route. No top had reached the ECO, the first stage that the change reaches.
+2 h 55 min in ``top-image-2``), so at 15:40, when the run was stopped, both
+tops were in their detailed route. No top had reached the ECO, the first stage that the change reaches.
 
 The mend
 --------
@@ -120,7 +120,7 @@ worst over SS and FF).
      - -1.3 / +5.6
    * - global route
      - -59.2 / -28.3, then -33.4 / -27.8
-     - -83.1 / -49.2 (first route)
+     - -83.1 / -49.2, then -34.5 / -27.1
 
 Not done
 --------
